@@ -1,7 +1,7 @@
 package aou_pkg;
 
   // sizing
-  localparam int WAIT_DEPTH = 32;
+  localparam int WAIT_DEPTH = 48;
   localparam int FAST_ENTRIES = 8;
   localparam int SLOW_ENTRIES = 4;
   localparam int HOST_ENTRIES = 4;

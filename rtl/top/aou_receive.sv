@@ -1,0 +1,86 @@
+module aou_receive
+  import aou_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    reset,
+  input  logic                    rx_valid,
+  output logic                    rx_ready,
+  input  logic [DESC_WIDTH-1:0]   rx_desc,
+  input  logic                    core_ready,
+  input  logic                    stop,
+  input  logic [SLICES-1:0]       credit_ok,
+  input  logic                    tag_ok,
+  output logic                    admit,
+  output logic [DESC_WIDTH-1:0]   head_desc,
+  output logic [1:0]              head_slice,
+  output logic [BUCKET_WIDTH-1:0] head_bucket
+);
+
+  localparam int HASH_WIDTH = 2 + BUCKET_WIDTH;
+
+  // line hash
+  logic [HASH_WIDTH-1:0] rx_hash;
+
+  assign rx_hash = rx_desc[21:8] ^ rx_desc[35:22] ^ rx_desc[49:36] ^ rx_desc[63:50];
+
+  // two entries, the head is always in slot 0
+  logic                  head_valid;
+  logic                  tail_valid;
+  logic [HASH_WIDTH-1:0] head_hash;
+  logic [DESC_WIDTH-1:0] tail_desc;
+  logic [HASH_WIDTH-1:0] tail_hash;
+  logic                  take;
+
+  assign take = rx_valid & rx_ready;
+  assign head_slice = head_hash[1:0];
+  assign head_bucket = head_hash[HASH_WIDTH-1:2];
+
+  // admission
+  assign admit = head_valid & core_ready & credit_ok[head_slice] & tag_ok;
+
+  // next occupancy
+  logic head_load;
+  logic tail_load;
+  logic head_next;
+  logic tail_next;
+
+  assign head_load = take & (~head_valid | (admit & ~tail_valid));
+  assign tail_load = take & ~head_load;
+  assign head_next = tail_valid | take | (head_valid & ~admit);
+  assign tail_next = (tail_valid & ~admit) | tail_load;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head_valid <= 1'b0;
+      tail_valid <= 1'b0;
+      rx_ready <= 1'b0;
+    end else begin
+      head_valid <= head_next;
+      tail_valid <= tail_next;
+      rx_ready <= ~tail_next & core_ready & ~stop;
+    end
+  end
+
+  // entry data
+  always_ff @(posedge clk) begin
+    if (admit && tail_valid) begin
+      head_desc <= tail_desc;
+      head_hash <= tail_hash;
+    end else if (head_load) begin
+      head_desc <= rx_desc;
+      head_hash <= rx_hash;
+    end
+    if (tail_load) begin
+      tail_desc <= rx_desc;
+      tail_hash <= rx_hash;
+    end
+  end
+
+  // the registered ready leaves room for every arrival it accepts
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(take && tail_valid && !admit));
+    end
+  end
+
+endmodule
