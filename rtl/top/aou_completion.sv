@@ -112,8 +112,17 @@ module aou_completion
     end
   end
 
+  // checks start once a reset has been seen, since a simulation may start from random state
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       assert (!(taken_valid && at_host[taken_tag]));
       assert (!free_valid || map_entry[15:14] == 2'b00);
     end

@@ -23,6 +23,15 @@ module aou_dispatch
   // dispatch register
   logic [SLICES-1:0] dispatch;
 
+  // checks start once a reset has been seen, since a simulation may start from random state
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < SLICES; s++) begin : g_dispatch
     assign dispatch[s] = admit & (head_slice == 2'(s));
   end
@@ -59,7 +68,7 @@ module aou_dispatch
     assign credit_ok[s] = (credit[s] != '0);
 
     always_ff @(posedge clk) begin
-      if (!reset) begin
+      if (checking && !reset) begin
         assert (!(iss_valid[s] && !dispatch[s] && credit[s] == CREDIT_WIDTH'(WAIT_DEPTH)));
       end
     end

@@ -137,8 +137,17 @@ module aou_host_out
     taken_tag <= host_tag;
   end
 
+  // checks start once a reset has been seen, since a simulation may start from random state
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checking && !reset) begin
       assert (!(push && !queue_pop && queue_count == (POINTER_WIDTH+1)'(QUEUE_ENTRIES)));
       assert (!queue_filled || host_valid);
     end

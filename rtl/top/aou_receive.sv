@@ -76,9 +76,18 @@ module aou_receive
     end
   end
 
+  // checks start once a reset has been seen, since a simulation may start from random state
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // the registered ready leaves room for every arrival it accepts
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!(take && tail_valid && !admit));
     end
   end

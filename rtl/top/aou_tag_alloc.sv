@@ -107,9 +107,18 @@ module aou_tag_alloc
     end
   end
 
+  // checks start once a reset has been seen, since a simulation may start from random state
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!admit || tag_ok);
       assert (!free_valid || !free_vector[free_tag]);
       assert (outstanding <= (TAG_WIDTH+1)'(TAGS));

@@ -48,9 +48,18 @@ module aou_tag_queue
     end
   end
 
+  // checks start once a reset has been seen, since a simulation may start from random state
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
   // the slice's merge credits bound the occupancy
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (checking && !reset) begin
       assert (!(push && !pop && count == (POINTER_WIDTH+1)'(DEPTH)));
       assert (!(pop && !filled));
     end
