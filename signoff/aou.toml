@@ -1,0 +1,110 @@
+include = "signoff/aou.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/aou/results/asap7/aou/base/1_2_yosys.v"
+odb = "build/aou/results/asap7/aou/base/6_final.odb"
+gds = "build/aou/results/asap7/aou/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/aou_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/aou_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/constraints/aou_capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["flow/constraints/aou_bist.sdc"]
+
+# functional pins keep their budgets while the chains shift
+[[timing.port]]
+name = ["rx_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.360]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = ["host_*", "cpl_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["apb_*", "mbist_start", "mbist_done", "mbist_fail"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan outputs outside shift, where scan_in is held
+[[timing.port]]
+name = ["scan_out[30]"]
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 0.1]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/aou_fault_pkg.sv", "rtl/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/aou_fault_pkg.sv", "rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "aou_slice"
+lef = "build/aou_slice/abstract/aou_slice.lef"
+gds = "build/aou_slice/results/asap7/aou_slice/base/6_final.gds"
+lib = { slow = "build/aou_slice/abstract/aou_slice_slow.lib", typical = "build/aou_slice/abstract/aou_slice_typ.lib", fast = "build/aou_slice/abstract/aou_slice_fast.lib" }
+
+# clock-domain crossings, as listed in the specification
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.stop_level"]
+reason = "CTRL.STOP is a level from the APB domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.start_toggle", "u_apb_regs.drop_clear_toggle", "u_apb_regs.underflow_clear_toggle"]
+reason = "BIST start and the sticky clears are toggles from the APB domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.core_ready", "u_core_regs.drop_sticky", "u_core_regs.underflow_sticky", "u_mbist.busy", "u_mbist.done", "u_mbist.fail"]
+reason = "status levels from the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_regs.outstanding_gray", "u_core_regs.drop_count_gray"]
+reason = "Gray-coded counts, each bit synchronized, changing by at most one a cycle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "both reset pins are synchronized in their own domain, and their state in the other"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "the reset synchronizers are ordinary chain flops in scan test, with no reset bypass"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and the chains are stitched after global placement"
+
+[power]
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeregfile_128x64 = 1.2
