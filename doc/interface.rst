@@ -288,7 +288,7 @@ Where requests meet
    * - Case
      - Outcome
    * - Arrival and completion for the same bucket in one cycle at the ports
-     - Order is free between the two ports. Each follows its own pipeline. The completion reaches the slice's S1 two cycles after the arrival (C1 to C3 against R1 and R2), and both update the counter in the order they reach S3.
+     - Order is free between the two ports. Each follows its own pipeline. The completion reaches the slice's S1 one cycle after the arrival (C1 to C3 against R1 and R2), and both update the counter in the order they reach S3.
    * - Arrival and completion for the same counter bank in one S2 cycle
      - The completion is taken. The arrival waits in the arrival queue and is not a fast-path arrival.
    * - Updates to one counter on consecutive cycles

@@ -220,7 +220,7 @@ Receive
 ``rx_ready`` is a register output. The receive stage holds two arrivals. It admits the oldest when every condition below holds, and keeps later ones behind it:
 
 * all four slices report ``init_done``, the core is out of reset and not in BIST mode;
-* ``CTRL.STOP`` is clear;
+* no arrival that was taken before ``CTRL.STOP`` was set is held back by it (``CTRL.STOP`` only closes ``rx_ready``, so the drain procedure below loses nothing);
 * the target slice has a dispatch credit;
 * a tag is free in the macro that the host read does not use.
 
@@ -237,11 +237,11 @@ Completion
    * - C1
      - completion input register
    * - C2
-     - at-host check, at-host bit cleared, tag-map read address
+     - at-host lookup, at-host bit cleared, tag-map read address, result register
    * - C3
      - slice and bucket from the tag map, completion register to the slices, tag freed
 
-A completion whose tag is not at the host is dropped. It increments the saturating 16-bit count ``DROP_COUNT`` and sets the sticky bit ``DROP``. The tag returns to the free vector only after its tag-map entry has been read.
+The tag map is read for every completion, so the 512-bit at-host lookup only feeds registers. A tag is marked at the host one cycle after the host handshake takes it, so a completion offered in the same cycle as that handshake is dropped. A completion whose tag is not at the host is dropped. It increments the saturating 16-bit count ``DROP_COUNT`` and sets the sticky bit ``DROP``. The tag returns to the free vector only after its tag-map entry has been read.
 
 Host output
 ~~~~~~~~~~~
@@ -253,7 +253,7 @@ The merge picks, in this order: a fast entry (fixed priority slice 0 to 3), then
 Reset and initialisation
 ------------------------
 
-Each reset pin is synchronized in its own domain by a two-flop synchronizer, and every other flop takes its reset synchronously. ASAP7's scan flop has no asynchronous reset, so every flop stays scannable with no reset bypass. Each reset must be held low for at least three cycles of its own clock.
+Each reset pin is synchronized in its own domain by a two-flop synchronizer, and every other flop takes its reset synchronously. ASAP7's scan flop has no asynchronous reset, so every flop stays scannable with no reset bypass. Each reset must be held low for at least three cycles of its own clock. A port closes within four cycles after its reset pin falls (two synchronizer stages, the stretched reset register and the port's own register), and a transfer that it takes before then is processed as usual and then discarded with the rest of the state. Writes to read-only registers complete without error or effect.
 
 The top stretches the synchronized core reset to at least eight cycles. The slices' ``rst_n`` comes from the same stretched reset, so every slice is in reset, and its old outputs have cleared, before the top leaves reset. While the synchronized ``mbist_mode`` is high the functional logic of both levels is held in reset.
 
@@ -295,11 +295,14 @@ Every crossing between ``clk`` and ``pclk`` goes through ``aou_sync``, a two-flo
    * - core reset state (from the ``rst_n`` pin), core ready, ``DROP``, ``UNDERFLOW``, BIST busy, done and 19 fail bits
      - ``clk`` to ``pclk``
      - level
+   * - ``mbist_mode`` pin (for ``STATUS.MBIST_MODE``)
+     - to ``pclk``
+     - level
    * - ``OUTSTANDING`` and ``DROP_COUNT``
      - ``clk`` to ``pclk``
      - Gray-coded count, each bit synchronized (each changes by at most one a cycle)
 
-A toggle receiver follows its input without acting while either domain is in reset, so it sees no edge when either side leaves reset. The reset states are synchronized from the reset pins directly, so the receiver learns of a reset before the sender's toggle flop is cleared.
+A toggle receiver follows its input without acting while either domain is in reset, so it sees no edge when either side leaves reset. The reset states are synchronized from the reset pins directly, so the receiver learns of a reset before the sender's toggle flop is cleared. The APB reset state seen in the ``clk`` domain is held for four more cycles after its synchronizer releases it, because a toggle flop cleared at the sender's third ``pclk`` edge would otherwise race the receiver's release when ``presetn`` is held for the minimum of three cycles.
 
 Memory BIST
 -----------

@@ -1,0 +1,257 @@
+Verification
+============
+
+The unit is verified at its ports by one self-checking testbench, ``aou_tb``, written from :doc:`specification` and :doc:`interface` without reference to the RTL. The design stands once as ``dut``. The bench drives the receive, host, completion, APB and BIST pins, and a transaction-level reference model (package ``aou_ref_model``, class ``ref_model``) predicts what the ports must show. The bench has twelve runs, selected by ``+test=NAME``. Each run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` after the errors it found. A short four-state simulation under Icarus checks that no control output is unknown after reset.
+
+Building and running
+--------------------
+
+The bench is built by Verilator from the project's root. The build outputs go to ``build/tb``.
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+       --top-module aou_tb -Mdir build/tb/obj \
+       rtl/common/aou_pkg.sv tb/aou_fault_pkg.sv \
+       rtl/common/aou_clock_gate.sv rtl/common/aou_ram_256x128.sv \
+       rtl/common/aou_rf_128x64.sv rtl/common/aou_sync.sv \
+       rtl/slice/*.sv rtl/top/*.sv rtl/macros/*.v \
+       $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+       model/aou_ref_model.sv tb/aou_tb.sv
+   build/tb/obj/Vaou_tb +test=workload +period_ns=0.909
+
+``+period_ns`` sets the core clock period (default 0.909 ns). ``+seed=N`` (default 1) changes the bench's own random sequence, which does not depend on the simulator. ``pclk`` always runs at 10 ns, offset from ``clk`` so that the two clocks drift against each other. The four-state check is run by ``scripts/xcheck.sh``.
+
+The bench
+---------
+
+Port timing
+~~~~~~~~~~~
+
+Every core-side input is changed at the falling edge of ``clk``. A transfer is counted for the cycle whose rising edge sees valid and ready both high, so the bench judges values that are stable for that edge and needs no knowledge of the design's internal timing. The APB master works the same way on ``pclk``. Outputs are not judged until each reset has been low for several cycles, because gate-level runs start every flop and memory at a random value.
+
+The host model takes every issued operation and returns its tag on the completion port after a delay drawn from a range that each run sets. Completions that are due in the same cycle wait in a queue, one is offered each cycle, and they are offered in due order, so tags complete out of issue order. Runs may also hold tags, inject tags of their own choosing, or return a tag in the very cycle in which the host takes it.
+
+Every descriptor carries a serial number in bits ``[127:96]``, so a descriptor is never offered twice and a corrupted or duplicated one is recognised.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model hashes each target address as the specification states and keeps, for every one of the 16,384 buckets, a FIFO of operations that were accepted and not yet issued, the operation at the host and a count of operations accepted and not completed. It checks each event at the ports as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Event
+     - Check
+   * - Arrival accepted
+     - At most 514 operations are accepted and not completed (512 tags and two receive entries). A bucket holds at most ``WAIT_DEPTH`` + 3 such operations. A slice holds at most ``WAIT_DEPTH`` + ``FAST_ENTRIES`` + ``SLOW_ENTRIES`` + ``HOST_ENTRIES`` + 6 operations that have not reached the host.
+   * - Host transfer
+     - The descriptor is the oldest waiting one of its bucket, unchanged. No other operation of the bucket is at the host, and the previous one completed in an earlier cycle. The tag is held by no operation at the host, and its last completion was at least eight cycles earlier.
+   * - Completion accepted
+     - Taken if the tag is at the host, otherwise counted as a drop. A completion in the cycle in which the host takes the same tag is a drop.
+   * - Core reset or BIST entry
+     - Every operation, tag and drop is discarded.
+
+At the end of each run the bench stops the source, returns every held tag and waits until every accepted operation has been issued and completed. It then reads ``OUTSTANDING`` (0), ``STATUS`` (``READY`` set, ``UNDERFLOW`` clear, ``DROP`` as predicted) and ``DROP_COUNT`` (the predicted count).
+
+Rules checked in every cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Rule
+     - Check
+   * - Ports closed
+     - From the third rising edge of ``clk`` after ``rst_n`` falls (the fourth after ``mbist_mode`` rises) until the ports open, ``rx_ready``, ``cpl_ready`` and ``host_valid`` are low. Transfers before then are not judged.
+   * - Counter clear
+     - After a core reset or BIST exit the ports open no sooner than 128 cycles after the release, and ``cpl_ready`` opens first or with ``rx_ready``.
+   * - Completion port
+     - Once open, ``cpl_ready`` stays high until the next core reset or BIST entry.
+   * - Host port
+     - An offer that is not taken stays, with the same descriptor and tag, until it is taken.
+   * - Receive port stopped
+     - No arrival is taken from 12 cycles after a write of ``CTRL.STOP`` completes until the write that clears it begins.
+   * - APB reset
+     - ``apb_pready`` is low from the fourth ``pclk`` cycle of ``presetn`` low.
+   * - Latency
+     - A qualifying operation reaches the host exactly 10 cycles after it was received (see below).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Stimulus
+     - Checks beyond the model and the rules
+   * - ``workload``
+     - Uniform 64-bit addresses. First 2,600 cycles at 0.91 arrivals a cycle with a host round trip of 200 to 320 cycles, then an arrival offered every cycle with a round trip of 450 to 570 cycles, which keeps about 500 operations outstanding. ``host_ready`` falls for 1 to 6 cycles about once in 400.
+     - ``ops_per_kcycle`` at least 910, ``false_conflict_pct`` at most 3.99, ``latency_cycles`` at most 10 over at least 500 operations, at least 490 operations outstanding on average in the loaded window.
+   * - ``hot``
+     - 48 arrivals to one line, then 64 to eight lines of one bucket, then ``6 * WAIT_DEPTH`` arrivals to two buckets in every slice, so that wait-buffer entries are freed out of order and reused. Then 3,000 cycles in which half the arrivals go to 12 busy buckets spread over every slice and bank, with completions after 0 to 4 cycles, so that waiters wake in most cycles.
+     - Latency of the other arrivals (``wake_latency_cycles``) at most 10, at least 1,000 woken issues, every busy counter back at zero.
+   * - ``bank``
+     - 20 arrivals to one line in consecutive cycles with immediate completions, then four to one line in each of the 16 slice and bank pairs. The eight lanes of one row and eight rows of one lane back to back. Two counters of one bank with arrivals and completions in every alignment. Then 1,500 cycles of arrivals and completions all on bank 0 of slice 0.
+     - Every touched counter back at zero. The forced bank traffic holds the receive port for at least 300 cycles. Slice 0 has all its credits afterwards.
+   * - ``backpressure``
+     - 1,500 cycles with ``host_ready`` high half the time, 30% gaps in ``rx_valid`` and 10% of offers withdrawn, then ``host_ready`` held low for 500 cycles, then toggling every cycle, then high 10% of the time.
+     - While the host is held low, no operation leaves and the receive port closes within 400 cycles.
+   * - ``exhaust``
+     - 520 arrivals to different buckets with every tag held at the host, then one completion, then the rest in random order. A second completion of each of the 512 tags. Then the credit probe of slice 2.
+     - Exactly 514 arrivals taken, 512 operations at the host with different tags, ``OUTSTANDING`` reads 512, one completion admits exactly one more. Every second completion is dropped.
+   * - ``completions``
+     - Completions of a free tag, of the one tag held by a waiting operation (511 tags held at the host), of a completed tag, of a tag offered at the host port but not taken, and of a tag in the cycle in which the host takes it. 300 completions of free tags back to back. Then traffic with 20 idle tags thrown in.
+     - Each is dropped. ``DROP_COUNT`` and ``STATUS.DROP`` follow, ``DROP`` clears by writing 1. The waiter stays until its bucket completes and then leaves with the last free tag.
+   * - ``apb``
+     - Every register after reset, address bits ``[1:0]``, seven unmapped addresses, writes to read-only registers, ``MBIST_CTRL.START`` outside BIST mode, back-to-back reads under traffic, ``CTRL.STOP`` under traffic.
+     - Reset values, no wait states, ``apb_pslverr`` exactly where the interface states it, writes to read-only registers complete without error or effect, ``OUTSTANDING`` within the range the ports saw in the last 64 cycles, arrivals stop and resume with ``CTRL.STOP``, and when ``OUTSTANDING`` reads 0 under ``CTRL.STOP`` every accepted operation has completed.
+   * - ``core_reset``
+     - Traffic, one sticky clear, drain with ``CTRL.STOP`` until ``OUTSTANDING`` reads 0, then ``rst_n`` low for about 190 cycles with APB accesses during it. An arrival and a stale completion are offered from the first cycle after the release, and ``CTRL`` is written at once. Then traffic, a ``rst_n`` pulse of 3.2 cycles in mid-traffic with a stale completion of a tag that was at the host, more traffic and the credit probe of slice 1.
+     - ``STATUS.CORE_RESET`` reads 1 and writes to ``CTRL`` and ``STATUS`` give ``apb_pslverr`` until ``READY``. ``CTRL.STOP`` survives the core reset. Each stale completion is dropped and counted from zero. When ``OUTSTANDING`` reads 0 under ``CTRL.STOP`` every accepted operation has completed.
+   * - ``apb_reset``
+     - Traffic, then ``presetn`` low for 4 ``pclk`` cycles in mid-traffic with ``DROP`` set and one sticky clear behind it, then with ``CTRL.STOP`` set and three sticky clears behind it. An APB read of ``ID`` starts in the first ``pclk`` cycle after each release.
+     - The first access waits for the synchronized reset and then returns ``ID``. ``DROP`` and ``DROP_COUNT`` survive, ``CTRL.STOP`` returns to 0 and arrivals resume, no traffic is lost.
+   * - ``mbist``
+     - ``mbist_mode`` rises in mid-traffic. BIST is started by APB, then ``rst_n`` is pulsed with one start behind it. Further runs are started by the ``mbist_start`` pin, by APB with a core reset 500 cycles into the run, by APB with an APB reset 1,000 cycles into the run, and by APB before an APB reset. Each toggle scheme (one toggle for both starts, or one per source) sees an odd count before at least one reset of each domain. Then ``mbist_mode`` falls and traffic runs with no core reset, followed by a zero probe of 64 buckets and the credit probe of slice 3.
+     - ``STATUS.MBIST_MODE``, ``BUSY`` then ``DONE``, no fail bit, ``mbist_done`` high and ``mbist_fail`` low. ``MBIST_CTRL.START`` gives ``apb_pslverr`` while ``rst_n`` is low. A core reset clears ``BUSY`` and ``DONE``. No run starts by itself after either reset, and the run across the APB reset is not repeated. Every operation issues after BIST.
+   * - ``mbist_faults``
+     - One fault at a time in each of the 19 macros: data bit stuck at 0 or 1 in all 19, and a write-mask bit that always writes in the 17 register files. Then a run with no fault.
+     - Exactly the macro's own ``MBIST_FAIL`` bit, ``MBIST_STATUS.FAIL`` and ``mbist_fail``. The clean run after the faults reports no fail bit.
+   * - ``stress``
+     - Six phases of 600 cycles with random mixes of hot and uniform lines, gaps, withdrawals, host readiness (30% to 100%) and completion delays (0 to 420 cycles), with idle tags thrown in.
+     - ``OUTSTANDING`` within the range the ports saw, four times a phase.
+
+The zero probe sends one arrival to each listed bucket after all traffic has completed, with no completions. Each must reach the host within 20 cycles, which shows that its counter is zero. The credit probe sends ``WAIT_DEPTH`` + 8 arrivals to one line of a slice with no completions. Exactly ``WAIT_DEPTH`` + 3 must be taken (one issued, ``WAIT_DEPTH`` waiting on credits, two in the receive stage), with one operation at the host and ``rx_ready`` low afterwards. The probe then completes each operation as it reaches the host while ``3 * WAIT_DEPTH`` more arrivals go to the same line, so the full wait buffer drains in order while every entry is reused.
+
+Figures
+-------
+
+Each figure is printed as ``FIGURE NAME VALUE``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Run
+     - Definition
+   * - ``ops_per_kcycle``
+     - ``workload``
+     - Host transfers per 1,000 cycles in the loaded window of 2,500 cycles.
+   * - ``latency_cycles``
+     - ``workload``
+     - Largest number of cycles from the receive transfer to the host transfer over the qualifying operations.
+   * - ``false_conflict_pct``
+     - ``workload``
+     - Arrivals in the loaded window that found their bucket busy although no operation of their own line was outstanding, in percent of all arrivals in the window. A completion accepted in the arrival's own cycle still counts as outstanding, because it reaches the counter later.
+   * - ``mbist_cycles``
+     - ``mbist``
+     - Core cycles from the completion of the APB write of ``MBIST_CTRL.START`` to the rise of ``mbist_done``, both synchronizers included.
+
+An operation qualifies for the latency figure only when nothing that the specification allows can delay it:
+
+* its bucket held no operation at its arrival and saw no completion in the eight cycles before;
+* no completion reached its counter bank in its S2 cycle, and its slice's arrival queue was empty (a completion is in S2 four cycles after its transfer, an arrival three cycles after its own);
+* at least 16 tags were free and its slice held fewer than ``WAIT_DEPTH`` - 4 unissued operations, in the 16 cycles before its arrival;
+* ``host_ready`` was high from the arrival to the host transfer, and ``host_valid`` had been low at least once since ``host_ready`` last fell, so that the host output buffer was empty.
+
+The workload also prints ``latency_samples`` and ``outstanding_mean``, and a line with the number of operations skipped for each reason. The host round trip of the loaded window sets the rate through the tag pool. With 512 tags and a round trip of about 535 cycles, Little's law allows about 957 operations per 1,000 cycles, so ``ops_per_kcycle`` shows that the unit adds little to the host's own limit. It does not measure the unit's peak rate alone.
+
+Other figures (``wake_latency_cycles``, ``wake_latency_samples``, ``bank_blocked_cycles``, ``drops``, ``cycles``) describe the other runs.
+
+Fault injection
+---------------
+
+Faults are set through the variables of package ``aou_fault_pkg``, which the macro models read. A model applies the fault when its instance path contains both ``fault_scope`` and ``fault_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - ``MBIST_FAIL`` bit
+     - ``fault_scope``
+     - ``fault_macro``
+     - Data bit, mask bit
+   * - 0
+     - ``dut``
+     - ``u_desc_ram_0``
+     - 5, none
+   * - 1
+     - ``dut``
+     - ``u_desc_ram_1``
+     - 42, none
+   * - 2
+     - ``dut``
+     - ``u_tag_map``
+     - 29, 23
+   * - 3 + 4 *s* + *b*
+     - ``u_slice_``\ *s*
+     - ``u_bank_``\ *b*
+     - (13 *m* + 3) mod 64, (11 *m* + 1) mod 64, with *m* the fail bit
+
+Data faults are stuck at 0 on even fail bits and stuck at 1 on odd ones. The mask bits cover both even and odd positions, so both halves of the mask elements are exercised.
+
+Four-state check
+----------------
+
+``scripts/xcheck.sh`` compiles ``tb/aou_xcheck_tb.sv`` with the RTL, the macro models and the ASAP7 sequential cell model from ``$FLOW_HOME`` under Icarus (``iverilog -g2012``), and fails if that cell model is missing. The run applies both resets, sends 200 arrivals with completions, pulses ``rst_n`` for five cycles and ``presetn`` for four ``pclk`` cycles in mid-traffic, and reads four registers. From the thirteenth core cycle and the sixth ``pclk`` cycle it samples ``rx_ready``, ``cpl_ready``, ``host_valid``, ``apb_pready``, ``apb_pslverr``, ``mbist_done`` and ``mbist_fail``, and fails if any is X or Z. It prints ``XCHECK PASS`` or ``XCHECK FAIL`` and exits nonzero on failure. Output goes to ``build/tb/xcheck``.
+
+A copy of the bench that drove ``apb_psel`` to X during a read failed as expected (``apb_pready`` unknown, then a time-out).
+
+Results
+-------
+
+All twelve runs were built with the command above and run on the RTL with ``+period_ns=0.909``, with the default seed and with seeds 2 to 8. Eleven pass. On an idle machine they take about 13 s together, of which ``mbist_faults`` takes 8 s. ``scripts/xcheck.sh`` passed.
+
+``core_reset`` fails on the closed-port rule. After each fall of ``rst_n`` the design still shows ``cpl_ready`` (and, in the short reset in mid-traffic, ``rx_ready`` and ``host_valid``) high at the third rising edge, and closes them at the fourth. The specification allows three cycles. With a fourth cycle allowed, the run passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 26 24
+
+   * - Figure
+     - Default seed
+     - Goal
+     - Seeds 2 to 8
+   * - ``ops_per_kcycle``
+     - 936.8
+     - at least 910
+     - 932.8 to 944.4
+   * - ``latency_cycles``
+     - 10
+     - at most 13 (specified 10)
+     - 10
+   * - ``false_conflict_pct``
+     - 3.02
+     - at most 3.99
+     - 2.43 to 2.86
+   * - ``mbist_cycles``
+     - 3,373
+     - at most 10,000
+     - 3,373
+   * - ``outstanding_mean``
+     - 502.4
+     - at least 490
+     - 502.1 to 502.7
+
+The sign-off command's design, bench, coverage and mutant checks were run with the project's ``design.json`` and limits on the previous revision of the bench, which allowed the ports four cycles to close and accepted two held arrivals under ``CTRL.STOP``. All passed. The RTL's lines and branches were all reached (653 lines, 336 branches). All 30 drawn mutants and 16 of 20 control mutants were caught. The four survivors are an inverted first stage of the BIST-start synchronizer and a stuck bit of the APB reset-state synchronizer, neither of which changes what the ports show, and two clock-gate enables of counter-bank macros, which change only macro clock activity.
+
+No gate-level run of the bench has been made.
+
+Limits of the bench
+-------------------
+
+* ``DROP_COUNT`` saturation at 65,535 is not reached, because it needs about 65,000 cycles of drops.
+* ``STATUS.UNDERFLOW`` is only checked to stay clear. No legal input sequence sets it.
+* A false sticky clear when the core leaves reset cannot be seen, because the core reset itself clears ``DROP``.
+* The order between fast tags of different slices after a host stall (lower slice first) is not checked. The model treats different buckets as unordered.
+* What a BIST run does when ``mbist_mode`` falls in the middle of it is not specified and is not tested.
+* The latency rule trusts the specification's receive and completion pipelines. An arrival that the design delays for a reason outside the list above is reported as a latency miss.
+* ``ops_per_kcycle`` is bounded by the host round trip that the bench chooses, as explained under Figures.
+* The scan pins are held at 0, so scan shift is outside this bench.

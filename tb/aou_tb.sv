@@ -1,0 +1,1761 @@
+module aou_tb;
+
+  import aou_pkg::*;
+  import aou_ref_model::*;
+
+  localparam int LATENCY = 10;
+  localparam int CLEAR_CYCLES = 128;
+  localparam int DUE_SLOTS = 2048;
+
+  // source modes
+  localparam int SRC_OFF = 0;
+  localparam int SRC_UNIFORM = 1;
+  localparam int SRC_HOT = 2;
+  localparam int SRC_BANK = 3;
+  localparam int SRC_SCRIPT = 4;
+
+  // host modes
+  localparam int HOST_HIGH = 0;
+  localparam int HOST_LOW = 1;
+  localparam int HOST_RANDOM = 2;
+  localparam int HOST_BURSTY = 3;
+  localparam int HOST_TOGGLE = 4;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic pclk = 1'b0;
+  logic presetn = 1'b0;
+  logic rx_valid = 1'b0;
+  logic rx_ready;
+  logic [DESC_WIDTH-1:0] rx_desc = '0;
+  logic host_valid;
+  logic host_ready = 1'b0;
+  logic [DESC_WIDTH-1:0] host_desc;
+  logic [TAG_WIDTH-1:0] host_tag;
+  logic cpl_valid = 1'b0;
+  logic cpl_ready;
+  logic [TAG_WIDTH-1:0] cpl_tag = '0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic mbist_mode = 1'b0;
+  logic mbist_start = 1'b0;
+  logic mbist_done;
+  logic mbist_fail;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  aou dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .rx_valid(rx_valid),
+    .rx_ready(rx_ready),
+    .rx_desc(rx_desc),
+    .host_valid(host_valid),
+    .host_ready(host_ready),
+    .host_desc(host_desc),
+    .host_tag(host_tag),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_tag(cpl_tag),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .mbist_mode(mbist_mode),
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  real period_ns = 0.909;
+  real clk_high_ns = 0.455;
+  real clk_low_ns = 0.454;
+  string test_name = "workload";
+  int unsigned seed = 1;
+  longint cycle_limit = 30000;
+  longint cycle = 0;
+  ref_model model;
+
+  // receive source
+  int src_mode = SRC_OFF;
+  int src_gap_pct = 0;
+  int src_withdraw_pct = 0;
+  int hot_pct = 0;
+  logic [63:0] hot_lines[$];
+  logic [63:0] script[$];
+  int unsigned serial = 0;
+
+  // host and completion source
+  int host_mode = HOST_HIGH;
+  int host_ready_pct = 100;
+  int host_low_left = 0;
+  bit cpl_auto = 1'b1;
+  int cpl_min = 0;
+  int cpl_max = 0;
+  int due[DUE_SLOTS][$];
+  int cpl_queue[$];
+  int held[$];
+  int inject[$];
+  bit cpl_flush = 1'b0;
+  bit same_cycle_request = 1'b0;
+
+  // port state
+  bit judge = 1'b0;
+  bit closed = 1'b0;
+  bit cpl_open = 1'b0;
+  longint grace_until = 0;
+  longint release_cycle = -1;
+  longint open_cycle = -1;
+  longint stop_from = -1;
+  logic prev_host_valid = 1'b0;
+  logic prev_host_ready = 1'b0;
+  logic [DESC_WIDTH-1:0] prev_host_desc = '0;
+  logic [TAG_WIDTH-1:0] prev_host_tag = '0;
+  logic prev_done = 1'b0;
+  longint done_rise = -1;
+  longint last_rx_fire = -1;
+  longint last_host_fire = -1;
+  int rx_blocked_cycles = 0;
+  bit drop_sticky = 1'b0;
+  int outstanding_history[64] = '{default: 0};
+  int presetn_low_cycles = 0;
+
+  // latency and rate figures
+  bit latency_on = 1'b0;
+  int latency_samples = 0;
+  int latency_max = 0;
+  int latency_min = 1000000;
+  int skipped_busy = 0;
+  int skipped_stall = 0;
+  int skipped_scarce = 0;
+  int skipped_host = 0;
+  longint last_host_low = -1000000;
+  longint drained = -1;
+  bit window_on = 1'b0;
+  int window_issues = 0;
+  int window_cycles = 0;
+  longint window_outstanding = 0;
+  int woken_issues = 0;
+
+  // bench random source, independent of the simulator
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  // a line with the given 14-bit hash, one per salt
+  function automatic logic [63:0] line_address(int hash, int unsigned salt);
+    logic [63:0] addr;
+    addr[63:50] = salt[13:0];
+    addr[49:36] = salt[27:14];
+    addr[35:22] = {salt[31:28], salt[9:0]};
+    addr[21:8] = hash[13:0] ^ addr[35:22] ^ addr[49:36] ^ addr[63:50];
+    addr[7:0] = random32() & 8'hff;
+    return addr;
+  endfunction
+
+  function automatic int make_hash(int slice, int bank, int lane, int row);
+    return (row << 7) | (lane << 4) | (bank << 2) | slice;
+  endfunction
+
+  function automatic void fail(string text);
+    model.fail(cycle, text);
+  endfunction
+
+  task automatic fatal(string text);
+    $display("BENCH ERROR cycle %0d: %s", cycle, text);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  function automatic bit next_address(output logic [63:0] addr);
+    addr = '0;
+    case (src_mode)
+      SRC_UNIFORM: addr = {random32(), random32()};
+      SRC_HOT: begin
+        if (hot_lines.size() > 0 && chance(hot_pct))
+          addr = {hot_lines[random_below(hot_lines.size())][63:8], 8'(random32())};
+        else
+          addr = {random32(), random32()};
+      end
+      SRC_BANK: addr = line_address(make_hash(0, 0, random_below(8), random_below(128)), random32());
+      SRC_SCRIPT: begin
+        if (script.size() == 0)
+          return 0;
+        addr = script.pop_front();
+      end
+      default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+  // only operations that no allowed stall can reach are judged: an idle bucket, no bank stall,
+  // free tags and credits, and a host ready since its buffer last ran empty
+  function automatic void sample_latency(int id, op_t op, int latency);
+    if (!op.quiet) begin
+      skipped_busy++;
+    end else if (op.stall_risk) begin
+      skipped_stall++;
+    end else if (op.scarce) begin
+      skipped_scarce++;
+    end else if (last_host_low >= op.accepted || drained < 0 || drained > op.accepted) begin
+      skipped_host++;
+    end else begin
+      latency_samples++;
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency < latency_min)
+        latency_min = latency;
+      if (latency > LATENCY)
+        fail($sformatf("operation %0d without conflict or stall took %0d cycles to the host", id, latency));
+    end
+  endfunction
+
+  // one call per core cycle, at the falling edge: drives are set for the next rising edge,
+  // and a transfer is counted when both sides show it before that edge
+  bit rx_took = 1'b0;
+  bit cpl_took = 1'b0;
+
+  task automatic drive();
+    logic [63:0] addr;
+
+    // receive offer
+    if (rx_valid && !rx_took && src_mode != SRC_OFF
+        && (src_mode == SRC_SCRIPT || !chance(src_withdraw_pct))) begin
+      rx_valid = 1'b1;
+    end else begin
+      rx_valid = 1'b0;
+      if (src_mode != SRC_OFF && !chance(src_gap_pct) && next_address(addr)) begin
+        rx_valid = 1'b1;
+        rx_desc = {serial, random32(), addr};
+        serial++;
+      end
+    end
+
+    // a completion offered in the cycle in which the host takes the same tag
+    if (same_cycle_request && host_valid && !cpl_valid && !cpl_flush) begin
+      same_cycle_request = 1'b0;
+      host_ready = 1'b1;
+      cpl_valid = 1'b1;
+      cpl_tag = host_tag;
+      return;
+    end
+
+    // host ready
+    case (host_mode)
+      HOST_HIGH: host_ready = 1'b1;
+      HOST_LOW: host_ready = 1'b0;
+      HOST_RANDOM: host_ready = chance(host_ready_pct);
+      HOST_TOGGLE: host_ready = !host_ready;
+      HOST_BURSTY: begin
+        if (host_low_left > 0) begin
+          host_low_left--;
+          host_ready = 1'b0;
+        end else if (random_below(400) == 0) begin
+          host_low_left = random_below(6);
+          host_ready = 1'b0;
+        end else begin
+          host_ready = 1'b1;
+        end
+      end
+      default: host_ready = 1'b1;
+    endcase
+
+    // completion offer
+    if (cpl_flush) begin
+      cpl_flush = 1'b0;
+      cpl_valid = 1'b0;
+    end else if (!(cpl_valid && !cpl_took)) begin
+      cpl_valid = 1'b0;
+      if (inject.size() > 0) begin
+        cpl_valid = 1'b1;
+        cpl_tag = TAG_WIDTH'(inject.pop_front());
+      end else if (cpl_queue.size() > 0) begin
+        cpl_valid = 1'b1;
+        cpl_tag = TAG_WIDTH'(cpl_queue.pop_front());
+      end
+    end
+  endtask
+
+  task automatic step();
+    bit rx_fire;
+    bit cpl_fire;
+    bit host_fire;
+    bit checking;
+    bit taken;
+    int id;
+    int latency;
+    op_t op;
+
+    cycle++;
+    if (cycle > cycle_limit)
+      fatal($sformatf("watchdog: %0d cycles", cycle_limit));
+    model.tick(cycle);
+    drive();
+    rx_fire = rx_valid && rx_ready;
+    cpl_fire = cpl_valid && cpl_ready;
+    host_fire = host_valid && host_ready;
+    rx_took = rx_fire;
+    cpl_took = cpl_fire;
+    checking = judge && cycle > grace_until;
+
+    // closed ports during reset, counter clear and bist mode
+    if (checking && closed) begin
+      if (cpl_ready && release_cycle >= 0) begin
+        if (cycle - release_cycle < CLEAR_CYCLES)
+          fail($sformatf("ports opened %0d cycles after reset or bist exit, before the counter clear",
+                         cycle - release_cycle));
+        closed = 1'b0;
+        cpl_open = 1'b1;
+        open_cycle = cycle;
+      end else if (rx_ready || cpl_ready || host_valid) begin
+        fail($sformatf("port open while closed: rx_ready %0b cpl_ready %0b host_valid %0b",
+                       rx_ready, cpl_ready, host_valid));
+      end
+    end
+    if (checking && cpl_open && !cpl_ready)
+      fail("cpl_ready fell while the core is ready");
+
+    // host port holds an offer until it is taken
+    if (checking && !closed && prev_host_valid && !prev_host_ready) begin
+      if (!host_valid)
+        fail("host_valid dropped without a transfer");
+      else if (host_desc != prev_host_desc || host_tag != prev_host_tag)
+        fail("host_desc or host_tag changed while waiting for host_ready");
+    end
+
+    // transfers at the coming edge
+    if (checking && !closed) begin
+      if (rx_fire) begin
+        id = model.arrival(cycle, rx_desc);
+        last_rx_fire = cycle;
+        if (stop_from >= 0 && cycle >= stop_from)
+          fail("arrival taken while CTRL.STOP is set");
+      end
+      if (cpl_fire) begin
+        taken = model.completion(cycle, int'(cpl_tag));
+        if (!taken)
+          drop_sticky = 1'b1;
+      end
+      if (host_fire) begin
+        last_host_fire = cycle;
+        id = model.issue(cycle, host_desc, int'(host_tag));
+        if (id >= 0) begin
+          op = model.ops[id];
+          latency = int'(cycle - op.accepted);
+          if (window_on)
+            window_issues++;
+          if (op.conflict)
+            woken_issues++;
+          if (latency_on)
+            sample_latency(id, op, latency);
+          if (cpl_auto)
+            due[int'((cycle + random_range(cpl_min, cpl_max)) % DUE_SLOTS)].push_back(int'(host_tag));
+          else
+            held.push_back(int'(host_tag));
+        end
+      end
+      if (rx_valid && !rx_ready)
+        rx_blocked_cycles++;
+    end
+    outstanding_history[int'(cycle % 64)] = model.outstanding;
+    if (window_on) begin
+      window_cycles++;
+      window_outstanding += model.outstanding;
+    end
+
+    // host drain tracking for the latency rule
+    if (!host_ready) begin
+      last_host_low = cycle;
+      drained = -1;
+    end else if (!host_valid && drained < 0) begin
+      drained = cycle;
+    end
+
+    // bist done pin
+    if (mbist_done && !prev_done)
+      done_rise = cycle;
+    prev_done = mbist_done;
+
+    prev_host_valid = host_valid;
+    prev_host_ready = host_ready;
+    prev_host_desc = host_desc;
+    prev_host_tag = host_tag;
+
+    // completions due now
+    while (due[int'(cycle % DUE_SLOTS)].size() > 0)
+      cpl_queue.push_back(due[int'(cycle % DUE_SLOTS)].pop_front());
+  endtask
+
+  always @(negedge clk)
+    step();
+
+  // apb side checks
+  always @(negedge pclk) begin
+    if (!presetn)
+      presetn_low_cycles++;
+    else
+      presetn_low_cycles = 0;
+    if (presetn_low_cycles >= 4 && apb_pready)
+      fail("apb_pready high while presetn is low");
+  end
+
+  // clocks
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+      period_ns = 0.909;
+    clk_high_ns = real'(int'(period_ns * 500.0)) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    forever begin
+      #(clk_low_ns);
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #5.0;
+      pclk = !pclk;
+    end
+  end
+
+  // apb master
+  bit apb_back_to_back = 1'b0;
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int waits);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    while (apb_pready !== 1'b1) begin
+      @(negedge pclk);
+      waits++;
+      if (waits > 100)
+        fatal($sformatf("apb access to 0x%03x never completed", addr));
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(posedge pclk);
+    if (!apb_back_to_back) begin
+      @(negedge pclk);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, output bit error);
+    int waits;
+    apb_access(1'b0, addr, 32'h0, data, error, waits);
+    if (waits != 0)
+      fail($sformatf("apb read of 0x%03x took %0d wait states", addr, waits));
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data, output bit error);
+    logic [31:0] unused;
+    int waits;
+    apb_access(1'b1, addr, data, unused, error, waits);
+    if (waits != 0)
+      fail($sformatf("apb write of 0x%03x took %0d wait states", addr, waits));
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value,
+                             input string name);
+    logic [31:0] data;
+    bit error;
+    apb_read(addr, data, error);
+    if (error)
+      fail($sformatf("read of %s gave pslverr", name));
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s read 0x%08x, expected 0x%08x under mask 0x%08x", name, data, value, mask));
+  endtask
+
+  task automatic expect_write(input logic [11:0] addr, input logic [31:0] data, input bit error_expected,
+                              input string name);
+    bit error;
+    apb_write(addr, data, error);
+    if (error != error_expected)
+      fail($sformatf("write of 0x%08x to %s gave pslverr %0b, expected %0b", data, name, error,
+                     error_expected));
+  endtask
+
+  // core-domain status lags by up to three pclk cycles
+  task automatic settle();
+    repeat (5) @(posedge pclk);
+  endtask
+
+  task automatic check_status(input bit ready, input bit core_reset, input bit in_bist);
+    logic [31:0] value;
+    value = {27'h0, in_bist, 1'b0, drop_sticky, core_reset, ready};
+    expect_read(REG_STATUS, 32'h1f, value, "STATUS");
+  endtask
+
+  task automatic check_outstanding_window();
+    logic [31:0] data;
+    bit error;
+    int low;
+    int high;
+    apb_read(REG_OUTSTANDING, data, error);
+    low = TAGS;
+    high = 0;
+    foreach (outstanding_history[i]) begin
+      if (outstanding_history[i] < low)
+        low = outstanding_history[i];
+      if (outstanding_history[i] > high)
+        high = outstanding_history[i];
+    end
+    if (error || int'(data[9:0]) < low - 2 || int'(data[9:0]) > high + 3)
+      fail($sformatf("OUTSTANDING read %0d, the ports saw %0d to %0d in the last 64 cycles",
+                     data[9:0], low, high));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // resets and mode changes
+  task automatic start_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    judge = 1'b0;
+    model.reset();
+    wait_cycles(12);
+    judge = 1'b1;
+    closed = 1'b1;
+    release_cycle = -1;
+    grace_until = cycle;
+    wait_cycles(8);
+    #(0.37 * period_ns);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    wait (presetn_low_cycles >= 6);
+    @(posedge pclk);
+    #2.7;
+    presetn = 1'b1;
+    wait_open(1000);
+  endtask
+
+  task automatic wait_open(int limit);
+    int waited;
+    waited = 0;
+    while (closed && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (closed)
+      fatal($sformatf("ports still closed %0d cycles after release", limit));
+  endtask
+
+  task automatic flush_host();
+    foreach (due[i])
+      due[i].delete();
+    cpl_queue.delete();
+    held.delete();
+    inject.delete();
+    cpl_flush = 1'b1;
+    drop_sticky = 1'b0;
+  endtask
+
+  task automatic core_reset_assert();
+    @(posedge clk);
+    #(0.37 * period_ns);
+    rst_n = 1'b0;
+    cpl_open = 1'b0;
+    closed = 1'b1;
+    release_cycle = -1;
+    grace_until = cycle + 4;
+    model.reset();
+    flush_host();
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(0.61 * period_ns);
+    rst_n = 1'b1;
+    if (!mbist_mode)
+      release_cycle = cycle;
+  endtask
+
+  task automatic bist_enter();
+    @(posedge clk);
+    #(0.23 * period_ns);
+    mbist_mode = 1'b1;
+    cpl_open = 1'b0;
+    closed = 1'b1;
+    release_cycle = -1;
+    grace_until = cycle + 4;
+    model.reset();
+    flush_host();
+  endtask
+
+  task automatic bist_exit();
+    @(posedge clk);
+    #(0.23 * period_ns);
+    mbist_mode = 1'b0;
+    if (rst_n)
+      release_cycle = cycle;
+  endtask
+
+  task automatic apb_reset_pulse(int low_cycles);
+    @(posedge pclk);
+    #3.3;
+    presetn = 1'b0;
+    repeat (low_cycles) @(posedge pclk);
+    #3.9;
+    presetn = 1'b1;
+  endtask
+
+  // an access in the first pclk cycle after presetn rises must wait for the synchronized reset
+  task automatic apb_first_access();
+    logic [31:0] data;
+    bit error;
+    int waits;
+    apb_access(1'b0, REG_ID, 32'h0, data, error, waits);
+    if (waits == 0)
+      fail("apb access completed in the first cycle after presetn rose");
+    if (error || data != ID_VALUE)
+      fail($sformatf("first access after presetn read ID 0x%08x pslverr %0b", data, error));
+  endtask
+
+  // traffic helpers
+  task automatic drain(int limit);
+    int waited;
+    src_mode = SRC_OFF;
+    cpl_auto = 1'b1;
+    cpl_min = 0;
+    cpl_max = 4;
+    host_mode = HOST_HIGH;
+    while (held.size() > 0)
+      inject.push_back(held.pop_front());
+    waited = 0;
+    while ((model.outstanding > 0 || rx_valid) && waited < limit) begin
+      @(posedge clk);
+      while (held.size() > 0)
+        inject.push_back(held.pop_front());
+      waited++;
+    end
+    if (model.outstanding > 0)
+      fail($sformatf("drain: %0d operations never completed, %0d of them never issued",
+                     model.outstanding, model.waiting()));
+    wait_cycles(20);
+  endtask
+
+  task automatic end_checks();
+    drain(4000);
+    settle();
+    expect_read(REG_OUTSTANDING, 32'h3ff, 32'h0, "OUTSTANDING");
+    check_status(1'b1, 1'b0, 1'b0);
+    expect_read(REG_DROP_COUNT, 32'hffff, model.drop_count(), "DROP_COUNT");
+    $display("run %s: %0d accepted, %0d issued, %0d completed, %0d dropped, %0d issued after waiting",
+             test_name, model.accepted_total, model.issued_total, model.completed_total, model.drops,
+             woken_issues);
+    $display("run %s: largest bucket count %0d, largest unissued in one slice %0d",
+             test_name, model.max_bucket_count, model.max_slice_unissued);
+  endtask
+
+  // every listed bucket must be at zero: a lone arrival issues at once
+  task automatic probe_zero(int hashes[$]);
+    int first;
+    int late;
+    int unique_hashes[$];
+    unique_hashes = hashes.unique();
+    first = model.ops.size();
+    cpl_auto = 1'b0;
+    host_mode = HOST_HIGH;
+    foreach (unique_hashes[i])
+      script.push_back(line_address(unique_hashes[i], random32()));
+    src_mode = SRC_SCRIPT;
+    wait_cycles(unique_hashes.size() + 60);
+    late = 0;
+    for (int i = first; i < model.ops.size(); i++) begin
+      if (model.ops[i].issued < 0 || model.ops[i].issued - model.ops[i].accepted > 2 * LATENCY)
+        late++;
+    end
+    if (model.ops.size() - first != unique_hashes.size())
+      fail($sformatf("zero probe: %0d of %0d arrivals taken", model.ops.size() - first,
+                     unique_hashes.size()));
+    if (late > 0)
+      fail($sformatf("zero probe: %0d of %0d buckets did not issue at once, so a counter is not zero",
+                     late, unique_hashes.size()));
+    drain(1000);
+  endtask
+
+  // one bucket, no completions: the slice takes its credits and the receive stage fills
+  task automatic credit_probe(int slice);
+    int first;
+    int accepted;
+    logic [63:0] addr;
+    first = model.accepted_total;
+    addr = line_address(make_hash(slice, random_below(4), random_below(8), random_below(128)), random32());
+    cpl_auto = 1'b0;
+    host_mode = HOST_HIGH;
+    repeat (WAIT_DEPTH + 8)
+      script.push_back(addr);
+    src_mode = SRC_SCRIPT;
+    wait_cycles(20);
+    while (cycle - last_rx_fire < 100)
+      @(posedge clk);
+    accepted = model.accepted_total - first;
+    $display("run %s: slice %0d took %0d arrivals to one bucket before rx_ready stayed low",
+             test_name, slice, accepted);
+    if (accepted != WAIT_DEPTH + 3)
+      fail($sformatf("slice %0d took %0d arrivals to one bucket, expected %0d (credits plus one issued plus two receive entries)",
+                     slice, accepted, WAIT_DEPTH + 3));
+    if (rx_ready)
+      fail("rx_ready high with the slice out of credits and the receive stage full");
+    if (model.issued_total == 0 || model.at_host != 1)
+      fail($sformatf("%0d operations at the host during the credit probe, expected 1", model.at_host));
+
+    // keep the bucket full while it drains, so every wait-buffer entry is reused in a new order
+    cpl_auto = 1'b1;
+    cpl_min = 0;
+    cpl_max = 2;
+    while (held.size() > 0)
+      inject.push_back(held.pop_front());
+    repeat (3 * WAIT_DEPTH)
+      script.push_back(addr);
+    wait (script.size() == 0);
+    drain(4000);
+  endtask
+
+  task automatic apb_stop(bit value);
+    if (!value)
+      stop_from = -1;
+    expect_write(REG_CTRL, {31'h0, value}, 1'b0, "CTRL");
+    if (value)
+      stop_from = cycle + 12;
+  endtask
+
+  task automatic wait_outstanding_zero(int limit_reads);
+    logic [31:0] data;
+    bit error;
+    int reads;
+    reads = 0;
+    data = 32'hffff_ffff;
+    while (data[9:0] != 0 && reads < limit_reads) begin
+      apb_read(REG_OUTSTANDING, data, error);
+      reads++;
+    end
+    if (data[9:0] != 0)
+      fail($sformatf("OUTSTANDING still %0d after %0d reads", data[9:0], reads));
+  endtask
+
+  // a tag that the model holds neither at the host nor recently freed
+  function automatic int idle_tag();
+    int tag;
+    tag = random_below(TAGS);
+    while (model.tag_op[tag] >= 0)
+      tag = (tag + 1) % TAGS;
+    return tag;
+  endfunction
+
+  task automatic begin_figures();
+    window_on = 1'b1;
+    window_issues = 0;
+    window_cycles = 0;
+    window_outstanding = 0;
+    model.measuring = 1'b1;
+    latency_on = 1'b1;
+  endtask
+
+  task automatic end_figures();
+    window_on = 1'b0;
+    model.measuring = 1'b0;
+    latency_on = 1'b0;
+  endtask
+
+  function automatic string fixed2(real value);
+    return $sformatf("%0d.%02d", int'($floor(value)), int'($floor(value * 100.0)) % 100);
+  endfunction
+
+  // runs
+  task automatic run_workload();
+    real rate;
+    real false_pct;
+    real conflict_pct;
+    real mean_outstanding;
+
+    // peak port rate of 0.91 arrivals a cycle, tags plentiful: latency
+    src_mode = SRC_UNIFORM;
+    src_gap_pct = 9;
+    host_mode = HOST_BURSTY;
+    cpl_auto = 1'b1;
+    cpl_min = 200;
+    cpl_max = 320;
+    wait_cycles(600);
+    latency_on = 1'b1;
+    wait_cycles(2000);
+    latency_on = 1'b0;
+    $display("run workload: latency %0d to %0d cycles over %0d operations, %0d skipped for a busy bucket, %0d for a bank stall, %0d for few tags or credits, %0d for a host stall",
+             latency_min, latency_max, latency_samples, skipped_busy, skipped_stall, skipped_scarce, skipped_host);
+
+    // an arrival offered every cycle and a host round trip that keeps 512 operations outstanding
+    src_gap_pct = 0;
+    cpl_min = 450;
+    cpl_max = 570;
+    wait_cycles(800);
+    begin_figures();
+    latency_on = 1'b0;
+    wait_cycles(2500);
+    end_figures();
+    rate = 1000.0 * window_issues / window_cycles;
+    false_pct = model.measured_arrivals > 0 ? 100.0 * model.measured_false / model.measured_arrivals : 100.0;
+    conflict_pct = model.measured_arrivals > 0 ? 100.0 * model.measured_conflicts / model.measured_arrivals : 100.0;
+    mean_outstanding = real'(window_outstanding) / window_cycles;
+    $display("run workload: %0d issued in %0d cycles, %0d arrivals, %0d waited, %0d of them behind another line",
+             window_issues, window_cycles, model.measured_arrivals, model.measured_conflicts,
+             model.measured_false);
+
+    $display("FIGURE ops_per_kcycle %s", fixed2(rate));
+    $display("FIGURE latency_cycles %0d", latency_max);
+    $display("FIGURE false_conflict_pct %s", fixed2(false_pct));
+    $display("FIGURE latency_samples %0d", latency_samples);
+    $display("FIGURE outstanding_mean %s", fixed2(mean_outstanding));
+    if (rate < 910.0)
+      fail($sformatf("sustained rate %s operations per 1000 cycles, below 910", fixed2(rate)));
+    if (false_pct > 3.99)
+      fail($sformatf("false conflicts %s%%, above 3.99%%", fixed2(false_pct)));
+    if (mean_outstanding < 490.0)
+      fail($sformatf("only %s operations outstanding on average in the loaded window", fixed2(mean_outstanding)));
+    if (latency_samples < 500)
+      fail($sformatf("only %0d operations qualified for the latency figure", latency_samples));
+    if (conflict_pct < 1.0)
+      fail("fewer than 1% of arrivals found their bucket busy, so the workload is not loaded");
+    end_checks();
+  endtask
+
+  task automatic run_hot();
+    logic [63:0] line;
+    int hash;
+    int hot_hashes[$];
+
+    // one line
+    line = {random32(), random32()};
+    repeat (48)
+      script.push_back(line);
+    src_mode = SRC_SCRIPT;
+    cpl_auto = 1'b1;
+    cpl_min = 0;
+    cpl_max = 30;
+    wait (script.size() == 0);
+    drain(3000);
+
+    // eight lines sharing one bucket
+    hash = random_below(BUCKETS);
+    hot_lines.delete();
+    for (int i = 0; i < 8; i++)
+      hot_lines.push_back(line_address(hash, random32()));
+    repeat (64)
+      script.push_back(hot_lines[random_below(8)]);
+    src_mode = SRC_SCRIPT;
+    cpl_min = 0;
+    cpl_max = 12;
+    wait (script.size() == 0);
+    drain(3000);
+
+    // two busy buckets in every slice share its wait buffer, so entries free out of order
+    hot_lines.delete();
+    for (int b = 0; b < 2 * SLICES; b++)
+      hot_lines.push_back(line_address(make_hash(b % SLICES, random_below(4), random_below(8), random_below(128)),
+                                       random32()));
+    repeat (6 * WAIT_DEPTH)
+      script.push_back(hot_lines[random_below(2 * SLICES)]);
+    src_mode = SRC_SCRIPT;
+    cpl_min = 0;
+    cpl_max = 20;
+    wait (script.size() == 0);
+    drain(4000);
+
+    // twelve busy buckets over every slice wake waiters in most cycles
+    hot_lines.delete();
+    for (int b = 0; b < 12; b++) begin
+      hash = make_hash(b % 4, (b / 4) % 4, random_below(8), random_below(128));
+      hot_hashes.push_back(hash);
+      for (int i = 0; i < 3; i++)
+        hot_lines.push_back(line_address(hash, random32()));
+    end
+    src_mode = SRC_HOT;
+    hot_pct = 50;
+    cpl_min = 0;
+    cpl_max = 4;
+    woken_issues = 0;
+    latency_on = 1'b1;
+    wait_cycles(3000);
+    latency_on = 1'b0;
+    $display("run hot: %0d woken issues in 3000 cycles", woken_issues);
+    $display("FIGURE wake_latency_cycles %0d", latency_max);
+    $display("FIGURE wake_latency_samples %0d", latency_samples);
+    if (latency_samples < 100)
+      fail($sformatf("only %0d operations qualified for the latency check under wakes", latency_samples));
+    if (woken_issues < 1000)
+      fail($sformatf("only %0d woken issues, too few to load the merge", woken_issues));
+    drain(3000);
+    probe_zero(hot_hashes);
+    end_checks();
+  endtask
+
+  task automatic run_bank();
+    logic [63:0] line;
+    int hash;
+    int probe[$];
+    int row;
+    int slice;
+    int bank;
+
+    // one counter on consecutive cycles
+    line = {random32(), random32()};
+    probe.push_back(line_hash(line));
+    repeat (20)
+      script.push_back(line);
+    src_mode = SRC_SCRIPT;
+    cpl_auto = 1'b1;
+    cpl_min = 0;
+    cpl_max = 0;
+    wait (script.size() == 0);
+    drain(2000);
+
+    // the same counter on consecutive cycles in every slice and bank
+    for (int pair = 0; pair < SLICES * BANKS; pair++) begin
+      hash = make_hash(pair % SLICES, pair / SLICES, random_below(8), random_below(128));
+      probe.push_back(hash);
+      line = line_address(hash, random32());
+      repeat (4)
+        script.push_back(line);
+    end
+    src_mode = SRC_SCRIPT;
+    wait (script.size() == 0);
+    drain(2000);
+
+    // lanes of one row, then rows of one lane, back to back
+    slice = random_below(4);
+    bank = random_below(4);
+    row = random_below(128);
+    for (int round = 0; round < 3; round++) begin
+      for (int lane = 0; lane < 8; lane++)
+        script.push_back(line_address(make_hash(slice, bank, lane, row), 32'h100 + lane));
+      for (int r = 0; r < 8; r++)
+        script.push_back(line_address(make_hash(slice, bank, 3, (row + r) % 128), 32'h200 + r));
+    end
+    for (int lane = 0; lane < 8; lane++)
+      probe.push_back(make_hash(slice, bank, lane, row));
+    for (int r = 0; r < 8; r++)
+      probe.push_back(make_hash(slice, bank, 3, (row + r) % 128));
+    src_mode = SRC_SCRIPT;
+    cpl_min = 0;
+    cpl_max = 2;
+    wait (script.size() == 0);
+    drain(2000);
+
+    // arrivals and completions of two counters of one bank in every alignment
+    hot_lines.delete();
+    hash = make_hash(slice, bank, 5, row);
+    hot_lines.push_back(line_address(hash, 32'h300));
+    hot_lines.push_back(line_address(make_hash(slice, bank, 5, (row + 1) % 128), 32'h301));
+    src_mode = SRC_HOT;
+    hot_pct = 60;
+    src_gap_pct = 40;
+    cpl_min = 0;
+    cpl_max = 3;
+    wait_cycles(600);
+    src_gap_pct = 0;
+    drain(2000);
+    probe_zero(probe);
+
+    // every arrival and completion on bank 0 of slice 0
+    src_mode = SRC_BANK;
+    cpl_min = 0;
+    cpl_max = 8;
+    rx_blocked_cycles = 0;
+    wait_cycles(1500);
+    $display("run bank: receive port held for %0d of 1500 cycles, %0d accepted", rx_blocked_cycles,
+             model.accepted_total);
+    $display("FIGURE bank_blocked_cycles %0d", rx_blocked_cycles);
+    if (rx_blocked_cycles < 300)
+      fail("forced bank traffic did not hold the receive port, so the bank stall was not reached");
+    drain(4000);
+    credit_probe(0);
+    end_checks();
+  endtask
+
+  task automatic run_backpressure();
+    int accepted;
+    hot_lines.delete();
+    for (int i = 0; i < 4; i++)
+      hot_lines.push_back({random32(), random32()});
+    src_mode = SRC_HOT;
+    hot_pct = 20;
+    src_gap_pct = 30;
+    src_withdraw_pct = 10;
+    host_mode = HOST_RANDOM;
+    host_ready_pct = 50;
+    cpl_auto = 1'b1;
+    cpl_min = 0;
+    cpl_max = 100;
+    wait_cycles(1500);
+
+    // host held low
+    src_gap_pct = 0;
+    src_withdraw_pct = 0;
+    host_mode = HOST_LOW;
+    accepted = model.accepted_total;
+    wait_cycles(500);
+    $display("run backpressure: %0d accepted while the host was held low for 500 cycles",
+             model.accepted_total - accepted);
+    if (cycle - last_rx_fire < 100)
+      fail("arrivals still taken after 400 cycles of host stall, so credits did not run out");
+    if (cycle - last_host_fire < 498)
+      fail("an operation left while host_ready was low");
+
+    // host ready toggling
+    host_mode = HOST_TOGGLE;
+    src_gap_pct = 20;
+    wait_cycles(800);
+    host_mode = HOST_RANDOM;
+    host_ready_pct = 10;
+    wait_cycles(800);
+    end_checks();
+  endtask
+
+  task automatic run_exhaust();
+    int first;
+    src_mode = SRC_SCRIPT;
+    cpl_auto = 1'b0;
+    host_mode = HOST_HIGH;
+    first = model.accepted_total;
+    for (int i = 0; i < TAGS + 8; i++)
+      script.push_back({40'h0, 14'(i), 8'h00} | 64'(random32() & 8'hff));
+    wait_cycles(TAGS + 20);
+    while (cycle - last_rx_fire < 200)
+      @(posedge clk);
+    $display("run exhaust: %0d arrivals taken, %0d at the host", model.accepted_total - first, model.at_host);
+    if (model.accepted_total - first != TAGS + 2)
+      fail($sformatf("%0d arrivals taken with every tag in use, expected %0d (tags plus two receive entries)",
+                     model.accepted_total - first, TAGS + 2));
+    if (model.at_host != TAGS)
+      fail($sformatf("%0d operations at the host, expected all %0d tags", model.at_host, TAGS));
+    if (rx_ready)
+      fail("rx_ready high with every tag in use");
+    settle();
+    expect_read(REG_OUTSTANDING, 32'h3ff, TAGS, "OUTSTANDING");
+
+    // one completion frees exactly one tag
+    first = model.accepted_total;
+    inject.push_back(held[0]);
+    held.delete(0);
+    wait_cycles(100);
+    if (model.accepted_total - first != 1)
+      fail($sformatf("one completion let %0d arrivals in", model.accepted_total - first));
+
+    // the rest in random order
+    held.shuffle();
+    while (held.size() > 0)
+      inject.push_back(held.pop_front());
+    drain(3000);
+    script.delete();
+
+    // every tag has been at the host and completed, so a second completion of each is dropped
+    first = model.drops;
+    for (int t = 0; t < TAGS; t++)
+      inject.push_back(t);
+    wait_cycles(TAGS + 20);
+    if (model.drops - first != TAGS)
+      fail($sformatf("%0d of %0d repeated completions dropped", model.drops - first, TAGS));
+    settle();
+    expect_read(REG_DROP_COUNT, 32'hffff, model.drop_count(), "DROP_COUNT after repeated completions");
+    check_status(1'b1, 1'b0, 1'b0);
+    credit_probe(2);
+    end_checks();
+  endtask
+
+  task automatic run_completions();
+    int known[TAGS];
+    int free_tag;
+    int first;
+    int waiter;
+    int holder_tag;
+    int position;
+    logic [63:0] holder_line;
+    int drops;
+
+    // free tag
+    cpl_auto = 1'b0;
+    inject.push_back(9'h1a5);
+    wait_cycles(10);
+    if (model.drops != 1)
+      fail("completion of a free tag was not dropped");
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    expect_read(REG_DROP_COUNT, 32'hffff, 1, "DROP_COUNT");
+    expect_write(REG_STATUS, 32'h4, 1'b0, "STATUS");
+    drop_sticky = 1'b0;
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    expect_read(REG_DROP_COUNT, 32'hffff, 1, "DROP_COUNT");
+
+    // allocated but waiting: 511 tags at the host leave one tag, which the waiter must hold
+    src_mode = SRC_SCRIPT;
+    host_mode = HOST_HIGH;
+    first = model.ops.size();
+    for (int i = 0; i < TAGS - 1; i++)
+      script.push_back({40'h0, 14'(i), 8'h00});
+    wait_cycles(TAGS + 40);
+    if (model.at_host != TAGS - 1)
+      fail($sformatf("%0d of %0d operations reached the host", model.at_host, TAGS - 1));
+    foreach (known[t])
+      known[t] = 0;
+    foreach (held[i])
+      known[held[i]] = 1;
+    free_tag = -1;
+    foreach (known[t])
+      if (!known[t])
+        free_tag = t;
+    holder_line = 64'h0;
+    holder_tag = model.ops[first].tag;
+    script.push_back(holder_line | 64'h40);
+    waiter = model.ops.size();
+    wait_cycles(40);
+    if (model.ops.size() != waiter + 1 || model.ops[waiter].issued >= 0)
+      fail("the waiting arrival was not taken or did not wait");
+    drops = model.drops;
+    inject.push_back(free_tag);
+    wait_cycles(60);
+    if (model.drops != drops + 1)
+      fail($sformatf("completion of waiting tag %0d was not dropped", free_tag));
+    if (model.ops[waiter].issued >= 0)
+      fail("a dropped completion let the waiter issue");
+
+    // the holder completes and the waiter leaves with the last tag
+    position = -1;
+    foreach (held[i])
+      if (held[i] == holder_tag)
+        position = i;
+    if (position >= 0)
+      held.delete(position);
+    inject.push_back(holder_tag);
+    wait_cycles(40);
+    if (model.ops[waiter].issued < 0)
+      fail("waiter did not issue after its bucket completed");
+    else if (model.ops[waiter].tag != free_tag)
+      fail($sformatf("waiter issued with tag %0d, the only free tag was %0d", model.ops[waiter].tag, free_tag));
+
+    // duplicate
+    drops = model.drops;
+    inject.push_back(holder_tag);
+    wait_cycles(10);
+    if (model.drops != drops + 1)
+      fail("a second completion of one tag was not dropped");
+    drain(3000);
+
+    // offered to the host but not taken, then taken in the completion's cycle
+    host_mode = HOST_LOW;
+    cpl_auto = 1'b0;
+    script.push_back({random32(), random32()});
+    src_mode = SRC_SCRIPT;
+    wait (host_valid);
+    wait_cycles(4);
+    drops = model.drops;
+    inject.push_back(int'(host_tag));
+    wait_cycles(10);
+    if (model.drops != drops + 1)
+      fail("completion of a tag waiting at the host port was not dropped");
+    same_cycle_request = 1'b1;
+    wait_cycles(10);
+    if (same_cycle_request || model.drops != drops + 2)
+      fail("completion in the cycle of the host transfer was not dropped");
+    if (model.at_host != 1)
+      fail("the operation did not reach the host");
+    host_mode = HOST_HIGH;
+    drain(1000);
+
+    // back to back drops
+    drops = model.drops;
+    for (int i = 0; i < 300; i++)
+      inject.push_back(random_below(TAGS));
+    wait_cycles(320);
+    if (model.drops != drops + 300)
+      fail($sformatf("%0d of 300 completions of free tags dropped", model.drops - drops));
+    settle();
+    expect_read(REG_DROP_COUNT, 32'hffff, model.drop_count(), "DROP_COUNT");
+    check_status(1'b1, 1'b0, 1'b0);
+
+    // traffic continues with random tags thrown in
+    src_mode = SRC_HOT;
+    hot_lines.delete();
+    for (int i = 0; i < 4; i++)
+      hot_lines.push_back({random32(), random32()});
+    hot_pct = 10;
+    cpl_auto = 1'b1;
+    cpl_min = 5;
+    cpl_max = 60;
+    for (int i = 0; i < 20; i++) begin
+      wait_cycles(50);
+      inject.push_back(idle_tag());
+    end
+    end_checks();
+    $display("FIGURE drops %0d", model.drops);
+  endtask
+
+  task automatic run_apb();
+    logic [31:0] data;
+    bit error;
+    logic [11:0] unmapped[$];
+
+    // reset values
+    expect_read(REG_ID, 32'hffff_ffff, ID_VALUE, "ID");
+    expect_read(REG_CTRL, 32'h1, 32'h0, "CTRL");
+    check_status(1'b1, 1'b0, 1'b0);
+    expect_read(REG_OUTSTANDING, 32'h3ff, 32'h0, "OUTSTANDING");
+    expect_read(REG_DROP_COUNT, 32'hffff, 32'h0, "DROP_COUNT");
+    apb_read(REG_MBIST_CTRL, data, error);
+    if (error)
+      fail("read of MBIST_CTRL gave pslverr");
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h0, "MBIST_STATUS");
+    expect_read(REG_MBIST_FAIL, 32'h7ffff, 32'h0, "MBIST_FAIL");
+
+    // low address bits are ignored
+    expect_read(12'h001, 32'hffff_ffff, ID_VALUE, "ID at 0x001");
+    expect_read(12'h002, 32'hffff_ffff, ID_VALUE, "ID at 0x002");
+    expect_read(12'h003, 32'hffff_ffff, ID_VALUE, "ID at 0x003");
+    expect_read(12'h007, 32'h1, 32'h0, "CTRL at 0x007");
+
+    // unmapped addresses
+    unmapped = '{12'h020, 12'h024, 12'h03c, 12'h100, 12'h400, 12'h800, 12'hffc};
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], data, error);
+      if (!error || data != 0)
+        fail($sformatf("read of unmapped 0x%03x gave 0x%08x pslverr %0b", unmapped[i], data, error));
+      expect_write(unmapped[i], 32'hffff_ffff, 1'b1, $sformatf("unmapped 0x%03x", unmapped[i]));
+    end
+
+    // read-only registers take writes without error or effect
+    expect_write(REG_ID, 32'h0, 1'b0, "ID");
+    expect_write(REG_OUTSTANDING, 32'h3ff, 1'b0, "OUTSTANDING");
+    expect_write(REG_DROP_COUNT, 32'hffff, 1'b0, "DROP_COUNT");
+    expect_write(REG_MBIST_STATUS, 32'h7, 1'b0, "MBIST_STATUS");
+    expect_write(REG_MBIST_FAIL, 32'h7ffff, 1'b0, "MBIST_FAIL");
+    expect_read(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after write");
+    expect_read(REG_OUTSTANDING, 32'h3ff, 32'h0, "OUTSTANDING after write");
+    expect_read(REG_DROP_COUNT, 32'hffff, 32'h0, "DROP_COUNT after write");
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h0, "MBIST_STATUS after write");
+    expect_read(REG_MBIST_FAIL, 32'h7ffff, 32'h0, "MBIST_FAIL after write");
+    expect_read(REG_CTRL, 32'h1, 32'h0, "CTRL after writes elsewhere");
+
+    // bist start outside bist mode
+    expect_write(REG_MBIST_CTRL, 32'h1, 1'b1, "MBIST_CTRL.START outside bist mode");
+    expect_write(REG_MBIST_CTRL, 32'h0, 1'b0, "MBIST_CTRL with START clear");
+    settle();
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h0, "MBIST_STATUS after refused start");
+
+    // status writes do not touch READY
+    expect_write(REG_STATUS, 32'hffff_ffff, 1'b0, "STATUS");
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+
+    // back to back reads under traffic
+    src_mode = SRC_UNIFORM;
+    host_mode = HOST_RANDOM;
+    host_ready_pct = 90;
+    cpl_auto = 1'b1;
+    cpl_min = 20;
+    cpl_max = 300;
+    wait_cycles(400);
+    apb_back_to_back = 1'b1;
+    for (int i = 0; i < 12; i++) begin
+      check_outstanding_window();
+      expect_read(REG_ID, 32'hffff_ffff, ID_VALUE, "ID under traffic");
+    end
+    apb_back_to_back = 1'b0;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+
+    // stop and restart the receive port
+    expect_write(REG_CTRL, 32'hffff_fffe, 1'b0, "CTRL");
+    expect_read(REG_CTRL, 32'h1, 32'h0, "CTRL with STOP clear");
+    apb_stop(1'b1);
+    expect_read(REG_CTRL, 32'h1, 32'h1, "CTRL with STOP set");
+    wait_outstanding_zero(200);
+    if (model.outstanding != 0)
+      fail($sformatf("OUTSTANDING read 0 with %0d accepted operations not completed", model.outstanding));
+    apb_stop(1'b0);
+    wait_cycles(100);
+    if (cycle - last_rx_fire > 20)
+      fail("arrivals did not resume after CTRL.STOP was cleared");
+    for (int i = 0; i < 8; i++)
+      check_outstanding_window();
+    end_checks();
+  endtask
+
+  task automatic run_core_reset();
+    int stale;
+    longint reset_cycle;
+    hot_lines.delete();
+    for (int i = 0; i < 8; i++)
+      hot_lines.push_back({random32(), random32()});
+    src_mode = SRC_HOT;
+    hot_pct = 10;
+    host_mode = HOST_RANDOM;
+    host_ready_pct = 95;
+    cpl_auto = 1'b1;
+    cpl_min = 10;
+    cpl_max = 80;
+    wait_cycles(500);
+
+    // one sticky clear, an odd count of toggles
+    inject.push_back(idle_tag());
+    wait_cycles(20);
+    expect_write(REG_STATUS, 32'h4, 1'b0, "STATUS");
+    drop_sticky = 1'b0;
+
+    // drain with STOP, then reset
+    apb_stop(1'b1);
+    wait_outstanding_zero(200);
+    if (model.outstanding != 0)
+      fail($sformatf("OUTSTANDING read 0 with %0d accepted operations not completed", model.outstanding));
+    stale = model.ops[model.ops.size() - 1].tag;
+    if (stale < 0)
+      stale = 5;
+    core_reset_assert();
+    reset_cycle = cycle;
+    wait_cycles(60);
+    check_status(1'b0, 1'b1, 1'b0);
+    expect_write(REG_CTRL, 32'h0, 1'b1, "CTRL during core reset");
+    expect_write(REG_STATUS, 32'h4, 1'b1, "STATUS during core reset");
+    expect_read(REG_CTRL, 32'h1, 32'h1, "CTRL after refused write");
+    inject.push_back(stale);
+    core_reset_release();
+    $display("run core_reset: rst_n held low for %0d cycles", cycle - reset_cycle);
+    expect_write(REG_CTRL, 32'h0, 1'b1, "CTRL right after core reset");
+    expect_read(REG_CTRL, 32'h1, 32'h1, "CTRL after refused write");
+    wait_open(1000);
+    wait_cycles(20);
+    if (model.drops != 1)
+      fail($sformatf("stale completion of tag %0d: %0d drops, expected 1", stale, model.drops));
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    expect_read(REG_DROP_COUNT, 32'hffff, 1, "DROP_COUNT after stale completion");
+    if (last_rx_fire > open_cycle)
+      fail("arrival taken after core reset while CTRL.STOP is still set");
+    apb_stop(1'b0);
+    wait_cycles(200);
+    if (cycle - last_rx_fire > 20)
+      fail("arrivals did not resume after the core reset");
+
+    // minimum-width reset in mid-traffic without draining, stale completion of a tag held at the host
+    stale = -1;
+    foreach (model.tag_op[t])
+      if (stale < 0 && model.tag_op[t] >= 0)
+        stale = t;
+    if (stale < 0)
+      fail("no operation at the host before the mid-traffic reset");
+    core_reset_assert();
+    wait_cycles(2);
+    core_reset_release();
+    inject.push_back(stale);
+    wait_open(1000);
+    wait_cycles(20);
+    if (model.drops != 1)
+      fail($sformatf("stale completion of tag %0d after a mid-traffic reset: %0d drops, expected 1",
+                     stale, model.drops));
+    wait_cycles(800);
+    drain(3000);
+    credit_probe(1);
+    end_checks();
+  endtask
+
+  task automatic make_drop();
+    int drops;
+    drops = model.drops;
+    inject.push_back(idle_tag());
+    wait_cycles(10);
+    if (model.drops != drops + 1)
+      fail("completion of an idle tag was not dropped");
+  endtask
+
+  task automatic clear_drop();
+    expect_write(REG_STATUS, 32'h4, 1'b0, "STATUS");
+    drop_sticky = 1'b0;
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_apb_reset();
+    int accepted;
+    hot_lines.delete();
+    for (int i = 0; i < 8; i++)
+      hot_lines.push_back({random32(), random32()});
+    src_mode = SRC_HOT;
+    hot_pct = 10;
+    host_mode = HOST_RANDOM;
+    host_ready_pct = 90;
+    cpl_auto = 1'b1;
+    cpl_min = 10;
+    cpl_max = 60;
+    wait_cycles(300);
+
+    // one sticky clear behind the reset, and DROP set
+    drain(2000);
+    make_drop();
+    clear_drop();
+    make_drop();
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    src_mode = SRC_HOT;
+    host_mode = HOST_RANDOM;
+    wait_cycles(300);
+
+    // reset in mid-traffic, first access right after
+    apb_reset_pulse(4);
+    apb_first_access();
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    expect_read(REG_DROP_COUNT, 32'hffff, model.drop_count(), "DROP_COUNT after apb reset");
+    wait_cycles(300);
+
+    // three clears behind the second reset, and the port stopped: the reset clears STOP
+    drain(2000);
+    clear_drop();
+    make_drop();
+    clear_drop();
+    make_drop();
+    src_mode = SRC_HOT;
+    host_mode = HOST_RANDOM;
+    apb_stop(1'b1);
+    wait_cycles(300);
+    accepted = model.accepted_total;
+    stop_from = -1;
+    apb_reset_pulse(3);
+    apb_first_access();
+    expect_read(REG_CTRL, 32'h1, 32'h0, "CTRL after apb reset");
+    wait_cycles(100);
+    if (model.accepted_total == accepted)
+      fail("arrivals did not resume after the apb reset cleared CTRL.STOP");
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    expect_read(REG_DROP_COUNT, 32'hffff, model.drop_count(), "DROP_COUNT after apb reset");
+    wait_cycles(300);
+    end_checks();
+  endtask
+
+  // bist helpers
+  task automatic bist_start(bit by_pin);
+    if (by_pin) begin
+      @(negedge pclk);
+      mbist_start = 1'b1;
+      repeat (4) @(negedge pclk);
+      mbist_start = 1'b0;
+    end else begin
+      expect_write(REG_MBIST_CTRL, 32'h1, 1'b0, "MBIST_CTRL.START");
+    end
+  endtask
+
+  task automatic bist_run(input bit by_pin, input logic [MBIST_MACROS-1:0] expected, output int cycles,
+                          input string name);
+    logic [31:0] data;
+    bit error;
+    longint started;
+    int polls;
+    done_rise = -1;
+    bist_start(by_pin);
+    started = cycle;
+
+    // busy must show, then clear
+    polls = 0;
+    data = 0;
+    while (!data[0] && polls < 10) begin
+      apb_read(REG_MBIST_STATUS, data, error);
+      polls++;
+    end
+    if (!data[0])
+      fail($sformatf("%s: MBIST_STATUS.BUSY never rose", name));
+    polls = 0;
+    while (data[0] && polls < 2000) begin
+      repeat (8) @(posedge pclk);
+      apb_read(REG_MBIST_STATUS, data, error);
+      polls++;
+    end
+    if (data[0])
+      fatal($sformatf("%s: bist still busy after %0d cycles", name, cycle - started));
+    cycles = done_rise >= 0 ? int'(done_rise - started) : int'(cycle - started);
+    settle();
+    expect_read(REG_MBIST_STATUS, 32'h7, {29'h0, expected != 0, 2'b10}, $sformatf("%s MBIST_STATUS", name));
+    expect_read(REG_MBIST_FAIL, 32'h7ffff, 32'(expected), $sformatf("%s MBIST_FAIL", name));
+    if (mbist_done !== 1'b1 || mbist_fail !== (expected != 0))
+      fail($sformatf("%s: pins done %0b fail %0b, expected 1 and %0b", name, mbist_done, mbist_fail,
+                     expected != 0));
+  endtask
+
+  task automatic check_no_bist_start(string name);
+    logic [31:0] data;
+    bit error;
+    for (int i = 0; i < 6; i++) begin
+      repeat (8) @(posedge pclk);
+      apb_read(REG_MBIST_STATUS, data, error);
+      if (data[0]) begin
+        fail($sformatf("bist started by itself after %s", name));
+        break;
+      end
+    end
+  endtask
+
+  task automatic run_mbist();
+    int cycles;
+    int first_cycles;
+    longint started;
+    int polls;
+    logic [31:0] data;
+    bit error;
+    int hashes[$];
+
+    src_mode = SRC_UNIFORM;
+    host_mode = HOST_RANDOM;
+    host_ready_pct = 90;
+    cpl_auto = 1'b1;
+    cpl_min = 20;
+    cpl_max = 200;
+    wait_cycles(400);
+
+    // entry in mid-traffic
+    bist_enter();
+    settle();
+    check_status(1'b0, 1'b0, 1'b1);
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h0, "MBIST_STATUS before bist");
+
+    // start by apb
+    bist_run(1'b0, '0, first_cycles, "bist by apb");
+    $display("FIGURE mbist_cycles %0d", first_cycles);
+    if (first_cycles > 10000)
+      fail($sformatf("bist took %0d cycles, above 10000", first_cycles));
+
+    // core reset with one apb start behind it
+    core_reset_assert();
+    wait_cycles(40);
+    expect_write(REG_MBIST_CTRL, 32'h1, 1'b1, "MBIST_CTRL.START during core reset");
+    core_reset_release();
+    check_no_bist_start("a core reset");
+    expect_read(REG_MBIST_STATUS, 32'h1, 32'h0, "MBIST_STATUS after core reset");
+
+    // start by pin
+    bist_run(1'b1, '0, cycles, "bist by pin");
+
+    // a core reset aborts a run
+    bist_start(1'b0);
+    wait_cycles(500);
+    core_reset_assert();
+    wait_cycles(20);
+    settle();
+    expect_read(REG_MBIST_STATUS, 32'h3, 32'h0, "MBIST_STATUS during a core reset that aborted a run");
+    core_reset_release();
+    check_no_bist_start("a core reset during a run");
+
+    // apb reset during a run: the run goes on and is not repeated
+    bist_start(1'b0);
+    started = cycle;
+    wait_cycles(1000);
+    apb_reset_pulse(4);
+    apb_first_access();
+    data = 32'h1;
+    polls = 0;
+    while (data[0] && polls < 100) begin
+      repeat (8) @(posedge pclk);
+      apb_read(REG_MBIST_STATUS, data, error);
+      polls++;
+    end
+    if (cycle - started > first_cycles + 400)
+      fail($sformatf("bist across an apb reset took %0d cycles, so it was restarted", cycle - started));
+    settle();
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h2, "MBIST_STATUS after a run across an apb reset");
+    expect_read(REG_MBIST_FAIL, 32'h7ffff, 32'h0, "MBIST_FAIL after a run across an apb reset");
+    check_no_bist_start("an apb reset during a run");
+
+    // apb reset after a finished run, with four apb starts and one pin start behind it
+    bist_run(1'b0, '0, cycles, "bist before apb reset");
+    apb_reset_pulse(4);
+    apb_first_access();
+    check_no_bist_start("an apb reset");
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h2, "MBIST_STATUS after apb reset");
+
+    // leave bist mode without a core reset: every counter must be zero again
+    bist_exit();
+    wait_open(1000);
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    hot_lines.delete();
+    for (int i = 0; i < 8; i++)
+      hot_lines.push_back({random32(), random32()});
+    src_mode = SRC_HOT;
+    hot_pct = 10;
+    host_mode = HOST_RANDOM;
+    host_ready_pct = 95;
+    cpl_min = 10;
+    cpl_max = 100;
+    wait_cycles(1500);
+    drain(3000);
+    for (int i = 0; i < 64; i++)
+      hashes.push_back(random_below(BUCKETS));
+    probe_zero(hashes);
+    credit_probe(3);
+    end_checks();
+  endtask
+
+  task automatic run_mbist_faults();
+    int cycles;
+    int index = 0;
+    string scope;
+    string macro;
+    string name;
+    bist_enter();
+    settle();
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int m = 0; m < MBIST_MACROS; m++) begin
+        if (kind == 1 && m < 2)
+          continue;
+        if (m < 3) begin
+          scope = "dut";
+          macro = m == 0 ? "u_desc_ram_0" : (m == 1 ? "u_desc_ram_1" : "u_tag_map");
+        end else begin
+          scope = $sformatf("u_slice_%0d", (m - 3) / 4);
+          macro = $sformatf("u_bank_%0d", (m - 3) % 4);
+        end
+        aou_fault_pkg::fault_scope = scope;
+        aou_fault_pkg::fault_macro = macro;
+        if (kind == 0) begin
+          aou_fault_pkg::fault_kind = m % 2 == 0 ? aou_fault_pkg::FAULT_DATA_STUCK_0
+                                                 : aou_fault_pkg::FAULT_DATA_STUCK_1;
+          aou_fault_pkg::fault_bit = m < 2 ? (37 * m + 5) % 128 : (13 * m + 3) % 64;
+        end else begin
+          aou_fault_pkg::fault_kind = aou_fault_pkg::FAULT_MASK_ALWAYS;
+          aou_fault_pkg::fault_bit = (11 * m + 1) % 64;
+        end
+        name = $sformatf("%s fault %0d in %s.%s bit %0d", kind == 0 ? "data" : "mask",
+                         aou_fault_pkg::fault_kind, scope, macro, aou_fault_pkg::fault_bit);
+        bist_run(1'b0, MBIST_MACROS'(1) << m, cycles, name);
+        index++;
+      end
+    end
+    aou_fault_pkg::fault_kind = aou_fault_pkg::FAULT_NONE;
+    aou_fault_pkg::fault_scope = "";
+    aou_fault_pkg::fault_macro = "";
+    bist_run(1'b0, '0, cycles, "bist with the faults removed");
+    $display("run mbist_faults: %0d faults, each on its own fail bit", index);
+    bist_exit();
+    wait_open(1000);
+  endtask
+
+  task automatic run_stress();
+    hot_lines.delete();
+    for (int i = 0; i < 16; i++)
+      hot_lines.push_back({random32(), random32()});
+    for (int phase = 0; phase < 6; phase++) begin
+      src_mode = SRC_HOT;
+      hot_pct = random_range(0, 60);
+      src_gap_pct = random_range(0, 40);
+      src_withdraw_pct = random_range(0, 10);
+      host_mode = HOST_RANDOM;
+      host_ready_pct = random_range(30, 100);
+      cpl_auto = 1'b1;
+      cpl_min = random_range(0, 20);
+      cpl_max = cpl_min + random_range(0, 400);
+      for (int i = 0; i < 4; i++) begin
+        wait_cycles(150);
+        inject.push_back(idle_tag());
+        check_outstanding_window();
+      end
+    end
+    src_gap_pct = 0;
+    src_withdraw_pct = 0;
+    end_checks();
+  endtask
+
+  // main
+  initial begin
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (64'(seed) * 64'hD1B5_4A32_D192_ED03);
+    void'(random32());
+    case (test_name)
+      "workload": cycle_limit = 12000;
+      "mbist": cycle_limit = 40000;
+      "mbist_faults": cycle_limit = 160000;
+      "completions": cycle_limit = 20000;
+      default: cycle_limit = 20000;
+    endcase
+    $display("run %s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    start_up();
+    case (test_name)
+      "workload": run_workload();
+      "hot": run_hot();
+      "bank": run_bank();
+      "backpressure": run_backpressure();
+      "exhaust": run_exhaust();
+      "completions": run_completions();
+      "apb": run_apb();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "mbist": run_mbist();
+      "mbist_faults": run_mbist_faults();
+      "stress": run_stress();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("run %s: %0d errors, last: %s", test_name, model.errors, model.last_error);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+  // time watchdog in case the core clock stops counting
+  initial begin
+    #(1.0e6);
+    fatal("time watchdog");
+  end
+
+endmodule
