@@ -32,8 +32,13 @@ set_output_delay {*}$core_clock -max 759 $top_outputs
 set_output_delay {*}$core_clock -min 0 $top_outputs
 
 # scan, 400 ps inside the slice as in shift
-# test_mode and scan_en stay free here, so that shift paths get hold repair
-set scan_inputs [get_ports {test_mode scan_en scan_in*}]
+# test_mode and scan_en stay free here, so that shift paths get hold repair.
+# both are static within a mode, so their trees into every SE pin get the whole core period
+set mode_inputs [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_clock -max 0 $mode_inputs
+set_input_delay {*}$core_clock -min 0 $mode_inputs
+
+set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$core_clock -max 509 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs

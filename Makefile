@@ -1,0 +1,47 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := ci
+
+THREADS ?= 8
+SIGNOFF ?= signoff
+LEVELS := aou_slice aou
+
+include flow/flow.mk
+include model/model.mk
+
+# function checks
+.PHONY: bench-% function-%
+bench-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/signoff/$*.bench
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$*.function
+
+# constraints and taps before routing
+.PHONY: early-aou_slice early-aou
+early-aou_slice: placed-odb-aou_slice
+	$(SIGNOFF) run signoff/aou_slice.toml --early build/aou_slice/placed.odb -j $(THREADS)
+
+early-aou: synth-aou
+	$(SIGNOFF) run signoff/aou.toml --early $(call results,aou)/1_2_yosys.v -j $(THREADS)
+
+# four-state reset simulation
+.PHONY: xcheck
+xcheck:
+	scripts/xcheck.sh
+
+# continuous integration
+.PHONY: ci
+ci:
+	$(MAKE) function-aou_slice
+	$(MAKE) function-aou
+	$(MAKE) xcheck
+	$(MAKE) FLOW_THREADS=$(THREADS) early-aou_slice
+	$(MAKE) FLOW_THREADS=$(THREADS) early-aou
+	tests/cases/check_floorplan_bad.sh
+
+# full sign-off of every level
+.PHONY: signoff
+signoff:
+	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/aou.toml -j $(THREADS)

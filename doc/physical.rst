@@ -1,0 +1,398 @@
+Physical design
+===============
+
+Both levels are built in ASAP7 with OpenROAD-flow-scripts (ORFS) as the engine. ``aou_slice`` is hardened first, and ``aou`` places it four times as a block, read through an abstract LEF and Liberty views of the slice. Each level has its own settings and hooks in ``flow/<level>/``, and the work shared by both levels is in ``flow/lib/``. The flow currently runs through global placement. In this document a placed design means global placement followed by ``repair_design`` (buffering and sizing, with cells not yet legalized).
+
+Flow
+----
+
+The make fragment ``flow/flow.mk`` drives ORFS with ``WORK_HOME`` set to ``build/<level>``, so every result, log and report of a level stays in its own folder. Each stage is a file target that is rebuilt when its inputs change (RTL, SDC, settings, hooks and the shared library).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Work
+     - Result
+   * - ``synth-<level>``
+     - Yosys with the slang frontend, slow corner libraries
+     - ``1_synth.odb``
+   * - ``floorplan-<level>``
+     - outline, scan swap, macros, pins, taps, power grid, then ``scripts/check_floorplan.tcl``
+     - ``2_floorplan.odb``
+   * - ``place-<level>``
+     - global placement, chain stitching, ``repair_design``, then ``flow/lib/check_place.tcl`` and ``scripts/check_floorplan.tcl``
+     - ``3_4_place_resized.odb``
+   * - ``placed-odb-<level>``
+     - copies the placed database for ``signoff run --early``
+     - ``build/<level>/placed.odb``
+   * - ``abstract-aou_slice``
+     - abstract LEF and slow, typical and fast Liberty views of the placed slice
+     - ``build/aou_slice/abstract/``
+
+``FLOW_THREADS`` (default 6) is passed to every OpenROAD session, so a run repeats exactly at a given thread count. From a clean checkout, ``place-aou_slice`` takes about five minutes on six threads, and ``placed-odb-aou`` about four and a half more.
+
+Settings by stage
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setting
+     - Reason
+   * - synthesis
+     - ``CORNER = WC``, ``ASAP7_USE_VT = LVT RVT``
+     - The clock is set in synthesis, so it maps at the slow corner. The first threshold named gives the flops and buffers.
+   * - synthesis
+     - ``ADDER_MAP_FILE`` empty, ``SYNTH_ARGS = -noabc``
+     - The stock adder map gives slow carry chains at this size.
+   * - synthesis
+     - ``DFFHQx4`` and ``SDF*`` in ``DONT_USE_CELLS``
+     - Flops must map to ``DFFHQN``, which has a scan twin. The list is given on make's command line because the platform overwrites it.
+   * - floorplan onwards
+     - ``DFFHQN*`` in place of ``SDF*`` in ``DONT_USE_CELLS``
+     - Repair may size the scan flops but never brings back a plain one.
+   * - all
+     - ``CORNERS = slow fast``
+     - Timing-driven placement and repair see both corners.
+   * - all
+     - ``setup.tcl``: platform layer RC, clock wires as M5
+     - The platform's clock wire estimate (51 ohm/um) averages all layers, and the tree will be routed on M5 and above.
+   * - routing
+     - ``MAX_ROUTING_LAYER`` M6 for the slice, M7 for the top
+     - The top crosses a slice only on M7.
+
+SLVT is not used. It can be added to ``ASAP7_USE_VT`` if timing needs it, up to 35% of the cells.
+
+Slice floorplan
+---------------
+
+Outline
+~~~~~~~
+
+The outline is derived from the synthesized netlist at the start of the floorplan stage (``flow/lib/outline.tcl``). Every ``DFFHQNx1`` is counted as the ``SDFHx1`` that replaces it, and the four banks are added. The sum at 54% utilization gives the core area. The core height holds the two bank pairs stacked, and the width follows. Widths are rounded up to a multiple of 0.432 um, where the site width (0.054 um) and the M4, M5 and M6 track pitches meet. The die adds 0.432 um on each side and 0.54 um (two rows) at the bottom and top. The floorplan log prints the derivation on its ``outline:`` lines. At RTL freeze the die and core are written into ``flow/aou_slice/config.mk`` as ``DIE_AREA`` and ``CORE_AREA``, which the script then leaves alone.
+
+.. list-table:: Slice outline from the current RTL
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - synthesized cells, banks included
+     - 20,308
+   * - standard cell area, synthesized
+     - 2,770.3 um2
+   * - flops swapped to ``SDFHx1`` (3,967 at 0.0729 um2 each)
+     - +289.2 um2
+   * - four banks, 8.36 x 33.6 um
+     - 1,123.6 um2
+   * - total, at 54%
+     - 4,183.1 um2, needing 7,746.4 um2
+   * - core height, 276 rows
+     - 74.52 um
+   * - core width, 7,746.4 / 74.52 rounded up
+     - 104.112 um
+   * - die
+     - 104.976 x 75.6 um
+
+The plan estimated 118 x 75 um from 26,000 cells at 0.14 um2. The RTL synthesizes to 20,308 cells and 2,770 um2, which gives the narrower slice. Taps and endcaps (1,368 cells) and the buffers of ``repair_design`` add about half a point each, so the placed slice stands at 54.9%.
+
+Banks
+~~~~~
+
+The four ``fakeregfile_128x64`` banks have all their signal pins on the left edge (M4). They stand in two facing pairs against the west edge, which is the slice's outer edge in both the R0 and the MY placement at the top. In each pair the west bank is mirrored (MY), so both pin edges face a 12.96 um strip that holds that pair's forward registers, lane muxes, incrementers and BIST collars. The north pair is placed at the top of the core and the south pair at its bottom, with 7.3 um of rows between them. The wait buffer, queues and port registers fill the 74 um east of the banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+   * - ``u_bank_0.u_macro``
+     - MY
+     - 0.432, 41.424
+   * - ``u_bank_1.u_macro``
+     - R0
+     - 21.752, 41.424
+   * - ``u_bank_2.u_macro``
+     - MY
+     - 0.432, 0.576
+   * - ``u_bank_3.u_macro``
+     - R0
+     - 21.752, 0.576
+
+The banks are found by their master and placed with ``place_macro``, which keeps their pins on the M4 tracks. Their y positions are multiples of 0.048 um for the same reason. Each bank has a halo of 1.08 um recorded on the instance, and no row is cut within it.
+
+Pins
+~~~~
+
+Every port is on the east edge, which faces the top's central column. The pins alternate between M4 and M6, 0.192 um apart, and are grouped by interface around the clock at mid-height (37.8 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - y (um)
+   * - dispatch
+     - ``disp_valid``, ``disp_tag``, ``disp_bucket``
+     - 48.0 to 44.0
+   * - completion
+     - ``cmp_valid``, ``cmp_bucket``
+     - 42.8 to 40.5
+   * - clock and reset
+     - ``clk`` (M6), ``rst_n`` (M4)
+     - 37.8, 37.2
+   * - issue
+     - ``iss_*``, ``init_done``, ``err_underflow``
+     - 36.2 to 33.5
+   * - BIST
+     - ``mbist_mode``, ``mbist_cmd``, ``mbist_fail``
+     - 32.0 to 28.5
+   * - scan
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 27.0 to 24.5
+
+Top floorplan
+-------------
+
+Outline
+~~~~~~~
+
+The top's outline is derived by the same script from the slice's abstract and the top's own netlist. The die is two slices high with a horizontal channel of 10.224 um between them, rounded up to whole rows. The central column holds the top's cells and its three memories at 54%, and the width is two slices, two channels of 10.152 um and the column. The channels are multiples of the site width, and the horizontal channel puts the north slices at 85.824 um, a multiple of 0.192 um, where the M4 and M6 tracks of both levels coincide.
+
+.. list-table:: Top outline from the current RTL
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - top cells after the scan swap
+     - 2,376.1 um2 (17,557 cells synthesized, 2,883 flops)
+   * - two ``fakeram_256x128`` and one ``fakeregfile_128x64``
+     - 3,089.9 um2
+   * - total, at 54%
+     - 5,466.0 um2, needing 10,122.2 um2
+   * - die height, 2 x 75.6 + 10.224 rounded up to 598 rows
+     - 161.46 um
+   * - column width, 10,122.2 / 161.46 rounded up
+     - 63.072 um
+   * - die width, 2 x 104.976 + 2 x 10.152 + 63.072
+     - 293.328 um
+
+The die is 1.82:1, not the 2:1 of the requirements. The slice cannot be lower than about 70 um, because its banks stand two high, and at 54% the current slice is only 105 um wide. A 2:1 die with this RTL would need the slices or the column below 54%.
+
+Blocks and memories
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Orientation
+     - Lower left (um)
+     - Place
+   * - ``u_slice_0``
+     - R0
+     - 0, 85.824
+     - north-west
+   * - ``u_slice_1``
+     - R0
+     - 0, 0
+     - south-west
+   * - ``u_slice_2``
+     - MY
+     - 188.352, 85.824
+     - north-east
+   * - ``u_slice_3``
+     - MY
+     - 188.352, 0
+     - south-east
+   * - ``u_desc_ram_0.u_macro``
+     - MY
+     - 115.128, 77.424
+     - column, upper half, west
+   * - ``u_desc_ram_1.u_macro``
+     - R0
+     - 161.48, 77.424
+     - column, upper half, east
+   * - ``u_tag_map.u_macro``
+     - R0
+     - 169.84, 41.664
+     - column, below the east descriptor macro
+
+The descriptor macros stand against the north edge with their pin edges facing a 29.6 um logic strip between them. The tag map stands below the east one with its pins facing the completion logic in the lower half of the column. Every block and memory has a 1.08 um halo.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Place
+     - Layers and spacing
+   * - west
+     - ``rx_valid``, ``rx_ready``, ``rx_desc`` (130)
+     - channel between ``u_slice_0`` and ``u_slice_1``, centred at 80.7 um
+     - M4 and M6 alternating, 0.064 um a pin
+   * - east
+     - ``cpl_*``, ``host_valid``, ``host_ready``, ``host_tag``, ``host_desc`` (150)
+     - channel between ``u_slice_2`` and ``u_slice_3``, centred at 80.7 um
+     - M4 and M6 alternating, 0.064 um a pin
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (64)
+     - west part of the column
+     - M5 and M7 alternating, 0.128 um a pin
+   * - south
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
+     - middle of the column
+     - M7, 0.384 um apart
+   * - south
+     - ``apb_*``, ``mbist_*`` (85)
+     - east part of the column
+     - M5 and M7 alternating, 0.128 um a pin
+
+At 0.064 um a pin the M6 pins are two tracks apart and the M4 pins two or three, so the 150 east pins take 9.6 um of the 10.224 um channel. The south pins are on the vertical layers, since a horizontal layer cannot leave the south edge.
+
+Power grid
+----------
+
+.. list-table:: Slice
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on every row
+   * - M5
+     - 0.12
+     - 4.32
+     - straps over the whole core, banks included
+   * - M6
+     - 0.288
+     - 8.64
+     - straps, and the slice's supply pins
+
+The banks' supply pins are M4 bars across the macro. The M5 straps that pass over a bank reach them through a macro grid that adds only the M4 to M5 vias.
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Use
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails
+   * - M5
+     - 0.12
+     - 4.32
+     - straps in the column and channels, and over the memories
+   * - M6
+     - 0.288
+     - 8.64
+     - straps in the column and channels
+   * - M7
+     - 0.544
+     - 8.64
+     - straps over the whole die, joining the slices' M6 pins
+   * - M8, M9
+     - 1.6
+     - 21.6
+     - supply, with the M9 straps as the top's supply pins
+
+The vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um, and those between M8 and M9 0.114 um, because pdngen's default arrays break the via spacing rules. The platform gives M8 and M9 no resistance, so ``flow/aou/setup.tcl`` must set their RC before any drop analysis. The static drop has not been analysed yet. Its limit is 1% inside a slice and 2% at the top.
+
+Scan
+----
+
+Every ``DFFHQNx1``, ``x2`` and ``x3`` is replaced in the floorplan stage by the ``SDFH`` of the same drive and threshold, which has the same ``QN`` output and adds ``SE`` and ``SI``. Any other flop is an error, since no other ASAP7 flop has a scan twin. The swap rebuilds each instance under its own name, because odb refuses ``swapMaster`` between masters with different pins.
+
+After global placement the flops are stitched by location (``flow/lib/scan.tcl``). The flops of each clock domain are cut into bands of equal count, parallel to the level's port edge, and each band becomes one chain that runs out along one half of the band and back along the other, so both its ends are near the scan pins. ``SE`` of every scan flop is ``scan_en``. A chain never ends on a flop that samples a port or another clock domain directly, which covers every synchronizer's first stage, nor on a flop that drives an output port, whose timing would suffer from the extra load. The RTL ties ``scan_out`` low, and the stitcher moves the port onto the last flop and removes the tie. Chain lengths are written to ``reports/asap7/<level>/base/scan_chains.rpt`` in the level's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Pins
+     - Flops per chain
+   * - ``aou_slice``
+     - 6 on ``clk``
+     - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 661 or 662
+   * - ``aou``
+     - 6 on ``clk``
+     - ``scan_in[29:24]``, ``scan_out[29:24]``
+     - 457 or 458
+   * - ``aou``
+     - 1 on ``pclk``
+     - ``scan_in[30]``, ``scan_out[30]``
+     - 136
+
+The slices' chains pass from top pins ``[6s+5:6s]`` straight to slice *s* in the RTL. No chain is over the 800-flop limit.
+
+Clock plan
+----------
+
+The clock tree is not built yet. ``clk`` enters on the south edge at the middle of the column. The top's tree will run up the column and branch to the four slice clock pins, which sit at mid-height on each slice's inner edge. Inside a slice the macro clock pins (behind their clock gates) are to hang on the register tree, not on a separate macro tree. About 250 ps is planned inside a slice and 200 ps from the top pin to a slice pin, with the top's own flops and memories balanced to the same arrival. The limits are 600 ps of insertion delay and 100 ps of skew across both levels. ``pclk`` enters beside ``clk`` and clocks only the APB block in the lower column.
+
+Checks
+------
+
+``flow/lib/check_place.tcl`` runs on every placed level and exits non-zero on any of these:
+
+* a constraint in the level's SDC that matches nothing (the SDC is read again and every "not found" or "no valid objects" warning counts);
+* an unconstrained endpoint or an unclocked register pin (``check_setup``);
+* a memory or block that is not fixed, is placed other than R0 or MY, lies outside the core, is off the manufacturing grid, overlaps another, or has a signal pin off its layer's tracks;
+* a supply pin of any instance that is not on a net of its kind, a supply net without a block pin, or a macro whose supply pins the grid does not reach (``check_power_grid``).
+
+It also reports slack at the slow corner by path group, the worst functional paths with their logic depth, and the size. ``scripts/check_floorplan.tcl`` holds the database and the level's ``config.mk`` to the floorplan and scan targets:
+
+* utilization 54% within 3 points, of the core for the slice and of the central column for the top;
+* a halo on every memory, with no row inside it;
+* every pin on its interface's edge, and at the top, the side pins inside the channels between slices;
+* memory and block orientations R0 or MY only;
+* once stitched, every chain from its ``scan_in`` to its ``scan_out``, at most 800 flops, not ending on a synchronizer's first stage, and every scan flop on a chain;
+* ``MAX_ROUTING_LAYER`` M6 for the slice and M7 for the top, with no signal pin above it and no supply pin above M6 (slice) or M9 (top).
+
+``tests/cases/check_floorplan_bad.sh`` makes two bad inputs from a placed slice, a copy of the database with a bank turned R180 and a copy of the settings with ``MAX_ROUTING_LAYER`` M7, and expects the check to fail on each.
+
+Placement results
+-----------------
+
+Figures are at the slow corner with the scan flops in place, before any setup repair. They rest on typical-only memory views and, at the top, on the slice's views from its own placement, so they are estimates. The ``scan`` group holds the paths from ``scan_en``, ``test_mode`` and ``scan_in``, whose real period is the 5 ns of shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells and taps
+     - Cell area (um2)
+     - Utilization
+     - WNS, ``clk`` (ps)
+     - TNS, ``clk`` (ps)
+     - WNS, ``scan`` (ps)
+   * - ``aou_slice``
+     - 21,058
+     - 3,137
+     - 54.9% of the core
+     - -13.4
+     - -51.5
+     - -955.2
+   * - ``aou``
+     - 20,936
+     - 2,528
+     - 55.2% of the column
+     - -116.5
+     - -9,498
+     - -804.5
+
+In the slice the eight failing ``clk`` endpoints are output ports (``iss_fast``, ``init_done``, ``mbist_fail``, ``iss_tag[8]``, ``err_underflow``). Each is driven by a flop through one inverter, and the flop is placed too far from the east edge for its 150 ps budget. The placer's routability estimate ends at a weighted congestion of 1.01 in the slice and 1.05 at the top. At the top about 21% of the estimator's tiles are over capacity during the routability passes, which global routing has yet to confirm or clear. At the top every failing path of the worst fifteen starts at ``host_ready`` (450 ps input delay) and ends at ``u_host_out.host_desc[*]`` through eight cells, because ``host_ready`` selects the next value of all 128 output bits. In both levels the ``scan`` group misses because ``scan_en`` reaches every ``SE`` pin (3,967 in a slice) through a buffer tree within the 400 ps that the flow SDC leaves.

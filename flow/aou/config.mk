@@ -1,0 +1,58 @@
+AOU_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export AOU_FLOW := $(AOU_ROOT)/flow
+SLICE_ABSTRACT ?= $(AOU_ROOT)/build/aou_slice/abstract
+
+export PLATFORM = asap7
+export DESIGN_NAME = aou
+export DESIGN_NICKNAME = aou
+
+# synthesis. the slice comes in as its Liberty view only: with its rtl read
+# as well, slang gives the blackbox the rtl's genvars as parameters, which
+# hierarchy then rejects.
+export VERILOG_FILES = $(AOU_ROOT)/rtl/common/aou_pkg.sv \
+	$(filter-out %/aou_pkg.sv,$(sort $(wildcard $(AOU_ROOT)/rtl/common/*.sv))) \
+	$(sort $(wildcard $(AOU_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(AOU_FLOW)/constraints/aou.sdc
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 909
+
+# memories and the hardened slice
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	$(SLICE_ABSTRACT)/aou_slice.lef
+MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(SLICE_ABSTRACT)/aou_slice_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_ABSTRACT)/aou_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_ABSTRACT)/aou_slice_fast.lib
+export LAYER_PARASITICS_FILE = $(AOU_FLOW)/aou/setup.tcl
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(AOU_FLOW)/lib/outline.tcl
+export OUTLINE_UTILIZATION = 0.54
+export OUTLINE_MARGIN = 0 0
+export CHANNEL_WIDTH = 10.152
+export CHANNEL_HEIGHT = 10.224
+export POST_FLOORPLAN_TCL = $(AOU_FLOW)/aou/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(AOU_FLOW)/aou/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(AOU_FLOW)/lib/stitch.tcl
+export POST_RESIZE_TCL = $(AOU_FLOW)/lib/supplies.tcl
+export SCAN_CHAINS = clk:24,25,26,27,28,29 pclk:30
+export SCAN_PORT_SIDE = south
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,77 @@
+FLOW_DIR := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST)))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_THREADS ?= 6
+FLOW_OPENROAD ?= openroad
+
+# the platform config overwrites DONT_USE_CELLS, so the lists go on the
+# sub-make's command line. synthesis must map to neither DFFHQx4, which has no
+# scan twin, nor a scan flop, since the floorplan stage swaps them in.
+FLOW_DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+FLOW_DONT_USE_PNR := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFHQN*
+
+# rtl lists; the top reads the slice as its abstract
+FLOW_COMMON_RTL := $(FLOW_ROOT)/rtl/common/aou_pkg.sv $(filter-out %/aou_pkg.sv,$(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv)))
+FLOW_SLICE_RTL := $(FLOW_COMMON_RTL) $(sort $(wildcard $(FLOW_ROOT)/rtl/slice/*.sv))
+FLOW_TOP_RTL := $(FLOW_COMMON_RTL) $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv))
+
+FLOW_FLOORPLAN_LIB := $(patsubst %,$(FLOW_DIR)/lib/%.tcl,outline floorplan scan)
+FLOW_PLACE_LIB := $(patsubst %,$(FLOW_DIR)/lib/%.tcl,stitch scan supplies)
+FLOW_SLICE_ABSTRACT := $(FLOW_BUILD)/aou_slice/abstract
+FLOW_SLICE_VIEWS := $(FLOW_SLICE_ABSTRACT)/aou_slice.lef \
+	$(patsubst %,$(FLOW_SLICE_ABSTRACT)/aou_slice_%.lib,slow typ fast)
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/$(1) \
+	FLOW_VARIANT=base \
+	NUM_CORES=$(FLOW_THREADS) \
+	SLICE_ABSTRACT=$(FLOW_SLICE_ABSTRACT) \
+	DONT_USE_CELLS='$(2)'
+
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+define flow_level
+$(call flow_results,$(1))/1_synth.odb: $(2) $(FLOW_DIR)/constraints/$(1).sdc $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/flow.mk $(3)
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_SYNTH)) clean_synth
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_SYNTH)) synth
+
+$(call flow_results,$(1))/2_floorplan.odb: $(call flow_results,$(1))/1_synth.odb $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/pdn.tcl $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_FLOORPLAN_LIB)
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_PNR)) do-floorplan
+
+$(call flow_results,$(1))/3_4_place_resized.odb: $(call flow_results,$(1))/2_floorplan.odb $(FLOW_PLACE_LIB)
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_PNR)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized
+
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) placed-odb-$(1) clean-$(1)
+synth-$(1): $(call flow_results,$(1))/1_synth.odb
+
+floorplan-$(1): $(call flow_results,$(1))/2_floorplan.odb
+	cd $(FLOW_ROOT) && FLOORPLAN_LEVEL=$(1) FLOORPLAN_ODB=$(call flow_results,$(1))/2_floorplan.odb \
+	  $(FLOW_OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+place-$(1): $(call flow_results,$(1))/3_4_place_resized.odb
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_PNR)) run RUN_SCRIPT=$(FLOW_DIR)/lib/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	cd $(FLOW_ROOT) && FLOORPLAN_LEVEL=$(1) FLOORPLAN_ODB=$(call flow_results,$(1))/3_4_place_resized.odb \
+	  $(FLOW_OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+placed-odb-$(1): place-$(1)
+	cp $(call flow_results,$(1))/3_4_place_resized.odb $(FLOW_BUILD)/$(1)/placed.odb
+	@echo $(FLOW_BUILD)/$(1)/placed.odb
+
+clean-$(1):
+	rm -rf $(FLOW_BUILD)/$(1)
+endef
+
+# slice views for the top, one session per corner, from the slice's placement
+$(FLOW_SLICE_VIEWS) &: $(call flow_results,aou_slice)/3_4_place_resized.odb $(FLOW_DIR)/lib/abstract.tcl
+	for corner in slow typ fast; do \
+	  $(call flow_orfs,aou_slice,$(FLOW_DONT_USE_PNR)) run RUN_SCRIPT=$(FLOW_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=3_4_place_resized ABSTRACT_DIR=$(FLOW_SLICE_ABSTRACT) || exit 1; \
+	done
+
+.PHONY: abstract-aou_slice
+abstract-aou_slice: $(FLOW_SLICE_VIEWS)
+
+$(eval $(call flow_level,aou_slice,$(FLOW_SLICE_RTL),))
+$(eval $(call flow_level,aou,$(FLOW_TOP_RTL),$(FLOW_SLICE_VIEWS)))

@@ -1,0 +1,2 @@
+# cells added by repair get no supply connection of their own
+global_connect
