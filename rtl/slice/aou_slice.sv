@@ -256,6 +256,7 @@ module aou_slice
   logic [BUCKET_WIDTH-1:0] s3_arrival_bucket;
   logic                    s3_wake;
   logic [BUCKET_WIDTH-1:0] s3_wake_bucket;
+  logic                    s3_underflow;
   logic                    cmp_old_zero;
   logic                    cmp_old_one;
 
@@ -270,7 +271,13 @@ module aou_slice
     s3_arrival_bucket <= s2_arrival_bucket;
     s3_wake <= run & s2_cmp_valid & ~cmp_old_zero & ~cmp_old_one;
     s3_wake_bucket <= s2_cmp_bucket;
-    err_underflow <= run & s2_cmp_valid & cmp_old_zero;
+    s3_underflow <= run & s2_cmp_valid & cmp_old_zero;
+  end
+
+  // The underflow flag gets a port register of its own a cycle later, so the
+  // flop that reads the banks is not also the one that drives the pin.
+  always_ff @(posedge clk) begin
+    err_underflow <= run & s3_underflow;
   end
 
   // s4 issue decision

@@ -78,9 +78,18 @@ module aou_slice_arrival_queue
     end
   end
 
+  // checks start once a reset has been seen, since a simulation may start from random state
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // dispatch credits bound the occupancy
   always @(posedge clk) begin
-    if (rst_n && ring_push && !ring_pop) begin
+    if (checking && rst_n && ring_push && !ring_pop) begin
       assert (count != COUNT_BITS'(RING));
     end
   end

@@ -64,9 +64,18 @@ module aou_slice_issue_queue
     end
   end
 
+  // checks start once a reset has been seen, since a simulation may start from random state
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // dispatch credits bound the occupancy
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (count + COUNT_BITS'(push_first) + COUNT_BITS'(push_second) <= COUNT_BITS'(WAIT_DEPTH) + COUNT_BITS'(pop));
     end
   end

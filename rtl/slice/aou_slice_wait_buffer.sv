@@ -13,16 +13,27 @@ module aou_slice_wait_buffer
 );
 
   localparam int PAIRS = WAIT_DEPTH * (WAIT_DEPTH - 1) / 2;
+  localparam int LEVELS = $clog2(WAIT_DEPTH);
 
   logic [WAIT_DEPTH-1:0]   valid;
   logic [TAG_WIDTH-1:0]    entry_tag [WAIT_DEPTH];
   logic [BUCKET_WIDTH-1:0] entry_bucket [WAIT_DEPTH];
 
-  // free entry for the enqueue
+  // Free entry for the enqueue. The lowest free entry is found with a
+  // log-depth prefix, because an incrementer maps to a ripple chain that
+  // does not close ahead of the load fanout.
+  logic [WAIT_DEPTH-1:0] filled;
   logic [WAIT_DEPTH-1:0] free_first;
   logic [WAIT_DEPTH-1:0] load;
 
-  assign free_first = ~valid & (valid + 1'b1);
+  always_comb begin
+    filled = valid;
+    for (int level = 0; level < LEVELS; level++) begin
+      filled = filled & ((filled << (1 << level)) | ~({WAIT_DEPTH{1'b1}} << (1 << level)));
+    end
+  end
+
+  assign free_first = ~valid & {filled[WAIT_DEPTH-2:0], 1'b1};
   assign load = free_first & {WAIT_DEPTH{enqueue}};
 
   always_ff @(posedge clk) begin
@@ -57,11 +68,12 @@ module aou_slice_wait_buffer
   end
 
   // The bucket compare runs a cycle ahead, against the completion one stage
-  // before the wake. The entry written at the same edge is compared on the
-  // enqueue bus, and the entry that the current wake frees is removed after
-  // the register by the valid bit.
+  // before its wake, so the search starts from flops. The entry written at
+  // the same edge is compared on the enqueue bus, and the entry that the
+  // current wake frees is cleared at the register input, as its valid bit is.
+  logic [WAIT_DEPTH-1:0] match;
   logic [WAIT_DEPTH-1:0] match_next;
-  logic [WAIT_DEPTH-1:0] match_early;
+  logic [WAIT_DEPTH-1:0] oldest;
   logic                  enqueue_match;
 
   assign enqueue_match = (enqueue_bucket == search_bucket);
@@ -71,21 +83,16 @@ module aou_slice_wait_buffer
       if (load[entry]) begin
         match_next[entry] = enqueue_match;
       end else begin
-        match_next[entry] = (entry_bucket[entry] == search_bucket);
+        match_next[entry] = valid[entry] & ~(oldest[entry] & wake) & (entry_bucket[entry] == search_bucket);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    match_early <= match_next;
+    match <= match_next;
   end
 
   // oldest match, older[i][j] is set when entry j is older than entry i
-  logic [WAIT_DEPTH-1:0] match;
-  logic [WAIT_DEPTH-1:0] oldest;
-
-  assign match = match_early & valid;
-
   always_comb begin
     for (int entry = 0; entry < WAIT_DEPTH; entry++) begin
       oldest[entry] = match[entry] & ~|(match & older[entry]);
@@ -108,9 +115,18 @@ module aou_slice_wait_buffer
     end
   end
 
+  // checks start once a reset has been seen, since a simulation may start from random state
+  logic checking = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
   // every wake has a waiter, because its counter was above one
   always @(posedge clk) begin
-    if (rst_n && wake) begin
+    if (checking && rst_n && wake) begin
       assert (|match);
     end
   end
@@ -125,14 +141,14 @@ module aou_slice_wait_buffer
   end
 
   always @(posedge clk) begin
-    if (rst_n && wake) begin
+    if (checking && rst_n && wake) begin
       assert (match == match_direct);
     end
   end
 
   // dispatch credits bound the occupancy
   always @(posedge clk) begin
-    if (rst_n && enqueue) begin
+    if (checking && rst_n && enqueue) begin
       assert (!(&valid));
     end
   end
