@@ -82,7 +82,7 @@ Each slice has 4,096 8-bit counters in four ``fakeregfile_128x64`` banks (128 wo
 
 * An arrival increments its counter. If the old value was zero, the operation is issued. Otherwise it waits in the wait buffer.
 * A completion decrements its counter. If the new value is nonzero, the oldest waiter of that bucket is issued.
-* A completion that finds its counter at zero is ignored, and the slice reports it on ``err_underflow``. The top keeps it as the sticky status bit ``UNDERFLOW``.
+* A completion that finds its counter at zero is ignored, and the slice reports it with a one-cycle pulse on ``err_underflow``. The top keeps it as the sticky status bit ``UNDERFLOW``.
 
 At most one operation of a bucket is therefore at the host, and the others leave in arrival order.
 
@@ -199,7 +199,7 @@ The forward register is only used by the very next update. An update two cycles 
 Wait buffer
 ~~~~~~~~~~~
 
-The wait buffer has ``WAIT_DEPTH`` entries of tag, bucket and valid bit, with an age matrix. In S4 it takes at most one enqueue (a waiting arrival) and one wake. A wake compares the completion's bucket with every valid entry and removes the oldest match. An enqueue in one cycle is visible to the search in the next. A wake that finds no match is a design fault and is checked by an assertion in the RTL.
+The wait buffer has ``WAIT_DEPTH`` entries of tag, bucket and valid bit, with an age matrix. In S4 it takes at most one enqueue (a waiting arrival) and one wake. A wake removes the oldest entry whose bucket equals the completion's. The compare is made a stage early, in S3, against the completion's bucket from S2, and registered as one match bit per entry, so the S4 search starts from flops. The entry written at the same edge is compared on the enqueue bus, and the entry freed by a wake at that edge is cleared from the match bits. An enqueue in one cycle is therefore visible to the search in the next. A wake that finds no match is a design fault and is checked by an assertion in the RTL.
 
 Issue queue
 ~~~~~~~~~~~
