@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 LEVELS := aou_slice aou
 
 include flow/flow.mk
-include model/model.mk
+-include model/model.mk
 
 # function checks
 .PHONY: bench-% function-%
@@ -23,7 +23,7 @@ early-aou_slice: placed-odb-aou_slice
 	$(SIGNOFF) run signoff/aou_slice.toml --early build/aou_slice/placed.odb -j $(THREADS)
 
 early-aou: synth-aou
-	$(SIGNOFF) run signoff/aou.toml --early $(call results,aou)/1_2_yosys.v -j $(THREADS)
+	$(SIGNOFF) run signoff/aou.toml --early build/aou/results/asap7/aou/base/1_2_yosys.v -j $(THREADS)
 
 # four-state reset simulation
 .PHONY: xcheck
@@ -45,3 +45,12 @@ ci:
 signoff:
 	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/aou.toml -j $(THREADS)
+
+# layout picture of a level, from its latest database
+PICTURE_STAGE ?= 3_4_place_resized
+.PHONY: picture-%
+picture-%:
+	mkdir -p build/picture
+	PICTURE_ODB=build/$*/results/asap7/$*/base/$(PICTURE_STAGE).odb PICTURE_BOXES=build/picture/$*_boxes.txt \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	PICTURE_BOXES=build/picture/$*_boxes.txt PICTURE_PNG=runs/$*_$(PICTURE_STAGE).png python3 scripts/layout_picture.py

@@ -1,0 +1,88 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Figures are at the slow corner with 5% OCV, the 10% derate on the typical-only memory views and 27 ps of setup uncertainty. Placed figures are after global placement and ``repair_design``, before any setup repair, and rest on typical-only memory views, so they are estimates. At the top they also rest on the slice's views from its own placement. Hold, overflow and DRC are not available before routing (shown as a dash).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - S1
+     - ``aou_slice``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - :doc:`first_synthesis`
+   * - P1
+     - ``aou_slice``
+     - global placement
+     - -36.4
+     - -241.8
+     - \-
+     - \-
+     - \-
+     - 2,081
+     - :doc:`first_placement`
+   * - P2
+     - ``aou_slice``
+     - global placement
+     - -35.0
+     - -122.5
+     - \-
+     - \-
+     - \-
+     - 3,153
+     - :doc:`first_placement`
+   * - P3
+     - ``aou_slice``
+     - global placement
+     - -50.2
+     - -194.7
+     - \-
+     - \-
+     - \-
+     - 3,191
+     - :doc:`first_placement`
+   * - P4
+     - ``aou_slice``
+     - global placement
+     - -13.4
+     - -51.5
+     - \-
+     - \-
+     - \-
+     - 3,137
+     - :doc:`first_placement`
+   * - P5
+     - ``aou``
+     - global placement
+     - -111.8
+     - -9,331
+     - \-
+     - \-
+     - \-
+     - 2,494
+     - :doc:`first_placement`
+   * - P8
+     - ``aou``
+     - global placement
+     - -116.5
+     - -9,498
+     - \-
+     - \-
+     - \-
+     - 2,528
+     - :doc:`first_placement`
