@@ -361,9 +361,10 @@ It also reports slack at the slow corner by path group, the worst functional pat
 * every pin on its interface's edge, and at the top, the side pins inside the channels between slices;
 * memory and block orientations R0 or MY only;
 * once stitched, every chain from its ``scan_in`` to its ``scan_out``, at most 800 flops, not ending on a synchronizer's first stage, and every scan flop on a chain;
+* the test enable of every clock gate and every stitched scan flop traced back through buffers to ``scan_en``, so that capture uses the functional enables;
 * ``MAX_ROUTING_LAYER`` M6 for the slice and M7 for the top, with no signal pin above it and no supply pin above M6 (slice) or M9 (top).
 
-``tests/cases/check_floorplan_bad.sh`` makes two bad inputs from a placed slice, a copy of the database with a bank turned R180 and a copy of the settings with ``MAX_ROUTING_LAYER`` M7, and expects the check to fail on each.
+``tests/cases/check_floorplan_bad.sh`` makes three bad inputs from a placed slice (a copy of the database with a bank turned R180, a copy with one clock gate's test enable moved to ``test_mode``, and a copy of the settings with ``MAX_ROUTING_LAYER`` M7) and expects the check to fail on each.
 
 Placement results
 -----------------

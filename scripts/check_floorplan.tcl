@@ -292,6 +292,44 @@ if { $stitched == 0 } {
     "scan flops on chains: $on_chains of $scan_flops in [llength $bits] chains, longest $longest (limit $max_chain)"
 }
 
+# test enables of clock gates and scan flops
+# a gate whose test pin sits on test_mode would be forced open in capture, hiding a dead functional enable
+proc source_port { net depth } {
+  foreach bterm [$net getBTerms] {
+    return [$bterm getName]
+  }
+  if { $depth >= 64 } {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] && [regexp {^(BUF|HB[0-9])} [[$inst getMaster] getName]] } {
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] != "NULL" } {
+          return [source_port [$input getNet] [expr { $depth + 1 }]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set enables 0
+set wrong_enables {}
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { [string match ICG* $master_name] || ([string match SDFH* $master_name] && [[$inst findITerm SI] getNet] != "NULL") } {
+    incr enables
+    set net [[$inst findITerm SE] getNet]
+    set port [expr { $net == "NULL" ? "" : [source_port $net 0] }]
+    if { $port != "scan_en" } {
+      lappend wrong_enables "[$inst getName] ($port)"
+    }
+  }
+}
+result [expr { $enables > 0 && [llength $wrong_enables] == 0 }] \
+  "test enables of clock gates and stitched scan flops on scan_en: [expr { $enables - [llength $wrong_enables] }] of $enables [lrange $wrong_enables 0 3]"
+
 if { $failures > 0 } {
   puts "check_floorplan: $failures failed"
   exit 1

@@ -1,0 +1,13 @@
+read_db $::env(FLOORPLAN_ODB)
+set block [ord::get_db_block]
+set test_mode [[$block findBTerm test_mode] getNet]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    set enable [$inst findITerm SE]
+    $enable disconnect
+    $enable connect $test_mode
+    puts "[$inst getName] test enable moved to test_mode"
+    break
+  }
+}
+write_db $::env(BAD_ODB)
