@@ -8,6 +8,7 @@ LEVELS := aou_slice aou
 
 include flow/flow.mk
 -include model/model.mk
+include scripts/checks.mk
 
 # function checks
 .PHONY: bench-% function-%

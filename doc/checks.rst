@@ -1,0 +1,156 @@
+Project checks
+==============
+
+The sign-off command judges each level on its own. Four checks of the project cover what it does not measure: a scan shift through every chain, the clock insertion delay and skew across both levels, flat timing of both levels together, and the utilization and threshold mix of each partition. Each is a make target in ``scripts/checks.mk`` and writes its results to ``build/checks``. A check that cannot run, because a tool, database, netlist, report or parasitics file is missing or a session ends without its result line, fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Limit
+     - Bad input
+   * - ``scan-flush-aou_slice``, ``scan-flush-aou``
+     - ``scripts/scan_flush.tcl``, ``scripts/scan_flush.py``
+     - every chain shifts with its reported length
+     - ``tests/cases/scan_flush_bad.sh``
+   * - ``clock-latency``
+     - ``scripts/clock_latency.tcl``
+     - 600 ps insertion, 100 ps skew
+     - ``tests/cases/clock_latency_bad.sh``
+   * - ``flat-timing``
+     - ``scripts/flat_timing.tcl``
+     - no negative setup or hold slack
+     - ``tests/cases/flat_timing_bad.sh``
+   * - ``util-slvt-aou_slice``, ``util-slvt-aou``
+     - ``scripts/util_slvt.tcl``
+     - 54% within 3 points, at most 35% SLVT cells
+     - ``tests/cases/util_slvt_bad.sh``
+
+``make checks`` runs all six targets and fails if any fails. Every target takes the latest database of each level, in the order ``6_final``, ``5_3_fillcell``, ``5_2_route``, ``5_1_grt``, ``4_cts``, ``3_4_place_resized``, unless ``CHECKS_ODB_aou_slice`` or ``CHECKS_ODB_aou`` names one. OpenROAD and OpenSTA sessions use at most ``CHECKS_THREADS`` threads (default 3).
+
+Scan shift
+----------
+
+The chains are simulated in shift mode on the stitched netlist that ``scripts/scan_flush.tcl`` writes from the database. Taps, fillers and decaps are left out of the netlist because they have no model. The bench holds ``test_mode`` and ``scan_en`` high, ``mbist_mode`` low and both resets inactive, ties every other input low and runs ``clk`` and ``pclk`` in phase at 5 ns. A fixed pseudo-random sequence (Python ``random`` with seed 7) is shifted into every ``scan_in`` for the longest chain plus 128 cycles. After each rising edge the bench records ``scan_out``.
+
+A chain of *L* flops shows at ``scan_out`` the bit that entered *L* edges earlier. ``SDFH`` has only ``QN``, so every stage inverts, and the bit is inverted when *L* is odd. The expected *L* of each chain is read from the stitcher's report ``scan_chains.rpt`` of the level. Every sample from edge *L* on must match, and an unknown value is a mismatch. When a chain fails, the script searches for the length and polarity that the samples do fit and prints it as ``seen``, or ``none`` for a chain that is broken or shorted.
+
+At the top the slices are blocks, so the top's netlist is simulated with the slice's stitched netlist as module ``aou_slice``. Top bits ``[6s+5:6s]`` must then show the lengths of the slice's own chains, which checks the wiring between the south pins and each slice as well. Bits 24 to 30 are the top's own chains.
+
+The simulator is Icarus Verilog (``iverilog -g2012``). The ASAP7 cell models are read at run time from ``$FLOW_HOME/platforms/asap7/verilog/stdcell``, and the memories are the project's models in ``rtl/macros``, which need ``tb/aou_fault_pkg.sv``. The kit has models of the RVT cells only, so the simulated copy of each netlist names every LVT and SLVT cell by its RVT twin, which has the same function. The models carry no delay, and a clock that reaches one flop through more cells than its neighbour could see that neighbour's new value in the same time step. Such a race would show as a chain that is one flop short, so it can make the check fail but never pass.
+
+.. code-block:: sh
+
+   make -f scripts/checks.mk scan-flush-aou_slice
+   make -f scripts/checks.mk scan-flush-aou
+
+``tests/cases/scan_flush_bad.sh`` writes the slice's netlist, moves the ``SI`` of one flop in the second half of the netlist onto the scan input of the flop before it (``tests/cases/move_scan_input.py``), so that the chain skips a flop, and expects the flush to fail.
+
+Clock insertion delay and skew
+------------------------------
+
+``scripts/clock_latency.tcl`` links both levels' netlists in one OpenSTA session, with each slice's netlist under its instance. It reads the top's parasitics and each slice's parasitics with ``read_spef -path``, the ``func`` constraints and propagated clocks, one corner a session (slow and fast). Every register clock pin and every macro clock pin (``clk``, ``rclk``, ``wclk``) of both levels is a sink. Insertion delay is the latest rising arrival at a sink, and skew is the latest less the earliest, both with the 5% late derate of the constraints. Each clock has its own figures, and ``clk`` is listed by level and by kind (flops and macros). For each slice the report also gives the arrival at the first cell on its clock input and the spread of its own tree.
+
+The limits are 600 ps of insertion and 100 ps of skew. The check fails when any net with loads has no parasitics, and when a level has no clock tree. A level is taken to have no tree when a clock input (``clk`` or ``pclk`` at the top, ``clk`` inside a slice) drives more than 16 pins directly, because a built tree leaves only its root buffers there.
+
+.. code-block:: sh
+
+   make -f scripts/checks.mk clock-latency
+   make -f scripts/checks.mk CHECKS_INPUTS=estimate clock-latency
+
+``tests/cases/clock_latency_bad.sh`` runs the check once with a slice parasitics file that does not exist and once with a copy that lacks the slice's ``clk`` net (``tests/cases/strip_spef_net.sh``), and expects both to fail for those reasons.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` times both levels together in OpenSTA, in the same way as the clock check, in one session for each corner and mode: ``aou_func.sdc``, ``aou_shift.sdc``, ``aou_capture.sdc`` and ``aou_bist.sdc``, at the slow and fast corners. The constraints bring their own uncertainty and 5% OCV. Setup and hold are checked at both corners. The worst path to every endpoint is sorted by the level of its start and its end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Paths
+   * - ``top``
+     - start and end in the top
+   * - ``slice``
+     - start and end in the same slice
+   * - ``top to slice``
+     - start in the top (a register or an input port), end in a slice
+   * - ``slice to top``
+     - start in a slice, end in the top (a register or an output port)
+
+The report of each session (``build/checks/flat_timing/CORNER_MODE.rpt``) gives the worst slack and the failing endpoints of each class, and the worst five paths of each crossing class in full. The check fails on any negative slack, on a class with no paths, on a level without a clock tree (the clocks then stay ideal) and on missing parasitics. Eight sessions take about two minutes on three threads at the current size.
+
+By default the targets read the sign-off command's outputs of each level, ``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef``, and fail while they do not exist. With ``CHECKS_INPUTS=estimate`` the target ``checks-estimate`` first writes each level's netlist and parasitics estimated from placement (``estimate_parasitics -placement``) into ``build/checks/estimate``. Estimated figures are for work before extraction and never stand for sign-off.
+
+.. code-block:: sh
+
+   make -f scripts/checks.mk flat-timing
+   make -f scripts/checks.mk CHECKS_INPUTS=estimate flat-timing
+
+``tests/cases/flat_timing_bad.sh`` runs the slow ``func`` session once with a slice parasitics file that does not exist and once with a copy that lacks one net, and expects both to fail for those reasons.
+
+Utilization and SLVT share
+--------------------------
+
+``scripts/util_slvt.tcl`` reads one level's database. Cell area is the area of every standard cell, tap and memory, without fillers and decaps and, at the top, without the slices. It is divided by the core area of the slice, or at the top by the central column, which spans the core height between the slices' inner edges less one channel width (``CHANNEL_WIDTH`` in ``flow/aou/config.mk``) on each side. The utilization must be 54% within 3 points, the same rule that the floorplan check applies. SLVT cells (``*_ASAP7_75t_SL``) may be at most 35% of the standard cells, taps, fillers and decaps excluded.
+
+.. code-block:: sh
+
+   make -f scripts/checks.mk util-slvt-aou_slice util-slvt-aou
+
+``tests/cases/util_slvt_bad.sh`` makes two copies of the placed slice with ``tests/cases/util_slvt_swap.tcl``, one with 40% of its cells swapped to their SLVT twins and one with every fourth cell removed, and expects the check to fail on each.
+
+Results
+-------
+
+The checks were run on the databases present at the time: the slice after global routing (``5_1_grt.odb``, clock tree built) and the top after placement (``3_4_place_resized.odb``, no clock tree). The flat and clock runs used estimated parasitics (``CHECKS_INPUTS=estimate``), so their figures are estimates, and every figure through a memory rests on typical-only memory views. No sign-off netlist or extracted parasitics exist yet, so the default targets ``clock-latency`` and ``flat-timing`` fail on the missing files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figures
+   * - ``scan-flush-aou_slice``
+     - pass
+     - 6 chains of 661 or 662 flops, 790 shift cycles, 26 s
+   * - ``scan-flush-aou``
+     - pass
+     - 31 chains (24 through the slices), 790 shift cycles, 3 minutes 22 s
+   * - ``clock-latency``, slow
+     - fail
+     - no tree at the top. ``clk`` 6,348 ps insertion and 5,695 ps skew, ``pclk`` 156 ps and 13 ps
+   * - ``clock-latency``, fast
+     - fail
+     - no tree at the top. ``clk`` 4,737 ps insertion and 4,524 ps skew, ``pclk`` 80 ps and 14 ps
+   * - ``flat-timing``
+     - fail
+     - no tree at the top, so clocks ideal. Slow setup of the top -116.5 ps (142 endpoints) in ``func``, ``capture`` and ``bist``, fast hold of the top -6.1 ps (5 endpoints) in ``shift``
+   * - ``util-slvt-aou_slice``
+     - fail
+     - 58.2% of the core after global routing (54.8% after placement), no SLVT cells
+   * - ``util-slvt-aou``
+     - pass
+     - 55.2% of the central column, no SLVT cells
+
+The slice's own tree spreads its flops and banks over 39 ps at the slow corner. Its insertion from the slice's clock input reads 1.32 to 1.49 ns at the slow corner, but only because the top's clock net still drives 2,755 pins and four slice inputs directly, and the slew that it delivers slows the slice's first buffer. The figure has no meaning until the top has its tree.
+
+In the flat runs every crossing class has positive slack. The worst are 391.6 ps of setup from the top into a slice and 62.3 ps of hold from a slice into the top at the slow corner, and 27.6 ps of hold from a slice into the top at the fast corner, all with ideal clocks. The top's setup miss is the one found in its placement (``host_ready`` to the host output buffer).
+
+Each bad input was run once and failed as expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Failure seen
+   * - ``scan_flush_bad.sh``
+     - chain 3: 661 flops expected, 660 seen, 76 of 130 samples wrong
+   * - ``clock_latency_bad.sh``
+     - missing slice parasitics file, then the ``clk`` net of the slices partly annotated
+   * - ``flat_timing_bad.sh``
+     - missing slice parasitics file, then one slice net without parasitics
+   * - ``util_slvt_bad.sh``
+     - 40.0% SLVT cells, then 44.9% utilization
