@@ -172,7 +172,7 @@ An operation that finds its counter at zero and meets no bank stall is accepted 
 Fast path
 ~~~~~~~~~
 
-An arrival that finds zero in S3 without having waited in the arrival queue, and whose slice holds a fast credit, takes the fast path. It bypasses the issue queue and goes straight into the issued-tag output register. It has priority over the issue queue on the ``iss_`` bus, in the top's merge and at the descriptor read. The receive port takes at most one arrival a cycle and the fast path has a fixed length, so at most one fast tag reaches the merge in a cycle and its latency is fixed. Woken waiters, arrivals that waited in the arrival queue and arrivals without a fast credit enter the issue queue and take the host slots that remain. Under host back-pressure only order and loss are guaranteed.
+An arrival that finds zero in S3 without having waited in the arrival queue, and whose slice holds a fast credit, takes the fast path. An arrival that entered the arrival queue counts as having waited, even if it leaves in the next cycle. The fast credit is tested on the slice's registered count in S4, and a returned credit counts one edge after the slice's port register takes it. It bypasses the issue queue and goes straight into the issued-tag output register. It has priority over the issue queue on the ``iss_`` bus, in the top's merge and at the descriptor read. The receive port takes at most one arrival a cycle and the fast path has a fixed length, so at most one fast tag reaches the merge in a cycle and its latency is fixed. Woken waiters, arrivals that waited in the arrival queue and arrivals without a fast credit enter the issue queue and take the host slots that remain. Under host back-pressure only order and loss are guaranteed.
 
 Throughput
 ~~~~~~~~~~
@@ -194,7 +194,7 @@ Each bank does one read-modify-write per cycle. In S2 the row goes to the read a
 
 The path from the macro's read data through the lane select, forward mux, incrementer, zero detect and the BIST collar's write-data mux to the macro's write pins is the design's critical path. It must close in one cycle at the slow corner.
 
-The forward register is only used by the very next update. An update two cycles later reads the macro after the write.
+The forward register is valid only in the cycle after its write, so it is used only by the very next update. An update two cycles later reads the macro after the write. A completion that finds its counter at zero leaves it at zero.
 
 Wait buffer
 ~~~~~~~~~~~
@@ -204,7 +204,14 @@ The wait buffer has ``WAIT_DEPTH`` entries of tag, bucket and valid bit, with an
 Issue queue
 ~~~~~~~~~~~
 
-Woken waiters and non-fast issues enter the issue queue of ``WAIT_DEPTH`` entries. Its head goes out on the ``iss_`` bus when the slice holds a slow credit and no fast tag uses the bus in that cycle. A stall of the host port therefore never stalls a completion.
+Woken waiters and non-fast issues enter the issue queue of ``WAIT_DEPTH`` entries. A woken waiter and an arrival that finds zero but cannot take the fast path can reach S4 in the same cycle (in different banks), so the queue takes two writes a cycle, the woken waiter first. An empty queue is not bypassed. Its head goes out on the ``iss_`` bus when the slice holds a slow credit and no fast tag uses the bus in that cycle. A stall of the host port therefore never stalls a completion.
+
+The fast path always wins the ``iss_`` bus and the merge, so a woken waiter is only sure to leave in cycles without a fast tag. The receive port's rate of at most 1.0 G operations a second leaves about one cycle in eleven for them. A source that offered an arrival in every cycle could hold woken waiters back without limit.
+
+Model checking
+~~~~~~~~~~~~~~
+
+The ordering protocol and the slice's pipeline are model-checked in Murphi (``make model``). The models, their sizes, what they leave out and the test cases taken from them are described in :doc:`model_checking`. The decisions above on the issue queue, the forward register and the fast credit were made while writing them.
 
 Counter clear
 ~~~~~~~~~~~~~
