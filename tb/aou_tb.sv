@@ -100,6 +100,7 @@ module aou_tb;
   int src_mode = SRC_OFF;
   int src_gap_pct = 0;
   int src_withdraw_pct = 0;
+  int src_gap_period = 0;
   int hot_pct = 0;
   logic [63:0] hot_lines[$];
   logic [63:0] script[$];
@@ -139,6 +140,10 @@ module aou_tb;
   bit drop_sticky = 1'b0;
   int outstanding_history[64] = '{default: 0};
   int presetn_low_cycles = 0;
+  int closed_cycles = 0;
+  int closed_rx_offers = 0;
+  int closed_cpl_offers = 0;
+  int closed_transfers = 0;
 
   // latency and rate figures
   bit latency_on = 1'b0;
@@ -261,7 +266,8 @@ module aou_tb;
       rx_valid = 1'b1;
     end else begin
       rx_valid = 1'b0;
-      if (src_mode != SRC_OFF && !chance(src_gap_pct) && next_address(addr)) begin
+      if (src_mode != SRC_OFF && !chance(src_gap_pct)
+          && !(src_gap_period > 0 && cycle % src_gap_period == 0) && next_address(addr)) begin
         rx_valid = 1'b1;
         rx_desc = {serial, random32(), addr};
         serial++;
@@ -344,9 +350,15 @@ module aou_tb;
         closed = 1'b0;
         cpl_open = 1'b1;
         open_cycle = cycle;
-      end else if (rx_ready || cpl_ready || host_valid) begin
-        fail($sformatf("port open while closed: rx_ready %0b cpl_ready %0b host_valid %0b",
-                       rx_ready, cpl_ready, host_valid));
+      end else begin
+        closed_cycles++;
+        closed_rx_offers += int'(rx_valid);
+        closed_cpl_offers += int'(cpl_valid);
+        if (rx_fire || cpl_fire || host_fire)
+          closed_transfers++;
+        if (rx_ready || cpl_ready || host_valid)
+          fail($sformatf("port open while closed: rx_ready %0b cpl_ready %0b host_valid %0b",
+                         rx_ready, cpl_ready, host_valid));
       end
     end
     if (checking && cpl_open && !cpl_ready)
@@ -812,6 +824,682 @@ module aou_tb;
     return $sformatf("%0d.%02d", int'($floor(value)), int'($floor(value * 100.0)) % 100);
   endfunction
 
+  // directed cases: an offer pushed after a rising edge goes out for the next edge
+  localparam logic [63:0] LANE_BIT = 64'h1 << 12;
+  localparam logic [63:0] ROW_BIT = 64'h1 << 15;
+  localparam logic [63:0] BANK_BIT = 64'h1 << 10;
+  localparam logic [63:0] BUCKET_BITS = (64'h1 << 8) | (64'h1 << 22);
+  localparam int WAKE_LIMIT = 40;
+
+  int directed_serial = 0;
+
+  task automatic directed_setup();
+    drain(3000);
+    script.delete();
+    src_mode = SRC_SCRIPT;
+    src_gap_pct = 0;
+    src_withdraw_pct = 0;
+    host_mode = HOST_HIGH;
+    cpl_auto = 1'b0;
+    wait_cycles(4);
+  endtask
+
+  // a new line of the given slice and bank, lane and row bit 0 clear
+  function automatic logic [63:0] fresh_line(int slice, int bank);
+    logic [63:0] line;
+    line = line_address(make_hash(slice, bank, 2 * random_below(4), 2 * random_below(64)), random32());
+    return {line[63:8], 8'h00};
+  endfunction
+
+  // each operation gets its own byte offset, so its address finds it again
+  function automatic logic [63:0] operation(logic [63:0] line);
+    directed_serial++;
+    return {line[63:8], 8'(directed_serial)};
+  endfunction
+
+  task automatic offer(logic [63:0] addr);
+    script.push_back(addr);
+    src_mode = SRC_SCRIPT;
+  endtask
+
+  function automatic int find_op(logic [63:0] addr);
+    for (int i = model.ops.size() - 1; i >= 0; i--)
+      if (model.ops[i].desc[63:0] == addr)
+        return i;
+    return -1;
+  endfunction
+
+  function automatic int taken(logic [63:0] addr, longint at, string name);
+    int id;
+    id = find_op(addr);
+    if (id < 0)
+      fail($sformatf("%s: arrival %016x was not taken", name, addr));
+    else if (at >= 0 && model.ops[id].accepted != at)
+      fail($sformatf("%s: arrival %016x taken in cycle %0d, offered for %0d", name, addr,
+                     model.ops[id].accepted, at));
+    return id;
+  endfunction
+
+  task automatic complete(int id);
+    int position;
+    position = -1;
+    if (id < 0 || model.ops[id].tag < 0)
+      return;
+    foreach (held[i])
+      if (held[i] == model.ops[id].tag)
+        position = i;
+    if (position >= 0)
+      held.delete(position);
+    inject.push_back(model.ops[id].tag);
+  endtask
+
+  function automatic void expect_fast(int id, string name);
+    if (id < 0)
+      return;
+    if (model.ops[id].issued < 0)
+      fail($sformatf("%s: operation %0d to an idle bucket never reached the host", name, id));
+    else if (model.ops[id].issued - model.ops[id].accepted != LATENCY)
+      fail($sformatf("%s: operation %0d to an idle bucket took %0d cycles, expected %0d", name, id,
+                     model.ops[id].issued - model.ops[id].accepted, LATENCY));
+  endfunction
+
+  function automatic void expect_waiting(int id, string name);
+    if (id >= 0 && model.ops[id].issued >= 0)
+      fail($sformatf("%s: operation %0d reached the host in cycle %0d while its bucket was held", name, id,
+                     model.ops[id].issued));
+  endfunction
+
+  task automatic wait_issue(int id, string name);
+    int waited;
+    waited = 0;
+    while (id >= 0 && model.ops[id].issued < 0 && waited < WAKE_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (id >= 0 && model.ops[id].issued < 0)
+      fail($sformatf("%s: operation %0d not at the host %0d cycles after it could issue", name, id, WAKE_LIMIT));
+  endtask
+
+  function automatic void expect_completed(int id, longint at, string name);
+    if (id >= 0 && model.last_completion[model.ops[id].hash] != at)
+      fail($sformatf("%s: completion of operation %0d not taken in cycle %0d", name, id, at));
+  endfunction
+
+  // m1: two arrivals of one idle bucket in consecutive cycles
+  task automatic case_m1(int slice);
+    logic [63:0] line;
+    logic [63:0] addr[2];
+    int id[2];
+    longint now;
+    line = fresh_line(slice, random_below(4));
+    foreach (addr[i])
+      addr[i] = operation(line);
+    @(posedge clk);
+    now = cycle;
+    foreach (addr[i])
+      offer(addr[i]);
+    wait_cycles(30);
+    foreach (id[i])
+      id[i] = taken(addr[i], now + 1 + i, "M1");
+    expect_fast(id[0], "M1 first");
+    expect_waiting(id[1], "M1 second");
+    complete(id[0]);
+    wait_issue(id[1], "M1 second");
+    complete(id[1]);
+    wait_cycles(10);
+  endtask
+
+  // m2: lane 0 and lane 1 of one row back to back, then lane 0 again
+  task automatic case_m2(int slice);
+    logic [63:0] line;
+    logic [63:0] addr[3];
+    int id[3];
+    longint now;
+    line = fresh_line(slice, random_below(4));
+    addr[0] = operation(line);
+    addr[1] = operation(line ^ LANE_BIT);
+    addr[2] = operation(line);
+    @(posedge clk);
+    now = cycle;
+    offer(addr[0]);
+    offer(addr[1]);
+    wait_cycles(4);
+    offer(addr[2]);
+    wait_cycles(30);
+    id[0] = taken(addr[0], now + 1, "M2");
+    id[1] = taken(addr[1], now + 2, "M2");
+    id[2] = taken(addr[2], -1, "M2");
+    expect_fast(id[0], "M2 lane 0");
+    expect_fast(id[1], "M2 lane 1");
+    expect_waiting(id[2], "M2 lane 0 again");
+    complete(id[1]);
+    wait_cycles(30);
+    expect_waiting(id[2], "M2 lane 0 again after lane 1 completed");
+    complete(id[0]);
+    wait_issue(id[2], "M2 lane 0 again");
+    complete(id[2]);
+    wait_cycles(10);
+  endtask
+
+  // m3: the holder's completion and an arrival of its bucket, or of its bank, meet in s2
+  task automatic case_m3(int slice, bit same_bucket);
+    logic [63:0] line;
+    logic [63:0] holder_addr;
+    logic [63:0] addr;
+    int holder;
+    int id;
+    longint now;
+    string name;
+    name = same_bucket ? "M3 same bucket" : "M3 same bank";
+    line = fresh_line(slice, random_below(4));
+    holder_addr = operation(line);
+    offer(holder_addr);
+    wait_cycles(20);
+    holder = taken(holder_addr, -1, name);
+    expect_fast(holder, name);
+    addr = operation(same_bucket ? line ^ BUCKET_BITS : line ^ LANE_BIT);
+    @(posedge clk);
+    now = cycle;
+    complete(holder);
+    @(posedge clk);
+    offer(addr);
+    wait_cycles(30);
+    expect_completed(holder, now + 1, name);
+    id = taken(addr, now + 2, name);
+    wait_issue(id, name);
+    if (id >= 0 && model.ops[id].issued >= 0 && model.ops[id].issued - model.ops[id].accepted <= LATENCY)
+      fail($sformatf("%s: arrival stalled by a completion in its bank reached the host in %0d cycles", name,
+                     model.ops[id].issued - model.ops[id].accepted));
+    complete(id);
+    wait_cycles(10);
+  endtask
+
+  // m4: three arrivals of one bucket, completed one by one
+  task automatic case_m4(int slice);
+    logic [63:0] line;
+    logic [63:0] addr[3];
+    int id[3];
+    longint now;
+    line = fresh_line(slice, random_below(4));
+    foreach (addr[i])
+      addr[i] = operation(i == 1 ? line ^ BUCKET_BITS : line);
+    @(posedge clk);
+    now = cycle;
+    foreach (addr[i])
+      offer(addr[i]);
+    wait_cycles(30);
+    foreach (id[i])
+      id[i] = taken(addr[i], now + 1 + i, "M4");
+    expect_fast(id[0], "M4 first");
+    expect_waiting(id[1], "M4 second");
+    expect_waiting(id[2], "M4 third");
+    complete(id[0]);
+    wait_issue(id[1], "M4 second");
+    wait_cycles(30);
+    expect_waiting(id[2], "M4 third");
+    complete(id[1]);
+    wait_issue(id[2], "M4 third");
+    complete(id[2]);
+    wait_cycles(10);
+  endtask
+
+  // m5: an arrival held in the arrival queue, and one more of its bucket right behind
+  task automatic case_m5(int slice);
+    logic [63:0] line;
+    logic [63:0] holder_addr;
+    logic [63:0] addr[2];
+    int holder;
+    int id[2];
+    longint now;
+    line = fresh_line(slice, random_below(4));
+    holder_addr = operation(line ^ LANE_BIT);
+    offer(holder_addr);
+    wait_cycles(20);
+    holder = taken(holder_addr, -1, "M5");
+    addr[0] = operation(line);
+    addr[1] = operation(line ^ BUCKET_BITS);
+    @(posedge clk);
+    now = cycle;
+    complete(holder);
+    @(posedge clk);
+    offer(addr[0]);
+    offer(addr[1]);
+    wait_cycles(30);
+    expect_completed(holder, now + 1, "M5");
+    id[0] = taken(addr[0], now + 2, "M5");
+    id[1] = taken(addr[1], now + 3, "M5");
+    wait_issue(id[0], "M5 first");
+    expect_waiting(id[1], "M5 second");
+    complete(id[0]);
+    wait_issue(id[1], "M5 second");
+    complete(id[1]);
+    wait_cycles(10);
+  endtask
+
+  // holder and waiter of one bucket, the holder at the host
+  task automatic hold_with_waiter(logic [63:0] line, output int holder, output int waiter, input string name);
+    logic [63:0] addr[2];
+    addr[0] = operation(line);
+    addr[1] = operation(line ^ BUCKET_BITS);
+    offer(addr[0]);
+    offer(addr[1]);
+    wait_cycles(30);
+    holder = taken(addr[0], -1, name);
+    waiter = taken(addr[1], -1, name);
+    expect_waiting(waiter, name);
+  endtask
+
+  // m6: a wake in bank 0 and a waiting arrival in bank 1 in one s3 cycle
+  task automatic case_m6(int slice);
+    logic [63:0] line;
+    logic [63:0] other;
+    logic [63:0] addr;
+    int holder;
+    int waiter;
+    int other_holder;
+    int id;
+    longint now;
+    line = fresh_line(slice, 0);
+    hold_with_waiter(line, holder, waiter, "M6");
+    other = operation(line ^ BANK_BIT);
+    offer(other);
+    wait_cycles(20);
+    other_holder = taken(other, -1, "M6");
+    addr = operation(line ^ BANK_BIT ^ BUCKET_BITS);
+    @(posedge clk);
+    now = cycle;
+    complete(holder);
+    @(posedge clk);
+    offer(addr);
+    wait_cycles(30);
+    expect_completed(holder, now + 1, "M6");
+    id = taken(addr, now + 2, "M6");
+    wait_issue(waiter, "M6 woken waiter");
+    expect_waiting(id, "M6 arrival to the held bucket");
+    complete(other_holder);
+    wait_issue(id, "M6 arrival to the held bucket");
+    complete(waiter);
+    complete(id);
+    wait_cycles(10);
+  endtask
+
+  // m7: a wake in bank 0 and an arrival from the arrival queue that finds zero in bank 1, in one s3 cycle
+  task automatic case_m7(int slice);
+    logic [63:0] line;
+    logic [63:0] other;
+    logic [63:0] addr;
+    int holder;
+    int waiter;
+    int other_holder;
+    int id;
+    longint now;
+    line = fresh_line(slice, 0);
+    hold_with_waiter(line, holder, waiter, "M7");
+    other = operation(line ^ BANK_BIT);
+    offer(other);
+    wait_cycles(20);
+    other_holder = taken(other, -1, "M7");
+    addr = operation(line ^ BANK_BIT ^ LANE_BIT);
+    @(posedge clk);
+    now = cycle;
+    complete(other_holder);
+    @(posedge clk);
+    offer(addr);
+    complete(holder);
+    wait_cycles(30);
+    expect_completed(other_holder, now + 1, "M7");
+    expect_completed(holder, now + 2, "M7");
+    id = taken(addr, now + 2, "M7");
+    wait_issue(waiter, "M7 woken waiter");
+    wait_issue(id, "M7 arrival from the arrival queue");
+    if (waiter >= 0 && id >= 0 && model.ops[waiter].issued >= 0 && model.ops[id].issued >= 0) begin
+      if (model.ops[id].issued <= model.ops[waiter].issued)
+        fail($sformatf("M7: arrival from the arrival queue (taken in cycle %0d) reached the host in cycle %0d, not after the waiter woken by the completion of cycle %0d (host in cycle %0d)",
+                       model.ops[id].accepted, model.ops[id].issued, now + 2, model.ops[waiter].issued));
+      if (model.ops[id].issued - model.ops[id].accepted <= LATENCY)
+        fail("M7: arrival stalled in the arrival queue reached the host on the fixed path");
+    end
+    complete(waiter);
+    complete(id);
+    wait_cycles(10);
+  endtask
+
+  // m8: the host stalls until the fast credits are used up, then an arrival to an idle bucket
+  task automatic case_m8(int slice);
+    logic [63:0] addr[$];
+    int id[$];
+    int count;
+    count = FAST_ENTRIES + HOST_ENTRIES + 4;
+    host_mode = HOST_LOW;
+    for (int i = 0; i <= count; i++)
+      addr.push_back(operation(fresh_line(slice, i % BANKS)));
+    for (int i = 0; i < count; i++)
+      offer(addr[i]);
+    wait_cycles(count + 40);
+    offer(addr[count]);
+    wait_cycles(40);
+    foreach (addr[i])
+      id.push_back(taken(addr[i], -1, "M8"));
+    foreach (id[i])
+      expect_waiting(id[i], "M8 while the host was stalled");
+    host_mode = HOST_HIGH;
+    wait_cycles(60);
+    foreach (id[i])
+      if (id[i] >= 0 && model.ops[id[i]].issued < 0)
+        fail($sformatf("M8: operation %0d of %0d not at the host 60 cycles after the host resumed", i, count + 1));
+    foreach (id[i])
+      complete(id[i]);
+    wait_cycles(40);
+    addr[0] = operation(fresh_line(slice, 0));
+    offer(addr[0]);
+    wait_cycles(20);
+    id[0] = taken(addr[0], -1, "M8 after the stall");
+    expect_fast(id[0], "M8 after the stall");
+    complete(id[0]);
+    wait_cycles(10);
+  endtask
+
+  // m9: a slice full of waiters, then one issued tag lets exactly the next arrival in
+  task automatic case_m9(int slice);
+    logic [63:0] line;
+    int first;
+    int holder;
+    longint now;
+    longint reopened;
+    line = fresh_line(slice, random_below(4));
+    first = model.ops.size();
+    repeat (WAIT_DEPTH + 8)
+      offer(operation(line));
+    wait_cycles(WAIT_DEPTH + 40);
+    if (model.ops.size() - first != WAIT_DEPTH + 3)
+      fail($sformatf("M9: %0d arrivals taken to one bucket, expected %0d", model.ops.size() - first,
+                     WAIT_DEPTH + 3));
+    holder = first;
+    expect_fast(holder, "M9 holder");
+    @(posedge clk);
+    now = cycle;
+    complete(holder);
+    while (cycle - now < 60 && model.ops.size() - first == WAIT_DEPTH + 3)
+      @(posedge clk);
+    reopened = model.ops.size() - first > WAIT_DEPTH + 3 ? model.ops[model.ops.size() - 1].accepted : -1;
+    $display("run %s: M9 completion in cycle %0d, next arrival of the slice taken in cycle %0d", test_name,
+             now + 1, reopened);
+    if (reopened < 0)
+      fail("M9: no arrival taken within 60 cycles of the completion that woke a waiter");
+    else if (reopened <= now + 1 + 7)
+      fail($sformatf("M9: arrival taken %0d cycles after the completion, before the woken tag can reach T1",
+                     reopened - now - 1));
+    drain(3000);
+    script.delete();
+    src_mode = SRC_SCRIPT;
+    cpl_auto = 1'b0;
+  endtask
+
+  // m10 and a reused tag: every tag in use, the last one completed and given to its own bucket again
+  task automatic case_m10();
+    logic [63:0] line;
+    logic [63:0] addr[3];
+    int id[3];
+    int first;
+    int other;
+    int drops;
+    longint now;
+    line = line_address(14'h2a5a, random32());
+    line[7:0] = 8'h00;
+    first = model.ops.size();
+    for (int i = 0; i < TAGS - 1; i++)
+      offer({40'h0, 14'(i), 8'(i)});
+    addr[0] = operation(line);
+    offer(addr[0]);
+    wait_cycles(TAGS + 40);
+    if (model.at_host != TAGS)
+      fail($sformatf("M10: %0d operations at the host, expected %0d", model.at_host, TAGS));
+    addr[1] = operation(line ^ BUCKET_BITS);
+    addr[2] = operation(line);
+    offer(addr[1]);
+    offer(addr[2]);
+    wait_cycles(40);
+    foreach (id[i])
+      id[i] = taken(addr[i], -1, "M10");
+    expect_waiting(id[1], "M10 arrival without a tag");
+    expect_waiting(id[2], "M10 arrival without a tag");
+    drops = model.drops;
+    @(posedge clk);
+    now = cycle;
+    complete(id[0]);
+    inject.push_back(model.ops[id[0]].tag);
+    wait_issue(id[1], "M10 arrival given the freed tag");
+    expect_completed(id[0], now + 1, "M10");
+    if (model.drops != drops + 1)
+      fail("M10: a second completion of the freed tag was not dropped");
+    if (id[1] >= 0 && model.ops[id[1]].issued >= 0 && model.ops[id[1]].tag != model.ops[id[0]].tag)
+      fail($sformatf("M10: arrival issued with tag %0d, the only free tag was %0d", model.ops[id[1]].tag,
+                     model.ops[id[0]].tag));
+    expect_waiting(id[2], "M10 third arrival");
+
+    // a tag of another bucket frees, but the third arrival must wait for the reused tag's completion
+    other = first;
+    complete(other);
+    wait_cycles(40);
+    expect_waiting(id[2], "M10 third arrival after another tag was freed");
+    drops = model.drops;
+    complete(id[1]);
+    wait_issue(id[2], "M10 third arrival");
+    if (model.drops != drops)
+      fail("M10: completion of the reused tag at the host was dropped");
+    drain(3000);
+    script.delete();
+    src_mode = SRC_SCRIPT;
+    cpl_auto = 1'b0;
+  endtask
+
+  // m11: with the host stalled, completions of every tag reach tags in merge queues and the output buffer
+  task automatic case_m11();
+    logic [63:0] first_addr[$];
+    logic [63:0] second_addr[$];
+    int id[$];
+    int second[$];
+    int drops;
+    host_mode = HOST_LOW;
+    for (int i = 0; i < 12; i++) begin
+      first_addr.push_back(operation(fresh_line(i % SLICES, (i / SLICES) % BANKS)));
+      second_addr.push_back(operation(first_addr[i] ^ BUCKET_BITS));
+      offer(first_addr[i]);
+    end
+    wait_cycles(40);
+    foreach (first_addr[i])
+      id.push_back(taken(first_addr[i], -1, "M11"));
+    drops = model.drops;
+    for (int t = 0; t < TAGS; t++)
+      inject.push_back(t);
+    wait_cycles(TAGS + 20);
+    if (model.drops != drops + TAGS)
+      fail($sformatf("M11: %0d of %0d completions with no tag at the host dropped", model.drops - drops, TAGS));
+    foreach (second_addr[i])
+      offer(second_addr[i]);
+    wait_cycles(30);
+    foreach (second_addr[i])
+      second.push_back(taken(second_addr[i], -1, "M11"));
+    foreach (id[i])
+      expect_waiting(id[i], "M11 while the host was stalled");
+    host_mode = HOST_HIGH;
+    wait_cycles(60);
+    foreach (id[i])
+      if (id[i] >= 0 && model.ops[id[i]].issued < 0)
+        fail($sformatf("M11: operation %0d never reached the host after the stall", id[i]));
+    foreach (second[i])
+      expect_waiting(second[i], "M11 second arrival");
+    settle();
+    expect_read(REG_DROP_COUNT, 32'hffff, model.drop_count(), "DROP_COUNT after M11");
+    drain(3000);
+    script.delete();
+    src_mode = SRC_SCRIPT;
+    cpl_auto = 1'b0;
+  endtask
+
+  // an arrival and its bucket's completion offered in one cycle reach s3 one cycle apart,
+  // so the wake searches the entry enqueued at the edge before
+  task automatic case_enqueue_wake(int slice, int offset);
+    logic [63:0] line;
+    logic [63:0] addr[3];
+    int id[3];
+    longint now;
+    string name;
+    name = $sformatf("enqueue and wake, completion %0d cycles after the arrival", offset);
+    line = fresh_line(slice, random_below(4));
+    addr[0] = operation(line);
+    addr[1] = operation(line ^ BUCKET_BITS);
+    addr[2] = operation(line);
+    offer(addr[0]);
+    wait_cycles(20);
+    id[0] = taken(addr[0], -1, name);
+    expect_fast(id[0], name);
+    @(posedge clk);
+    now = cycle;
+    offer(addr[1]);
+    offer(addr[2]);
+    repeat (offset)
+      @(posedge clk);
+    complete(id[0]);
+    wait_cycles(30);
+    id[1] = taken(addr[1], now + 1, name);
+    id[2] = taken(addr[2], now + 2, name);
+    expect_completed(id[0], now + 1 + offset, name);
+    wait_issue(id[1], name);
+    expect_waiting(id[2], name);
+    complete(id[1]);
+    wait_issue(id[2], name);
+    complete(id[2]);
+    wait_cycles(10);
+  endtask
+
+  // five holders in slice 0, each with one waiter
+  task automatic wake_group(output int holders[$], output int waiters[$], input int group);
+    int holder;
+    int waiter;
+    logic [63:0] line;
+    for (int i = 0; i < 5; i++) begin
+      line = line_address(make_hash(0, i % BANKS, 2 * random_below(4), 2 * (6 * (5 * group + i) + 1)), random32());
+      hold_with_waiter({line[63:8], 8'h00}, holder, waiter, "D1 setup");
+      holders.push_back(holder);
+      waiters.push_back(waiter);
+    end
+  endtask
+
+  // d1: arrivals in 10 of 11 cycles while completions wake five waiters in slice 0 on successive cycles
+  task automatic case_d1();
+    int holders[2][$];
+    int waiters[2][$];
+    int first;
+    int last;
+    int checked;
+    int checked_slice0;
+    int skipped;
+    int latency;
+    longint burst[2];
+    for (int g = 0; g < 2; g++)
+      wake_group(holders[g], waiters[g], g);
+
+    // background: new lines, half of them in slice 0
+    first = model.ops.size();
+    for (int i = 0; i < 360; i++)
+      offer(operation(fresh_line(i % 2 == 0 ? 0 : random_below(SLICES), random_below(BANKS))));
+    src_gap_period = 11;
+    for (int g = 0; g < 2; g++) begin
+      wait_cycles(120);
+      @(posedge clk);
+      burst[g] = cycle + 1;
+      foreach (holders[g][i])
+        complete(holders[g][i]);
+    end
+    wait (script.size() == 0);
+    wait_cycles(40);
+    src_gap_period = 0;
+    last = model.ops.size();
+
+    for (int g = 0; g < 2; g++)
+      foreach (holders[g][i]) begin
+        expect_completed(holders[g][i], burst[g] + i, "D1 burst");
+        if (waiters[g][i] >= 0 && model.ops[waiters[g][i]].issued < 0)
+          fail($sformatf("D1: woken waiter %0d of burst %0d never reached the host", i, g));
+      end
+
+    // every arrival that met no busy bucket and no bank stall
+    checked = 0;
+    checked_slice0 = 0;
+    skipped = 0;
+    for (int i = first; i < last; i++) begin
+      if (!model.ops[i].quiet || model.ops[i].stall_risk || model.ops[i].scarce) begin
+        skipped++;
+        continue;
+      end
+      checked++;
+      if (hash_slice(model.ops[i].hash) == 0 && model.ops[i].accepted >= burst[0] && model.ops[i].accepted < burst[0] + 60)
+        checked_slice0++;
+      latency = model.ops[i].issued < 0 ? -1 : int'(model.ops[i].issued - model.ops[i].accepted);
+      if (latency != LATENCY)
+        fail($sformatf("D1: arrival %0d to slice %0d in cycle %0d reached the host after %0d cycles, expected %0d",
+                       i, hash_slice(model.ops[i].hash), model.ops[i].accepted, latency, LATENCY));
+    end
+    $display("run %s: D1 latency checked on %0d of %0d arrivals (%0d to slice 0 after the first wakes), %0d skipped for a bank stall",
+             test_name, checked, last - first, checked_slice0, skipped);
+    if (checked < 250 || checked_slice0 < 15)
+      fail($sformatf("D1: only %0d arrivals checked, %0d of them to slice 0 after the wakes", checked, checked_slice0));
+    drain(3000);
+  endtask
+
+  // minimum-width core reset in mid-traffic, with both valids held high through it
+  task automatic case_reset_minimum(real phase);
+    longint fall;
+    int drops;
+    src_mode = SRC_UNIFORM;
+    src_gap_pct = 0;
+    src_withdraw_pct = 0;
+    host_mode = HOST_RANDOM;
+    host_ready_pct = 95;
+    cpl_auto = 1'b1;
+    cpl_min = 10;
+    cpl_max = 60;
+    wait_cycles(300);
+    repeat (12)
+      inject.push_back(idle_tag());
+    @(posedge clk);
+    fall = cycle;
+    #(phase * period_ns);
+    rst_n = 1'b0;
+    cpl_open = 1'b0;
+    closed = 1'b1;
+    release_cycle = -1;
+    grace_until = fall + 4;
+    model.reset();
+    foreach (due[i])
+      due[i].delete();
+    cpl_queue.delete();
+    held.delete();
+    drop_sticky = 1'b0;
+    closed_cycles = 0;
+    closed_rx_offers = 0;
+    closed_cpl_offers = 0;
+    closed_transfers = 0;
+    repeat (3)
+      @(posedge clk);
+    release_cycle = cycle + 1;
+    #(phase * period_ns);
+    rst_n = 1'b1;
+    wait_open(1000);
+    $display("run %s: rst_n low for 3 cycles from cycle %0d, ports open %0d cycles after release, offers while closed rx %0d cpl %0d of %0d cycles",
+             test_name, fall, open_cycle - release_cycle, closed_rx_offers, closed_cpl_offers, closed_cycles);
+    if (closed_rx_offers != closed_cycles || closed_cpl_offers != closed_cycles)
+      fail("minimum reset: rx_valid or cpl_valid was not held high while the ports were closed");
+    if (closed_transfers != 0)
+      fail($sformatf("minimum reset: %0d transfers taken while the ports were closed", closed_transfers));
+    wait_cycles(10);
+    if (last_rx_fire < open_cycle || last_rx_fire > open_cycle + 10)
+      fail("minimum reset: no arrival taken when the ports opened");
+    if (model.drops == 0)
+      fail("minimum reset: the stale completion offered through the reset was not dropped");
+  endtask
+
   // runs
   task automatic run_workload();
     real rate;
@@ -935,6 +1623,10 @@ module aou_tb;
       fail($sformatf("only %0d woken issues, too few to load the merge", woken_issues));
     drain(3000);
     probe_zero(hot_hashes);
+
+    // wakes in slice 0 under arrivals in 10 of 11 cycles
+    directed_setup();
+    case_d1();
     end_checks();
   endtask
 
@@ -1018,6 +1710,21 @@ module aou_tb;
       fail("forced bank traffic did not hold the receive port, so the bank stall was not reached");
     drain(4000);
     credit_probe(0);
+
+    // model traces and the enqueue seen by the next wake
+    directed_setup();
+    for (int s = 0; s < SLICES; s++) begin
+      case_m1(s);
+      case_m2(s);
+      case_m3(s, 1'b1);
+      case_m3(s, 1'b0);
+      case_m4(s);
+      case_m5(s);
+      case_m6(s);
+      case_m7(s);
+      case_enqueue_wake(s, 0);
+      case_enqueue_wake(s, 1);
+    end
     end_checks();
   endtask
 
@@ -1057,6 +1764,11 @@ module aou_tb;
     host_mode = HOST_RANDOM;
     host_ready_pct = 10;
     wait_cycles(800);
+
+    // fast credits used up by a host stall
+    directed_setup();
+    for (int s = 0; s < SLICES; s++)
+      case_m8(s);
     end_checks();
   endtask
 
@@ -1108,6 +1820,11 @@ module aou_tb;
     expect_read(REG_DROP_COUNT, 32'hffff, model.drop_count(), "DROP_COUNT after repeated completions");
     check_status(1'b1, 1'b0, 1'b0);
     credit_probe(2);
+
+    // credits and tags run out
+    directed_setup();
+    case_m9(1);
+    case_m10();
     end_checks();
   endtask
 
@@ -1235,6 +1952,10 @@ module aou_tb;
       wait_cycles(50);
       inject.push_back(idle_tag());
     end
+
+    // completions of tags in merge queues and the host output buffer
+    directed_setup();
+    case_m11();
     end_checks();
     $display("FIGURE drops %0d", model.drops);
   endtask
@@ -1404,6 +2125,11 @@ module aou_tb;
     wait_cycles(800);
     drain(3000);
     credit_probe(1);
+
+    // minimum width with both valids high, at two phases of clk
+    case_reset_minimum(0.1);
+    case_reset_minimum(0.9);
+    wait_cycles(300);
     end_checks();
   endtask
 

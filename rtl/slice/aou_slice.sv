@@ -313,13 +313,23 @@ module aou_slice
     woken_tag <= wake_tag;
   end
 
+  // a non-fast arrival waits one register too, so that it enters the issue queue
+  // behind a waiter woken in the same cycle
+  logic                 held_valid;
+  logic [TAG_WIDTH-1:0] held_tag;
+
+  always_ff @(posedge clk) begin
+    held_valid <= run & s3_arrival_valid & s3_arrival_issue & ~fast_go;
+    held_tag <= s3_arrival_tag;
+  end
+
   aou_slice_issue_queue u_issue_queue (
     .clk(clk),
     .rst_n(run),
-    .push_first(s3_arrival_valid & s3_arrival_issue & ~fast_go),
-    .first_tag(s3_arrival_tag),
-    .push_second(woken_valid),
-    .second_tag(woken_tag),
+    .push_first(woken_valid),
+    .first_tag(woken_tag),
+    .push_second(held_valid),
+    .second_tag(held_tag),
     .pop(slow_go),
     .empty(issue_empty),
     .head_tag(issue_head)
