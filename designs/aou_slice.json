@@ -36,6 +36,7 @@
       "rtl/top/aou_dispatch.sv",
       "rtl/top/aou_first_set.sv",
       "rtl/top/aou_host_out.sv",
+      "rtl/top/aou_late_select.sv",
       "rtl/top/aou_mbist.sv",
       "rtl/top/aou_merge.sv",
       "rtl/top/aou_receive.sv",
