@@ -389,11 +389,11 @@ Figures are at the slow corner with the scan flops in place, before any setup re
      - -51.5
      - -955.2
    * - ``aou``
-     - 20,936
-     - 2,528
+     - 21,298
+     - 2,557
      - 55.2% of the column
-     - -116.5
-     - -9,498
-     - -804.5
+     - +26.7
+     - 0
+     - -615.8
 
-In the slice the eight failing ``clk`` endpoints are output ports (``iss_fast``, ``init_done``, ``mbist_fail``, ``iss_tag[8]``, ``err_underflow``). Each is driven by a flop through one inverter, and the flop is placed too far from the east edge for its 150 ps budget. The placer's routability estimate ends at a weighted congestion of 1.01 in the slice and 1.05 at the top. At the top about 21% of the estimator's tiles are over capacity during the routability passes, which global routing has yet to confirm or clear. At the top every failing path of the worst fifteen starts at ``host_ready`` (450 ps input delay) and ends at ``u_host_out.host_desc[*]`` through eight cells, because ``host_ready`` selects the next value of all 128 output bits. In both levels the ``scan`` group misses because ``scan_en`` reaches every ``SE`` pin (3,967 in a slice) through a buffer tree within the 400 ps that the flow SDC leaves.
+In the slice the eight failing ``clk`` endpoints are output ports (``iss_fast``, ``init_done``, ``mbist_fail``, ``iss_tag[8]``, ``err_underflow``). Each is driven by a flop through one inverter, and the flop is placed too far from the east edge for its 150 ps budget. The placer's routability estimate ends at a weighted congestion of 1.01 in the slice and 1.05 at the top. At the top about 21% of the estimator's tiles are over capacity during the routability passes, which global routing has yet to confirm or clear. At the top the first placement missed by 116.5 ps, every failing path starting at ``host_ready`` (450 ps input delay) and ending at ``u_host_out.host_desc[*]`` through eight cells, because ``host_ready`` selected the next value of all 137 output bits. The host output stage now computes both next values from registers and the read data, and ``host_ready`` drives only a 2:1 select in front of each flop (``aou_late_select``, kept as its own module so that synthesis cannot pull the select back into the logic cone). The worst paths are now ``rx_valid`` into the receive buffer at +26.7 ps, seven cells deep. In both levels the ``scan`` group misses because ``repair_design`` buffers ``scan_en`` as a long chain of buffers rather than a tree. ``scan_en`` is static in every mode and sign-off holds it by case analysis, but the chain must become a balanced tree before the clock tree is built.

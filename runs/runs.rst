@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too. Figures are at the slow corner with 5% OCV, the 10% derate on the typical-only memory views and 27 ps of setup uncertainty. Placed figures are after global placement and ``repair_design``, before any setup repair, and rest on typical-only memory views, so they are estimates. At the top they also rest on the slice's views from its own placement. Hold, overflow and DRC are not available before routing (shown as a dash).
+Every run that decided something is listed here, failed ones too. Timing is at the slow corner with 5% OCV, the 10% derate on the typical-only memory views and 27 ps of setup uncertainty, so every figure that involves a memory is an estimate. Placed figures are after global placement and ``repair_design``, before any setup repair, with ideal clocks. Hold, global-route overflow and DRC markers do not exist before routing and are left blank. Cell area is the standard-cell area without taps.
 
 .. list-table::
    :header-rows: 1
@@ -17,17 +17,17 @@ Every run that decided something is listed here, failed ones too. Figures are at
      - Cell area (um2)
      - Record
    * - S1
-     - ``aou_slice``
+     - ``aou_slice``, ``aou``
      - synthesis
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - slice 2,770, top 2,376
      - :doc:`first_synthesis`
    * - P1
-     - ``aou_slice``
+     - ``aou_slice`` (depth 32)
      - global placement
      - -36.4
      - -241.8
@@ -86,3 +86,24 @@ Every run that decided something is listed here, failed ones too. Figures are at
      - \-
      - 2,528
      - :doc:`first_placement`
+   * - P9a
+     - ``aou``
+     - global placement
+     - -92.3
+     - -8,795
+     - \-
+     - \-
+     - \-
+     - 2,529
+     - :doc:`top_host_output`
+   * - P9b
+     - ``aou``
+     - global placement
+     - +26.7
+     - 0
+     - \-
+     - \-
+     - \-
+     - 2,557
+     - :doc:`top_host_output`
+
