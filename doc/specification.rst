@@ -28,7 +28,7 @@ Names
    * - Modes
      - ``func``, ``shift``, ``capture``, ``bist``
    * - Wait-buffer depth
-     - ``WAIT_DEPTH`` in package ``aou_pkg``, accepted range 16 to 48
+     - ``WAIT_DEPTH`` in package ``aou_pkg``, accepted range 16 to 48, set to 48 (the depth that brings the slice nearest its cell estimate)
 
 Operation
 ---------
@@ -443,6 +443,8 @@ The die is a rectangle of about 2:1. Slices 0 and 1 stand on the west and slices
    * - Die
      - about 320 x 160 um
      - two slices and a channel on each side of the column
+
+The estimates above set the plan. The outline is derived again from each synthesis by the floorplan script, as described in :doc:`physical`. With ``WAIT_DEPTH`` = 48 the slice synthesizes to 20,308 cells and 2,770 um2 of standard cells, which at 54% gives a slice of 104.976 x 75.6 um, a central column 63.072 um wide and a die of 293.328 x 161.46 um (1.82:1). The slice cannot be lower than about 70 um, because its banks stand two high, so a 2:1 die would need the slices or the column below 54%. The outline is fixed at RTL freeze.
 
 The receive pins sit on the west edge in the channel between slices 0 and 1, and the host and completion pins on the east edge between slices 2 and 3, both at mid-height, on M4 and M6 at one or two tracks' pitch. APB, BIST, scan, clock and reset pins sit on the south edge below the column. The descriptor macros stand side by side in the upper half of the column with their pin edges facing a logic strip between them (west MY, east R0). The tag map, the completion path, the BIST controller and the APB block sit in the lower half, the APB block nearest the south pins. Inside a slice the four counter banks stand in two facing pairs (MY and R0), each pair sharing one strip of forwarding logic and collars between its pin edges. The wait buffer lies between the banks and the port edge. Macros are placed R0 or MY only.
 
