@@ -94,13 +94,13 @@ Runs
      - Uniform 64-bit addresses. First 2,600 cycles at 0.91 arrivals a cycle with a host round trip of 200 to 320 cycles, then an arrival offered every cycle with a round trip of 450 to 570 cycles, which keeps about 500 operations outstanding. ``host_ready`` falls for 1 to 6 cycles about once in 400.
      - ``ops_per_kcycle`` at least 910, ``false_conflict_pct`` at most 3.99, ``latency_cycles`` at most 10 over at least 500 operations, at least 490 operations outstanding on average in the loaded window.
    * - ``hot``
-     - 48 arrivals to one line, then 64 to eight lines of one bucket, then ``6 * WAIT_DEPTH`` arrivals to two buckets in every slice, so that wait-buffer entries are freed out of order and reused. Then 3,000 cycles in which half the arrivals go to 12 busy buckets spread over every slice and bank, with completions after 0 to 4 cycles, so that waiters wake in most cycles.
+     - 48 arrivals to one line, then 64 to eight lines of one bucket, then ``6 * WAIT_DEPTH`` arrivals to two buckets in every slice, so that wait-buffer entries are freed out of order and reused. Then 3,000 cycles in which half the arrivals go to 12 busy buckets spread over every slice and bank, with completions after 0 to 4 cycles, so that waiters wake in most cycles. Then D1 and the full wait buffer in every slice.
      - Latency of the other arrivals (``wake_latency_cycles``) at most 10, at least 1,000 woken issues, every busy counter back at zero.
    * - ``bank``
      - 20 arrivals to one line in consecutive cycles with immediate completions, then four to one line in each of the 16 slice and bank pairs. The eight lanes of one row and eight rows of one lane back to back. Two counters of one bank with arrivals and completions in every alignment. Then 1,500 cycles of arrivals and completions all on bank 0 of slice 0.
      - Every touched counter back at zero. The forced bank traffic holds the receive port for at least 300 cycles. Slice 0 has all its credits afterwards.
    * - ``backpressure``
-     - 1,500 cycles with ``host_ready`` high half the time, 30% gaps in ``rx_valid`` and 10% of offers withdrawn, then ``host_ready`` held low for 500 cycles, then toggling every cycle, then high 10% of the time.
+     - 1,500 cycles with ``host_ready`` high half the time, 30% gaps in ``rx_valid`` and 10% of offers withdrawn, then ``host_ready`` held low for 500 cycles, then toggling every cycle, then high 10% of the time. Then M8 and two issue-queue fills in every slice.
      - While the host is held low, no operation leaves and the receive port closes within 400 cycles.
    * - ``exhaust``
      - 520 arrivals to different buckets with every tag held at the host, then one completion, then the rest in random order. A second completion of each of the 512 tags. Then the credit probe of slice 2.
@@ -115,10 +115,10 @@ Runs
      - Traffic, one sticky clear, drain with ``CTRL.STOP`` until ``OUTSTANDING`` reads 0, then ``rst_n`` low for about 190 cycles with APB accesses during it. An arrival and a stale completion are offered from the first cycle after the release, and ``CTRL`` is written at once. Then traffic, a ``rst_n`` pulse of 3.2 cycles in mid-traffic with a stale completion of a tag that was at the host, more traffic and the credit probe of slice 1.
      - ``STATUS.CORE_RESET`` reads 1 and writes to ``CTRL`` and ``STATUS`` give ``apb_pslverr`` until ``READY``. ``CTRL.STOP`` survives the core reset. Each stale completion is dropped and counted from zero. When ``OUTSTANDING`` reads 0 under ``CTRL.STOP`` every accepted operation has completed.
    * - ``apb_reset``
-     - Traffic, then ``presetn`` low for 4 ``pclk`` cycles in mid-traffic with ``DROP`` set and one sticky clear behind it, then with ``CTRL.STOP`` set and three sticky clears behind it. An APB read of ``ID`` starts in the first ``pclk`` cycle after each release.
+     - Traffic, then ``presetn`` low for 4 ``pclk`` cycles in mid-traffic with ``DROP`` set and one sticky clear behind it, then with ``CTRL.STOP`` set and three sticky clears behind it, then for exactly three ``pclk`` cycles (from 0.05 ns after one edge to 0.1 ns after the third) with ``DROP`` set and one sticky clear behind it. An APB read of ``ID`` starts in the first ``pclk`` cycle after each release.
      - The first access waits for the synchronized reset and then returns ``ID``. ``DROP`` and ``DROP_COUNT`` survive, ``CTRL.STOP`` returns to 0 and arrivals resume, no traffic is lost.
    * - ``mbist``
-     - ``mbist_mode`` rises in mid-traffic. BIST is started by APB, then ``rst_n`` is pulsed with one start behind it. Further runs are started by the ``mbist_start`` pin, by APB with a core reset 500 cycles into the run, by APB with an APB reset 1,000 cycles into the run, and by APB before an APB reset. Each toggle scheme (one toggle for both starts, or one per source) sees an odd count before at least one reset of each domain. Then ``mbist_mode`` falls and traffic runs with no core reset, followed by a zero probe of 64 buckets and the credit probe of slice 3.
+     - ``mbist_mode`` rises in mid-traffic. BIST is started by APB, then ``rst_n`` is pulsed with one start behind it. Further runs are started by the ``mbist_start`` pin, by APB with a core reset 500 cycles into the run, by APB with an APB reset 1,000 cycles into the run, by APB before an APB reset, and by APB before an APB reset of exactly three ``pclk`` cycles timed as in ``apb_reset``. Each toggle scheme (one toggle for both starts, or one per source) sees an odd count before at least one reset of each domain. Then ``mbist_mode`` falls and traffic runs with no core reset, followed by a zero probe of 64 buckets and the credit probe of slice 3.
      - ``STATUS.MBIST_MODE``, ``BUSY`` then ``DONE``, no fail bit, ``mbist_done`` high and ``mbist_fail`` low. ``MBIST_CTRL.START`` gives ``apb_pslverr`` while ``rst_n`` is low. A core reset clears ``BUSY`` and ``DONE``. No run starts by itself after either reset, and the run across the APB reset is not repeated. Every operation issues after BIST.
    * - ``mbist_faults``
      - One fault at a time in each of the 19 macros: data bit stuck at 0 or 1 in all 19, and a write-mask bit that always writes in the 17 register files. Then a run with no fault.
@@ -180,6 +180,12 @@ The cases M1 to M11 are the traces listed under test cases in :doc:`model_checki
    * - D1
      - ``hot``
      - ``host_ready`` high and arrivals to new lines in 10 of every 11 cycles, half of them to slice 0. Twice, five completions on successive cycles wake five waiters in slice 0, one in each bank. Every arrival that met no busy bucket and no bank stall must reach the host in exactly 10 cycles, with at least 250 checked and 15 of them to slice 0 in the 60 cycles after the first wakes.
+   * - Full wait buffer
+     - ``hot``
+     - Two holders in two banks of one slice, then ``WAIT_DEPTH`` arrivals to their buckets in turn, so that the slice holds exactly ``WAIT_DEPTH`` waiting operations and entry *i* of the wait buffer belongs to bucket *i* mod 2. In each of ``WAIT_DEPTH`` / 2 rounds the two holders complete in successive cycles and each wakes its oldest waiter, which becomes the next holder. The order of the two completions alternates by round and is reversed in a second pass, so every entry is woken once by the second of two successive wakes. Every waiter issues within 40 cycles of its wake, in order, and the next waiter of each bucket stays. In every slice.
+   * - Issue-queue fill
+     - ``backpressure``
+     - A holder and a waiter in each of 40 buckets of one slice, spread over the four banks. With ``host_ready`` low, the 40 holders complete in 40 successive cycles. At most ``SLOW_ENTRIES`` + ``HOST_ENTRIES`` + 2 woken operations can leave the slice, so at least 30 stay in its issue queue. No operation leaves while the host is stalled, and all 40 reach the host, each once, within 140 cycles once it resumes. Two such rounds in every slice move the queue's start by 40 entries between them.
    * - D4
      - ``core_reset``
      - ``rst_n`` low for exactly three ``clk`` cycles in mid-traffic, starting 0.1 and 0.9 of a period after a rising edge, with ``rx_valid`` and ``cpl_valid`` high throughout. No transfer is taken while the ports are closed, both valids are high in every closed cycle, the ports stay closed for the counter clear, and an arrival and a stale completion are taken when they open. The stale completion is dropped.
@@ -264,9 +270,7 @@ A copy of the bench that drove ``apb_psel`` to X during a read failed as expecte
 Results
 -------
 
-The bench with the directed cases was run by ``signoff run signoff/aou.toml --only lock,design,bench -j 3`` on the RTL, with the default seed. Eleven runs pass. The twelve runs take about 17 s of CPU time together, of which ``mbist_faults`` takes 10 s.
-
-``bank`` fails in case M7, in every slice. The arrival that waited in the arrival queue reaches the host one cycle before the waiter that was woken in the same S3 cycle. In slice 0 the completion and the arrival are taken in cycle 7429, the arrival reaches the host in cycle 7441 and the woken waiter in cycle 7442. M7 expects the woken waiter first. Note that :doc:`specification` does not yet state the order of two issue-queue writes in one cycle, which :doc:`model_checking` lists as a decision to be added. Every other directed case passes, including D1 (333 of 360 arrivals checked at exactly 10 cycles, 27 skipped for a bank stall) and D4 (ports open 143 cycles after a three-cycle reset, with both valids high in all 142 closed cycles).
+The bench with the full wait buffer, the issue-queue fill and the minimum APB resets was run by ``signoff run signoff/aou.toml --only lock,design,bench,mutants -j 4`` on the RTL, with the default seed. All twelve runs pass. They take 16.5 s of CPU time together, of which ``mbist_faults`` takes 10.5 s. D1 checks 333 of 360 arrivals at exactly 10 cycles, with 27 skipped for a bank stall.
 
 The figures of the default seed below are from this run. The column for seeds 2 to 8 is from an earlier revision of the bench, because those seeds were not run again with the directed cases, and ``scripts/xcheck.sh`` was not run again either.
 
@@ -279,7 +283,7 @@ The figures of the default seed below are from this run. The column for seeds 2 
      - Goal
      - Seeds 2 to 8
    * - ``ops_per_kcycle``
-     - 936.8
+     - 942.0
      - at least 910
      - 932.8 to 944.4
    * - ``latency_cycles``
@@ -287,7 +291,7 @@ The figures of the default seed below are from this run. The column for seeds 2 
      - at most 13 (specified 10)
      - 10
    * - ``false_conflict_pct``
-     - 3.02
+     - 3.44
      - at most 3.99
      - 2.43 to 2.86
    * - ``mbist_cycles``
@@ -295,13 +299,42 @@ The figures of the default seed below are from this run. The column for seeds 2 
      - at most 10,000
      - 3,373
    * - ``outstanding_mean``
-     - 502.4
+     - 502.3
      - at least 490
      - 502.1 to 502.7
 
-Coverage and mutants were not run on this revision of the bench. They were run with the project's ``design.json`` and limits on an earlier revision, which allowed the ports four cycles to close and accepted two held arrivals under ``CTRL.STOP``. All passed. The RTL's lines and branches were all reached (653 lines, 336 branches). All 30 drawn mutants and 16 of 20 control mutants were caught. The four survivors are an inverted first stage of the BIST-start synchronizer and a stuck bit of the APB reset-state synchronizer, neither of which changes what the ports show, and two clock-gate enables of counter-bank macros, which change only macro clock activity.
+Coverage was not run on this revision of the bench. No gate-level run of the bench has been made, and seeds 2 to 8 were not run again.
 
-No gate-level run of the bench has been made.
+Mutants
+~~~~~~~
+
+The mutant check of the same run catches all 30 drawn mutants and 16 of the 20 control mutants, against bars of 26 and 14. One drawn mutant was proved to change no output and was replaced. The table lists the survivors of the previous run, which used the bench without the three new cases, and what became of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 29
+     - In the wait buffer of slice 0, entry 46 is cleared from the next search when a wake passes it over, instead of when the wake frees it.
+     - Caught by ``hot`` in the full wait buffer case. The second of two successive wakes finds no waiter, tag 0 reaches the host, and the waiter in entry 46 never issues.
+   * - 108
+     - In the issue queue of slice 1, one entry is written by every first write, wherever the write pointer stands.
+     - Caught by ``backpressure`` in the issue-queue fill. The host receives the tag of one woken operation a second time, and another woken operation never issues.
+   * - 90
+     - The first stage of the synchronizer of the BIST-start toggle is inverted.
+     - Survives. The receiver acts only on a change of its synchronized input and follows that input through either reset, so an inverted level gives the same pulses in the same cycles.
+   * - 93
+     - The first bit of the four-cycle hold on the APB reset state in the core domain is stuck at 1, so the hold is three cycles.
+     - Survives. The toggle cleared by an APB reset and the released reset state pass through synchronizers of equal length, so in simulation they reach the receiver within one cycle of each other and a hold of one cycle already hides the edge. The minimum APB resets in ``apb_reset`` and ``mbist`` pass with this mutant. The fourth cycle covers synchronizer settling, which a zero-delay simulation does not model.
+   * - 97
+     - The read enable of counter bank 2 of slice 1 is stuck at 1, at the macro pin and at its clock gate.
+     - Survives. The bank reads its row on every clock edge, but the slice uses the read data only in the cycle after it requested a read of that row, and the BIST collar compares only after its own reads, so extra reads reach no output.
+   * - 100
+     - The reset term of the write clock gate of counter bank 1 of slice 3 is inverted, so the gate is open whenever the slice is out of reset.
+     - Survives. The enable changes only in cycles in which the write enable is low, and the macro writes nothing on those edges, so only clock activity changes.
 
 Limits of the bench
 -------------------

@@ -652,12 +652,12 @@ module aou_tb;
       release_cycle = cycle;
   endtask
 
-  task automatic apb_reset_pulse(int low_cycles);
+  task automatic apb_reset_pulse(int low_cycles, real fall_ns = 3.3, real rise_ns = 3.9);
     @(posedge pclk);
-    #3.3;
+    #(fall_ns);
     presetn = 1'b0;
     repeat (low_cycles) @(posedge pclk);
-    #3.9;
+    #(rise_ns);
     presetn = 1'b1;
   endtask
 
@@ -1448,6 +1448,137 @@ module aou_tb;
     drain(3000);
   endtask
 
+  // Two buckets of one slice take turns in every wait-buffer entry, and their holders complete on
+  // successive cycles. The second wake then searches an entry that the first wake passed over, and
+  // the two orders together put every entry in that place once.
+  task automatic case_full_wake(int slice, int order);
+    logic [63:0] line[2];
+    logic [63:0] addr[2][$];
+    int holder[2];
+    int waiters[2][$];
+    int first;
+    int second;
+    int held_back;
+    longint now;
+    string name;
+    name = $sformatf("full wait buffer, slice %0d, order %0d", slice, order);
+    line[0] = fresh_line(slice, 0);
+    line[1] = fresh_line(slice, 1);
+
+    // two holders, then every entry filled in turn, lowest entry first
+    for (int b = 0; b < 2; b++) begin
+      addr[b].push_back(operation(line[b]));
+      offer(addr[b][0]);
+    end
+    for (int i = 0; i < WAIT_DEPTH; i++) begin
+      addr[i % 2].push_back(operation(line[i % 2]));
+      offer(addr[i % 2][$]);
+    end
+    wait_cycles(WAIT_DEPTH + 60);
+    held_back = 0;
+    for (int b = 0; b < 2; b++) begin
+      holder[b] = taken(addr[b][0], -1, name);
+      if (holder[b] >= 0 && model.ops[holder[b]].issued < 0)
+        fail($sformatf("%s: holder of bucket %0d never reached the host", name, b));
+      for (int i = 1; i < addr[b].size(); i++) begin
+        waiters[b].push_back(taken(addr[b][i], -1, name));
+        if (waiters[b][$] >= 0 && model.ops[waiters[b][$]].issued < 0)
+          held_back++;
+      end
+    end
+    if (held_back != WAIT_DEPTH)
+      fail($sformatf("%s: %0d operations waiting in the slice, expected %0d", name, held_back, WAIT_DEPTH));
+
+    // one wake of each bucket per round, on successive cycles
+    for (int r = 0; r < WAIT_DEPTH / 2; r++) begin
+      first = (r + order) % 2;
+      second = 1 - first;
+      @(posedge clk);
+      now = cycle;
+      complete(holder[first]);
+      complete(holder[second]);
+      wait_issue(waiters[first][r], name);
+      wait_issue(waiters[second][r], name);
+      expect_completed(holder[first], now + 1, name);
+      expect_completed(holder[second], now + 2, name);
+      for (int b = 0; b < 2; b++) begin
+        if (r + 1 < waiters[b].size())
+          expect_waiting(waiters[b][r + 1], name);
+        holder[b] = waiters[b][r];
+      end
+    end
+    complete(holder[0]);
+    complete(holder[1]);
+    wait_cycles(20);
+  endtask
+
+  // Wakes of many buckets while the host is stalled pile up in the issue queue, whose head waits
+  // for slow merge credits. Rounds of 40 wakes move the queue's start by 40 entries, so two rounds
+  // overwrite, pass over and wrap through every entry with most of the queue occupied.
+  localparam int FILL_WAKES = 40;
+
+  task automatic case_issue_fill(int slice);
+    logic [63:0] line;
+    logic [63:0] addr[2][$];
+    int holders[$];
+    int waiters[$];
+    int row;
+    int waited;
+    int left;
+    longint now;
+    string name;
+    name = $sformatf("issue queue fill, slice %0d", slice);
+    row = 2 * random_below(60);
+    for (int i = 0; i < FILL_WAKES; i++) begin
+      line = line_address(make_hash(slice, i % BANKS, (i / BANKS) % 8, row + i / 32), random32());
+      line = {line[63:8], 8'h00};
+      addr[0].push_back(operation(line));
+      addr[1].push_back(operation(line ^ BUCKET_BITS));
+      offer(addr[0][i]);
+      offer(addr[1][i]);
+    end
+    wait_cycles(2 * FILL_WAKES + 60);
+    for (int i = 0; i < FILL_WAKES; i++) begin
+      holders.push_back(taken(addr[0][i], -1, name));
+      waiters.push_back(taken(addr[1][i], -1, name));
+      if (holders[i] >= 0 && model.ops[holders[i]].issued < 0)
+        fail($sformatf("%s: holder %0d never reached the host", name, i));
+      expect_waiting(waiters[i], name);
+    end
+
+    // every holder completes back to back with the host stalled
+    host_mode = HOST_LOW;
+    wait_cycles(4);
+    @(posedge clk);
+    now = cycle;
+    foreach (holders[i])
+      complete(holders[i]);
+    wait_cycles(FILL_WAKES + 60);
+    foreach (holders[i])
+      expect_completed(holders[i], now + 1 + i, name);
+    foreach (waiters[i])
+      expect_waiting(waiters[i], $sformatf("%s while the host was stalled", name));
+
+    // every woken operation leaves once, when the host resumes
+    host_mode = HOST_HIGH;
+    waited = 0;
+    left = FILL_WAKES;
+    while (left > 0 && waited < FILL_WAKES + 100) begin
+      @(posedge clk);
+      waited++;
+      left = 0;
+      foreach (waiters[i])
+        if (waiters[i] >= 0 && model.ops[waiters[i]].issued < 0)
+          left++;
+    end
+    if (left > 0)
+      fail($sformatf("%s: %0d of %0d woken operations not at the host %0d cycles after it resumed", name,
+                     left, FILL_WAKES, waited));
+    foreach (waiters[i])
+      complete(waiters[i]);
+    wait_cycles(FILL_WAKES + 20);
+  endtask
+
   // minimum-width core reset in mid-traffic, with both valids held high through it
   task automatic case_reset_minimum(real phase);
     longint fall;
@@ -1627,6 +1758,12 @@ module aou_tb;
     // wakes in slice 0 under arrivals in 10 of 11 cycles
     directed_setup();
     case_d1();
+
+    // every wait-buffer entry searched by the second of two wakes in a row
+    directed_setup();
+    for (int s = 0; s < SLICES; s++)
+      for (int order = 0; order < 2; order++)
+        case_full_wake(s, order);
     end_checks();
   endtask
 
@@ -1769,6 +1906,11 @@ module aou_tb;
     directed_setup();
     for (int s = 0; s < SLICES; s++)
       case_m8(s);
+
+    // issue queue filled by wakes under a host stall
+    for (int s = 0; s < SLICES; s++)
+      for (int round = 0; round < 2; round++)
+        case_issue_fill(s);
     end_checks();
   endtask
 
@@ -2204,6 +2346,17 @@ module aou_tb;
     check_status(1'b1, 1'b0, 1'b0);
     expect_read(REG_DROP_COUNT, 32'hffff, model.drop_count(), "DROP_COUNT after apb reset");
     wait_cycles(300);
+
+    // One clear behind a reset of exactly three pclk cycles that ends just after the edge at which
+    // the sender's toggle is cleared, so the cleared toggle and the released reset cross together.
+    drain(2000);
+    clear_drop();
+    make_drop();
+    apb_reset_pulse(3, 0.05, 0.1);
+    apb_first_access();
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    expect_read(REG_DROP_COUNT, 32'hffff, model.drop_count(), "DROP_COUNT after a minimum apb reset");
     end_checks();
   endtask
 
@@ -2344,6 +2497,13 @@ module aou_tb;
     apb_first_access();
     check_no_bist_start("an apb reset");
     expect_read(REG_MBIST_STATUS, 32'h7, 32'h2, "MBIST_STATUS after apb reset");
+
+    // one start behind a reset of exactly three pclk cycles, released just after the toggle clears
+    bist_run(1'b0, '0, cycles, "bist before a minimum apb reset");
+    apb_reset_pulse(3, 0.05, 0.1);
+    apb_first_access();
+    check_no_bist_start("a minimum apb reset");
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h2, "MBIST_STATUS after a minimum apb reset");
 
     // leave bist mode without a core reset: every counter must be zero again
     bist_exit();
