@@ -64,9 +64,14 @@ def read_ports(netlist, module):
 
 # the kit ships models of the RVT cells only, and the thresholds share
 # their function, so the simulated copy names every cell by its RVT twin
-def simulation_copy(netlist, target, stubs):
+def simulation_copy(netlist, target, stubs, flops):
     text = Path(netlist).read_text()
     text = re.sub(r"(_ASAP7_75t_)(L|SL)\b", r"\1R", text)
+    # scan flops go through a copy with a small clock-to-output delay. the
+    # models have none, and behind a zero-delay clock tree a flop on a deeper
+    # branch would otherwise take its neighbour's new value in the same edge
+    flops.update(re.findall(r"^\s*(SDFHx\d+_ASAP7_75t_R)\s", text, re.M))
+    text = re.sub(r"^(\s*)(SDFHx\d+_ASAP7_75t_R)(\s)", r"\1\2_delayed\3", text, flags=re.M)
     target.write_text(text)
     stubs.update(re.findall(r"^\s*((?:TAPCELL|FILLER|DECAP)\w*)\s+\S+\s*\(\s*\);", text, re.M))
 
@@ -166,12 +171,26 @@ def main():
     for stale in ("scan_out.txt", "sim.vvp"):
         (out / stale).unlink(missing_ok=True)
     stubs = set()
+    flops = set()
     netlists = [out / f"{args.level}.sim.v"]
-    simulation_copy(args.netlist, netlists[0], stubs)
+    simulation_copy(args.netlist, netlists[0], stubs, flops)
     if args.level == "aou":
         netlists.append(out / "aou_slice.sim.v")
-        simulation_copy(args.slice_netlist, netlists[1], stubs)
+        simulation_copy(args.slice_netlist, netlists[1], stubs, flops)
+    if not flops:
+        fail(f"{args.netlist}: no scan flops")
     (out / "stubs.v").write_text("".join(f"module {name}; endmodule\n" for name in sorted(stubs)))
+    delayed = ["`timescale 1ns/1ps"]
+    for name in sorted(flops):
+        delayed += [
+            f"module {name}_delayed (output QN, input D, input SE, input SI, input CLK);",
+            "  wire value;",
+            f"  {name} flop (.QN(value), .D(D), .SE(SE), .SI(SI), .CLK(CLK));",
+            "  assign #0.010 QN = value;",
+            "endmodule",
+        ]
+    (out / "delayed_flops.v").write_text("\n".join(delayed) + "\n")
+    netlists.append(out / "delayed_flops.v")
     generator = random.Random(SEED)
     sent = [[generator.getrandbits(1) for _ in range(cycles)] for _ in range(width)]
     with open(out / "stimulus.hex", "w") as stream:
