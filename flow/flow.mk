@@ -18,6 +18,8 @@ FLOW_TOP_RTL := $(FLOW_COMMON_RTL) $(sort $(wildcard $(FLOW_ROOT)/rtl/top/*.sv))
 
 FLOW_FLOORPLAN_LIB := $(patsubst %,$(FLOW_DIR)/lib/%.tcl,outline floorplan scan)
 FLOW_PLACE_LIB := $(patsubst %,$(FLOW_DIR)/lib/%.tcl,stitch scan supplies)
+FLOW_CLOCK_LIB := $(patsubst %,$(FLOW_DIR)/lib/%.tcl,macro_clocks clock_report)
+FLOW_FINAL_LIB := $(patsubst %,$(FLOW_DIR)/lib/%.tcl,clock_report final)
 FLOW_SLICE_ABSTRACT := $(FLOW_BUILD)/aou_slice/abstract
 FLOW_SLICE_VIEWS := $(FLOW_SLICE_ABSTRACT)/aou_slice.lef \
 	$(patsubst %,$(FLOW_SLICE_ABSTRACT)/aou_slice_%.lib,slow typ fast)
@@ -59,15 +61,47 @@ placed-odb-$(1): place-$(1)
 	cp $(call flow_results,$(1))/3_4_place_resized.odb $(FLOW_BUILD)/$(1)/placed.odb
 	@echo $(FLOW_BUILD)/$(1)/placed.odb
 
+$(call flow_results,$(1))/4_cts.odb: $(call flow_results,$(1))/3_4_place_resized.odb $(FLOW_DIR)/$(1)/clock.tcl $(FLOW_CLOCK_LIB)
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_PNR)) do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+
+$(call flow_results,$(1))/5_1_grt.odb: $(call flow_results,$(1))/4_cts.odb $(FLOW_DIR)/lib/global_route.tcl
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_PNR)) do-5_1_grt
+
+# the eco step always writes 5_4_eco.odb, and changes it only where the
+# routed database still fails
+$(call flow_results,$(1))/5_route.odb: $(call flow_results,$(1))/5_1_grt.odb $(FLOW_DIR)/$(1)/eco.tcl
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_PNR)) do-5_2_route do-5_3_fillcell
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_PNR)) run RUN_SCRIPT=$(FLOW_DIR)/$(1)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(call flow_results,$(1))/5_4_eco.odb $$@
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_PNR)) do-5_route.sdc
+
+$(call flow_results,$(1))/6_final.gds: $(call flow_results,$(1))/5_route.odb $(FLOW_FINAL_LIB)
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_PNR)) do-finish
+	$(call flow_orfs,$(1),$(FLOW_DONT_USE_PNR)) do-gds
+
+$(call flow_results,$(1))/6_final.odb: $(call flow_results,$(1))/6_final.gds ;
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+cts-$(1): $(call flow_results,$(1))/4_cts.odb
+
+grt-$(1): $(call flow_results,$(1))/5_1_grt.odb
+
+route-$(1): $(call flow_results,$(1))/5_route.odb
+
+final-$(1): $(call flow_results,$(1))/6_final.gds
+
 clean-$(1):
 	rm -rf $(FLOW_BUILD)/$(1)
 endef
 
-# slice views for the top, one session per corner, from the slice's placement
-$(FLOW_SLICE_VIEWS) &: $(call flow_results,aou_slice)/3_4_place_resized.odb $(FLOW_DIR)/lib/abstract.tcl
+# slice views for the top, one session per corner. they come from the
+# placement unless FLOW_SLICE_STAGE=6_final names the routed slice, which
+# the hand-off views need.
+FLOW_SLICE_STAGE ?= 3_4_place_resized
+$(FLOW_SLICE_VIEWS) &: $(call flow_results,aou_slice)/$(FLOW_SLICE_STAGE).odb $(FLOW_DIR)/lib/abstract.tcl
 	for corner in slow typ fast; do \
 	  $(call flow_orfs,aou_slice,$(FLOW_DONT_USE_PNR)) run RUN_SCRIPT=$(FLOW_DIR)/lib/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=3_4_place_resized ABSTRACT_DIR=$(FLOW_SLICE_ABSTRACT) || exit 1; \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(FLOW_SLICE_STAGE) ABSTRACT_DIR=$(FLOW_SLICE_ABSTRACT) || exit 1; \
 	done
 
 .PHONY: abstract-aou_slice

@@ -28,6 +28,8 @@ MEMORY_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(SLICE_ABSTRACT)/aou_slice_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
+SLICE_GDS ?= $(abspath $(SLICE_ABSTRACT)/../results/asap7/aou_slice/base/6_final.gds)
+export ADDITIONAL_GDS = $(SLICE_GDS)
 
 # corners
 export CORNERS = slow fast
@@ -49,10 +51,28 @@ export PDN_TCL = $(AOU_FLOW)/aou/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(AOU_FLOW)/lib/stitch.tcl
+export PRE_RESIZE_TCL = $(AOU_FLOW)/aou/scan_enable.tcl
 export POST_RESIZE_TCL = $(AOU_FLOW)/lib/supplies.tcl
 export SCAN_CHAINS = clk:24,25,26,27,28,29 pclk:30
 export SCAN_PORT_SIDE = south
 
+# clock tree
+# the flow sdc is read again once the tree is built, and by then the stage
+# has dropped SDC_FILE
+export AOU_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PRE_CTS_TCL = $(AOU_FLOW)/lib/macro_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(AOU_FLOW)/aou/clock.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M5
+export POST_GLOBAL_ROUTE_TCL = $(AOU_FLOW)/lib/global_route.tcl
+
+# sign-off reports
+export POST_FINAL_REPORT_TCL = $(AOU_FLOW)/lib/final.tcl

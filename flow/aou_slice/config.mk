@@ -46,6 +46,23 @@ export POST_RESIZE_TCL = $(AOU_FLOW)/lib/supplies.tcl
 export SCAN_CHAINS = clk:0,1,2,3,4,5
 export SCAN_PORT_SIDE = east
 
+# clock tree
+# the flow sdc is read again once the tree is built, and by then the stage
+# has dropped SDC_FILE
+export AOU_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+export PRE_CTS_TCL = $(AOU_FLOW)/lib/macro_clocks.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(AOU_FLOW)/aou_slice/clock.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M5
+export POST_GLOBAL_ROUTE_TCL = $(AOU_FLOW)/lib/global_route.tcl
+
+# sign-off reports
+export POST_FINAL_REPORT_TCL = $(AOU_FLOW)/lib/final.tcl
