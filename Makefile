@@ -41,11 +41,15 @@ ci:
 	$(MAKE) FLOW_THREADS=$(THREADS) early-aou
 	tests/cases/check_floorplan_bad.sh
 
-# full sign-off of every level
+# every level to gds, then the whole sign-off run and the project's own checks
 .PHONY: signoff
 signoff:
+	$(MAKE) FLOW_THREADS=$(THREADS) final-aou_slice
+	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final abstract-aou_slice
+	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final final-aou
 	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/aou.toml -j $(THREADS)
+	$(MAKE) -f scripts/checks.mk checks
 
 # layout picture of a level, from its latest database
 PICTURE_STAGE ?= 3_4_place_resized

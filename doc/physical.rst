@@ -342,7 +342,9 @@ The slices' chains pass from top pins ``[6s+5:6s]`` straight to slice *s* in the
 Clock plan
 ----------
 
-The clock tree is not built yet. ``clk`` enters on the south edge at the middle of the column. The top's tree will run up the column and branch to the four slice clock pins, which sit at mid-height on each slice's inner edge. Inside a slice the macro clock pins (behind their clock gates) are to hang on the register tree, not on a separate macro tree. About 250 ps is planned inside a slice and 200 ps from the top pin to a slice pin, with the top's own flops and memories balanced to the same arrival. The limits are 600 ps of insertion delay and 100 ps of skew across both levels. ``pclk`` enters beside ``clk`` and clocks only the APB block in the lower column.
+Inside the slice the eight ICGx1 gates of the bank clock pins are taken off the clock before the tree is built (``flow/lib/macro_clocks.tcl``), placed next to their banks with a BUFx8 after each, and hung on the nearest register-tree leaf once the tree exists (``flow/aou_slice/clock.tcl``), so the banks are on the register tree. The routed slice has 168 to 188 ps of insertion at its flops and 252 to 256 ps at its bank pins at the slow corner. At the top, ``flow/aou/clock.tcl`` hangs the memory gates on the tree net that brings each macro pin nearest 20 ps after the mean flop arrival, and adds delay buffers in front of the slice clock pins until the top's flops sit between the slice's earliest and latest sinks. ``scan_en`` is built as a balanced buffer tree before ``repair_design`` (``flow/aou/scan_enable.tcl``), because ``repair_design`` made it a chain of up to 27 buffers. The runs are recorded in ``runs/slice_backend.rst`` and ``runs/top_backend.rst``.
+
+``clk`` enters on the south edge at the middle of the column. The top's tree will run up the column and branch to the four slice clock pins, which sit at mid-height on each slice's inner edge. Inside a slice the macro clock pins (behind their clock gates) are to hang on the register tree, not on a separate macro tree. About 250 ps is planned inside a slice and 200 ps from the top pin to a slice pin, with the top's own flops and memories balanced to the same arrival. The limits are 600 ps of insertion delay and 100 ps of skew across both levels. ``pclk`` enters beside ``clk`` and clocks only the APB block in the lower column.
 
 Checks
 ------

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too. Timing is at the slow corner with 5% OCV, the 10% derate on the typical-only memory views and 27 ps of setup uncertainty, so every figure that involves a memory is an estimate. Placed figures are after global placement and ``repair_design``, before any setup repair, with ideal clocks. Hold, global-route overflow and DRC markers do not exist before routing and are left blank. Cell area is the standard-cell area without taps.
+Every run that decided something is listed here, failed ones too. Timing is at the slow corner with 5% OCV, the 10% derate on the typical-only memory views and 27 ps of setup uncertainty, so every figure that involves a memory is an estimate. Placed figures are after global placement and ``repair_design``, before any setup repair, with ideal clocks. Hold, global-route overflow and DRC markers do not exist before routing and are left blank. Routed slice figures are ``signoff run``'s own, and DRC counts markers beyond the kit's stock ones. The top's routed figures come from the flow's final report on extracted parasitics, with the slices as views. Cell area is the standard-cell area without taps.
 
 .. list-table::
    :header-rows: 1
@@ -106,4 +106,33 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - \-
      - 2,557
      - :doc:`top_host_output`
-
+   * - B1
+     - ``aou_slice``
+     - GDS, whole sign-off
+     - +7.1
+     - 0
+     - -14.6
+     - 0
+     - 0
+     - 3,389
+     - :doc:`slice_backend`
+   * - B2
+     - ``aou_slice``
+     - GDS, whole sign-off
+     - +10.0
+     - 0
+     - -21.2
+     - 0
+     - 0
+     - 3,378
+     - :doc:`slice_backend`
+   * - T6
+     - ``aou``
+     - detailed route
+     - -116.6
+     - -426.3
+     - +0.2
+     - 0
+     - 0
+     - \-
+     - :doc:`top_backend`

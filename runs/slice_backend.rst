@@ -1,0 +1,60 @@
+Slice to GDS and the first whole sign-off run
+=============================================
+
+``aou_slice`` was taken from global placement through the clock tree, global and detailed routing, the ECO stage, fill and GDS with ``make -f flow/flow.mk cts-aou_slice grt-aou_slice route-aou_slice final-aou_slice`` at eight threads, then judged by ``signoff run signoff/aou_slice.toml`` (whole run, about 7.5 minutes). Run B1 was built from a netlist that predates the issue-queue change of the slice, so its ``rtl`` and ``gatesim`` failures are stale. Run B2 is a full rebuild from synthesis on the current RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B1
+     - B2
+   * - Setup WNS, sign-off, slow corner
+     - +7.1 ps
+     - +10.0 ps
+   * - Worst hold, sign-off
+     - -14.6 ps (fast, 52 endpoints)
+     - -21.2 ps (fast, 52 endpoints), -18.1 ps at slow
+   * - Global-route overflow
+     - 0
+     - 0
+   * - Router and deck DRC beyond the kit's stock markers
+     - 0
+     - 0
+   * - Cell area
+     - 3,389 um2
+     - 3,378 um2
+   * - Utilization (cells, taps and macros over the core)
+     - 58.7%
+     - 58.5%
+   * - Clock latency and skew (sign-off, flops)
+     - 178 ps, 14.8 ps
+     - 191 ps, 17.5 ps
+   * - Bank clock pins, slow corner
+     - 242 to 255 ps
+     - 252 to 256 ps
+   * - Static IR drop, power
+     - 
+     - 0.41% (limit 1%), 20.0 mW
+
+In B2 every check passes except ``slack`` and ``record``. The run itself ends SIGNOFF FAIL because the pending list still held rows for checks that had started to pass, and those rows were then removed. The scan flush (``make -f scripts/checks.mk scan-flush-aou_slice``) passes on the routed netlist, all six chains shifting their full length.
+
+Clock tree
+----------
+
+The eight ICGx1 gates of the bank clock pins were first left on the clock, and the tree builder gave them a tree of their own, with about 450 ps of slew at the 25 fF bank pin and 75 ps of delay buffers added to the register tree. ``flow/lib/macro_clocks.tcl`` now takes the gates off the clock before the tree is built, places each next to its bank's clock pin with a BUFx8 after it, and ``flow/aou_slice/clock.tcl`` hangs each gate on the nearest register-tree leaf afterwards. The bank pins arrive about 75 ps after the flops, inside the 100 ps skew limit that both levels share, but with little room.
+
+Routing
+-------
+
+A first ECO rerouted after a full ``global_route`` in a fresh session and ended with 514,000 router violations. The ECO stage now follows the incremental recipe and repairs only when the routed database fails. In B2 it found nothing it could change, so the routed database passed through unchanged. Gate cloning at global route had re-loaded a ``scan_en`` net to 467 ps of slew against a 320 ps limit, so ``flow/lib/global_route.tcl`` repairs setup without cloning or buffer removal.
+
+Remaining miss
+--------------
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.021226 ns, disp_bucket[1] to disp_bucket_q[1]$_DFF_P_/D;
+        52 of 8531 endpoints miss, by 0.2119 ns in all
+
+Every failing endpoint is a port register of the slice (``disp_bucket_q``, ``cmp_bucket_q``, ``disp_valid_q``). The minimum input delay is 0 ps from the mean clock arrival, through a reference pin, and the timer gives no common-path credit between that pin's clock path and the capture clock. The 5% derate on both halves of a tree of about 180 ps, 10 ps of uncertainty and the flop's hold time then fall on the check, while the same endpoints have only about 15 ps of setup slack, so the repair refuses (RSZ-0064). The minimum input delay follows from the top's clock-to-output at its port registers, which the flat timing run across both levels must confirm before the budget is changed. Setup at the slow corner has only 10 ps of margin.
