@@ -37,7 +37,7 @@ Slice to GDS and the first whole sign-off run
      - 
      - 0.41% (limit 1%), 20.0 mW
 
-In B2 every check passes except ``slack`` and ``record``. The run itself ends SIGNOFF FAIL because the pending list still held rows for checks that had started to pass, and those rows were then removed. The scan flush (``make -f scripts/checks.mk scan-flush-aou_slice``) passes on the routed netlist, all six chains shifting their full length.
+In B2 every check passes except ``slack`` and ``record``. The run itself ends SIGNOFF FAIL because the pending list still held rows for checks that had started to pass, and those rows were then removed. A whole run on the same database with ``--record`` then passed 26 checks, wrote ``runs/signoff.csv`` and failed only ``slack`` (the hold miss below, listed as pending) and ``record`` (whose pending row had no failure under it, and was then removed). The scan flush (``make -f scripts/checks.mk scan-flush-aou_slice``) passes on the routed netlist, all six chains shifting their full length.
 
 Clock tree
 ----------

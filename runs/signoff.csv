@@ -1,0 +1,24 @@
+name,figure,value
+aou_slice,bench_bank_blocked_cycles,699
+aou_slice,bench_cycles,6791
+aou_slice,bench_drops,837
+aou_slice,bench_false_conflict_pct,3.44
+aou_slice,bench_latency_cycles,10
+aou_slice,bench_latency_samples,1346
+aou_slice,bench_mbist_cycles,3373
+aou_slice,bench_ops_per_kcycle,942
+aou_slice,bench_outstanding_mean,502.31
+aou_slice,bench_wake_latency_cycles,10
+aou_slice,bench_wake_latency_samples,1552
+aou_slice,cell_area_um2,3378.03
+aou_slice,core_area_um2,7758.43
+aou_slice,die_area_um2,7936.19
+aou_slice,excepted_endpoints,0
+aou_slice,exceptions,15
+aou_slice,hold_slack_ns,-0.021226
+aou_slice,period_ns,0.909
+aou_slice,power_mw,20.0303
+aou_slice,setup_slack_ns,0.010006
+aou_slice,synth_cells,20198
+aou_slice,timed_endpoints,34220
+aou_slice,wire_length_um,132003

@@ -8,7 +8,7 @@ The picture is the top level after detailed routing, from the run recorded in `r
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete at full size and passes its testbench, its coverage and mutant bars and the Murphi models of the ordering protocol. The RTL is not frozen yet. `aou_slice` has been taken to GDS, and its whole `signoff run` passes every check except hold at its input port registers (-21.2 ps at the fast corner) and the run record. The top has been routed in a scratch build with the slices as views, with 0 DRC markers but -116.6 ps of setup on the slices' `scan_en` inputs, and it has no GDS or sign-off run yet. Every open item is listed in `signoff/pending`.
+The design is **not signed off**. The RTL of both levels is complete at full size and passes its testbench, its coverage and mutant bars and the Murphi models of the ordering protocol. The RTL is not frozen yet. `aou_slice` has been taken to GDS, and in its whole `signoff run` 26 checks pass, including DRC, LVS, equivalence, gate-level simulation, crossings, IR drop and power. The one miss is hold at its input port registers (-21.2 ps at the fast corner), which stands in `signoff/pending`, so the slice is SIGNOFF OPEN, not signed off. Its figures are recorded in `runs/signoff.csv`. The top has been routed in a scratch build with the slices as views, with 0 DRC markers but -116.6 ps of setup on the slices' `scan_en` inputs, and it has no GDS or sign-off run yet. Every open item is listed in `signoff/pending`.
 
 ## Targets and results
 
