@@ -16,7 +16,7 @@ bench-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(THREADS) --out build/signoff/$*.bench
 
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/$*.function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/$*.function
 
 # constraints and taps before routing
 .PHONY: early-aou_slice early-aou
@@ -42,14 +42,42 @@ ci:
 	tests/cases/check_floorplan_bad.sh
 
 # every level to gds, then the whole sign-off run and the project's own checks
-.PHONY: signoff
-signoff:
+.PHONY: layout signoff signoff-aou_slice signoff-aou
+layout:
 	$(MAKE) FLOW_THREADS=$(THREADS) final-aou_slice
 	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final abstract-aou_slice
 	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final final-aou
-	$(SIGNOFF) run signoff/aou_slice.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/aou.toml -j $(THREADS)
+
+signoff-aou_slice signoff-aou: signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
+
+signoff: layout
+	$(MAKE) signoff-aou_slice
+	$(MAKE) signoff-aou
 	$(MAKE) -f scripts/checks.mk checks
+
+# hand-off views of each level: gds, abstract lef, liberty by corner (a
+# session each), netlist, extracted parasitics and the flow's sdc
+VIEWS := build/views
+.PHONY: views views-aou_slice views-aou
+views: views-aou_slice views-aou
+
+views-aou_slice:
+	$(MAKE) FLOW_THREADS=$(THREADS) final-aou_slice
+	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final abstract-aou_slice
+	scripts/views.sh aou_slice build/aou_slice $(VIEWS)/aou_slice
+
+views-aou: layout
+	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final abstract-aou
+	scripts/views.sh aou build/aou $(VIEWS)/aou
+
+# supply feed points of the top under its bumps, from its power grid; the
+# output is committed
+.PHONY: bumps
+bumps:
+	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final floorplan-aou
+	BUMP_ODB=build/aou/results/asap7/aou/base/2_floorplan.odb BUMP_TOML=signoff/aou_bumps.toml \
+	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl
 
 # layout picture of a level, from its latest database
 PICTURE_STAGE ?= 3_4_place_resized

@@ -1,12 +1,12 @@
 Physical design
 ===============
 
-Both levels are built in ASAP7 with OpenROAD-flow-scripts (ORFS) as the engine. ``aou_slice`` is hardened first, and ``aou`` places it four times as a block, read through an abstract LEF and Liberty views of the slice. Each level has its own settings and hooks in ``flow/<level>/``, and the work shared by both levels is in ``flow/lib/``. The flow currently runs through global placement. In this document a placed design means global placement followed by ``repair_design`` (buffering and sizing, with cells not yet legalized).
+Both levels are built in ASAP7 with OpenROAD-flow-scripts (ORFS) as the engine. ``aou_slice`` is hardened first, and ``aou`` places it four times as a block, read through an abstract LEF and Liberty views of the slice. Each level has its own settings and hooks in ``flow/<level>/``, and the work shared by both levels is in ``flow/lib/``. The flow runs from RTL to GDS and writes the hand-off views of both levels. In this document a placed design means global placement followed by ``repair_design`` (buffering and sizing, with cells not yet legalized).
 
 Flow
 ----
 
-The make fragment ``flow/flow.mk`` drives ORFS with ``WORK_HOME`` set to ``build/<level>``, so every result, log and report of a level stays in its own folder. Each stage is a file target that is rebuilt when its inputs change (RTL, SDC, settings, hooks and the shared library).
+The make fragment ``flow/flow.mk`` drives ORFS with ``WORK_HOME`` set to ``build/<level>``, so every result, log and report of a level stays in its own folder. Each stage is a file target that is rebuilt when the content of its inputs changes (RTL, SDC, settings, hooks and the shared library). The inputs of each stage are hashed into a stamp under ``build/stamps/``, which is rewritten only when a hash changes, so a fresh checkout with new file dates redoes no stage whose inputs are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +26,27 @@ The make fragment ``flow/flow.mk`` drives ORFS with ``WORK_HOME`` set to ``build
    * - ``placed-odb-<level>``
      - copies the placed database for ``signoff run --early``
      - ``build/<level>/placed.odb``
-   * - ``abstract-aou_slice``
-     - abstract LEF and slow, typical and fast Liberty views of the placed slice
-     - ``build/aou_slice/abstract/``
+   * - ``cts-<level>``
+     - detailed placement, clock tree, memory gates and port leaves onto the tree, setup and hold repair
+     - ``4_cts.odb``
+   * - ``grt-<level>``
+     - global routing with repair
+     - ``5_1_grt.odb``
+   * - ``route-<level>``
+     - detailed routing, fill, then the ECO stage on extracted parasitics
+     - ``5_route.odb``
+   * - ``final-<level>``
+     - final report, GDS with the memories and, at the top, the slices merged
+     - ``6_final.gds``, ``6_final.odb``
+   * - ``abstract-aou_slice``, ``abstract-aou``
+     - abstract LEF and slow, typical and fast Liberty views, one session per corner (``FLOW_SLICE_STAGE`` names the slice's stage, ``6_final`` for the hand-off)
+     - ``build/<level>/abstract/``
+   * - ``views-<level>`` (top Makefile)
+     - GDS, LEF, Liberty by corner, netlist, SPEF and SDC of the routed level
+     - ``build/views/<level>/``
+   * - ``bumps`` (top Makefile)
+     - feed points of the top's bumps on its M9 straps, from the floorplan
+     - ``signoff/aou_bumps.toml``
 
 ``FLOW_THREADS`` (default 6) is passed to every OpenROAD session, so a run repeats exactly at a given thread count. From a clean checkout, ``place-aou_slice`` takes about five minutes on six threads, and ``placed-odb-aou`` about four and a half more.
 
@@ -71,7 +89,7 @@ Slice floorplan
 Outline
 ~~~~~~~
 
-The outline is derived from the synthesized netlist at the start of the floorplan stage (``flow/lib/outline.tcl``). Every ``DFFHQNx1`` is counted as the ``SDFHx1`` that replaces it, and the four banks are added. The sum at 54% utilization gives the core area. The core height holds the two bank pairs stacked, and the width follows. Widths are rounded up to a multiple of 0.432 um, where the site width (0.054 um) and the M4, M5 and M6 track pitches meet. The die adds 0.432 um on each side and 0.54 um (two rows) at the bottom and top. The floorplan log prints the derivation on its ``outline:`` lines. At RTL freeze the die and core are written into ``flow/aou_slice/config.mk`` as ``DIE_AREA`` and ``CORE_AREA``, which the script then leaves alone.
+The outline is derived from the synthesized netlist at the start of the floorplan stage (``flow/lib/outline.tcl``). Every ``DFFHQNx1`` is counted as the ``SDFHx1`` that replaces it, and the four banks are added. The sum at 54% utilization gives the core area. The core height holds the two bank pairs stacked, and the width follows. Widths are rounded up to a multiple of 0.432 um, where the site width (0.054 um) and the M4, M5 and M6 track pitches meet. The die adds 0.432 um on each side and 0.54 um (two rows) at the bottom and top. The floorplan log prints the derivation on its ``outline:`` lines. Once ``DIE_AREA`` and ``CORE_AREA`` are set, the script leaves them alone. They are now frozen in ``flow/aou_slice/outline.mk`` (see Frozen outline below).
 
 .. list-table:: Slice outline from the current RTL
    :header-rows: 1

@@ -100,7 +100,7 @@ Runs
      - 20 arrivals to one line in consecutive cycles with immediate completions, then four to one line in each of the 16 slice and bank pairs. The eight lanes of one row and eight rows of one lane back to back. Two counters of one bank with arrivals and completions in every alignment. Then 1,500 cycles of arrivals and completions all on bank 0 of slice 0.
      - Every touched counter back at zero. The forced bank traffic holds the receive port for at least 300 cycles. Slice 0 has all its credits afterwards.
    * - ``backpressure``
-     - 1,500 cycles with ``host_ready`` high half the time, 30% gaps in ``rx_valid`` and 10% of offers withdrawn, then ``host_ready`` held low for 500 cycles, then toggling every cycle, then high 10% of the time. Then M8 and two issue-queue fills in every slice.
+     - 1,500 cycles with ``host_ready`` high half the time, 30% gaps in ``rx_valid`` and 10% of offers withdrawn, then ``host_ready`` held low for 500 cycles, then toggling every cycle, then high 10% of the time. Then M8 and two issue-queue fills in every slice, and the full issue queue in slice 1.
      - While the host is held low, no operation leaves and the receive port closes within 400 cycles.
    * - ``exhaust``
      - 520 arrivals to different buckets with every tag held at the host, then one completion, then the rest in random order. A second completion of each of the 512 tags. Then the credit probe of slice 2.
@@ -186,6 +186,9 @@ The cases M1 to M11 are the traces listed under test cases in :doc:`model_checki
    * - Issue-queue fill
      - ``backpressure``
      - A holder and a waiter in each of 40 buckets of one slice, spread over the four banks. With ``host_ready`` low, the 40 holders complete in 40 successive cycles. At most ``SLOW_ENTRIES`` + ``HOST_ENTRIES`` + 2 woken operations can leave the slice, so at least 30 stay in its issue queue. No operation leaves while the host is stalled, and all 40 reach the host, each once, within 140 cycles once it resumes. Two such rounds in every slice move the queue's start by 40 entries between them.
+   * - Full issue queue
+     - ``backpressure``
+     - ``WAIT_DEPTH`` + 16 holders at the host in slice 1 and a waiter behind each of the first ``WAIT_DEPTH``. With ``host_ready`` low every waiter is woken, then arrivals behind the 16 extra holders take the credits that the merge returned, until the receive port closes with two of them in the receive stage. The others are woken, so the issue queue holds exactly ``WAIT_DEPTH`` operations and the merge holds no fast tag. In each of ``WAIT_DEPTH`` + 4 steps ``host_ready`` is high for one cycle, an arrival to the bucket of the operation that the host took joins the receive stage, and 40 cycles later the holder of the oldest waiting arrival completes. Each step therefore takes one operation out of the full queue and wakes one into it, so the head stands on every entry once. Exactly one operation is taken in each step, and every operation reaches the host once.
    * - D4
      - ``core_reset``
      - ``rst_n`` low for exactly three ``clk`` cycles in mid-traffic, starting 0.1 and 0.9 of a period after a rising edge, with ``rx_valid`` and ``cpl_valid`` high throughout. No transfer is taken while the ports are closed, both valids are high in every closed cycle, the ports stay closed for the counter clear, and an arrival and a stale completion are taken when they open. The stale completion is dropped.
@@ -335,6 +338,42 @@ The mutant check of the same run catches all 30 drawn mutants and 16 of the 20 c
    * - 100
      - The reset term of the write clock gate of counter bank 1 of slice 3 is inverted, so the gate is open whenever the slice is out of reset.
      - Survives. The enable changes only in cycles in which the write enable is low, and the macro writes nothing on those edges, so only clock activity changes.
+
+Slice mutants
+~~~~~~~~~~~~~
+
+The slice's check, ``make function-aou_slice THREADS=4`` (``signoff run signoff/aou_slice.toml --only lock,design,bench,coverage,mutants -j 4``), mutates the module ``aou_slice`` and runs the top-level bench, so each mutant is present in all four slices. Both runs below were made on commit 4bf1c6e with the registered valid and credit inputs of ``aou_slice.sv`` applied but not yet committed. The first used the bench of that commit. It caught 27 of the 30 drawn mutants and 18 of the 20 control mutants, against bars of 26 and 14, and control mutant 99 was proved equivalent and replaced. The second added the full issue queue case to ``backpressure`` and caught 27 and 19. Its runs pass on the unmutated RTL with line and branch coverage at 100%, and ``make bench-aou THREADS=4`` also passes with the new case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 50 12
+
+   * - Mutant
+     - Change
+     - Outcome
+     - Run
+   * - 94
+     - In the issue queue, entry 5 is written by the second write port whenever the second pointer stands on it, with or without a second write.
+     - Caught by ``backpressure`` in the full issue queue case. The second pointer reaches a live entry only when the queue is full, or full but one with a first write, and then it stands on the head. The host receives a descriptor that is not waiting (tag 13), and the operation whose entry was overwritten never issues. A first version of the case filled the queue with arrivals alone, so the full queue stood on one entry only and this mutant survived. Run on a copy of the RTL with the mutant placed on each of the 48 entries in turn, the final case fails on every one.
+     - second
+   * - 0
+     - In counter bank 1, bit 7 of the value loaded into the forward register is stuck at 0.
+     - Survives, and no legal input can show it. A counter never exceeds ``WAIT_DEPTH`` + 1 = 49 (see Credits in :doc:`specification`), so bit 7 of every value that the forward register takes is 0 in the unmutated design as well. The bit is set only from a count of 128.
+     - both
+   * - 6
+     - In counter bank 0, the write clock gate's test enable is inverted, so in functional mode the gate passes every clock edge.
+     - Survives, and no legal input can show it. The register-file model writes only on an edge with ``wen_in`` high, and every such edge passes in both designs, because the gate's enable contains the write enable. Only clock activity changes, as for top-level mutant 100. With ``scan_en`` high the gate follows its enable instead, and the same holds.
+     - both
+   * - 13
+     - The S3 wake loses its ``cmp_old_zero`` term, so a completion that finds its counter at zero also wakes a waiter.
+     - Survives, and no legal input at the ports of ``aou`` can show it. The top passes a completion to a slice only for a tag at the host, and that operation incremented its counter in S3 before it was issued, so the counter is at least 1. For the same reason ``STATUS.UNDERFLOW`` is never set. At the slice's own ports such a completion is legal and specified (ignored, with a pulse on ``err_underflow``), and the mutant would issue a tag that was never dispatched, but no bench drives the slice alone.
+     - both
+   * - 96
+     - In counter bank 2, the reset term of the read clock gate's enable is inverted, so the gate is open whenever the slice runs and follows the read enable in reset.
+     - Survives, and no legal input can show it. The model reads only on an edge with ``ren_in`` high, and the gate's enable contains the read enable in both designs, so every read happens as before, in BIST too. Only clock activity changes. This is the read-gate form of top-level mutant 100.
+     - both
+
+The top-level check, ``signoff run signoff/aou.toml --only lock,design,bench,mutants``, was not run again with the new case, so the top-level figures above are still those of the earlier bench. The new case was not run with other seeds or on a netlist.
 
 Limits of the bench
 -------------------

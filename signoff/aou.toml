@@ -1,4 +1,4 @@
-include = "signoff/aou.limits.toml"
+include = ["signoff/aou.limits.toml", "signoff/aou_bumps.toml"]
 design = "design.json"
 
 [files]

@@ -1579,6 +1579,123 @@ module aou_tb;
     wait_cycles(FILL_WAKES + 20);
   endtask
 
+  // Wakes fill the issue queue of one slice under a host stall, with no fast tag in the merge. Then in
+  // each step the host takes one operation, the queue passes one to the merge and one more wake
+  // refills it, so the full queue moves its head by one entry a step and stands on every entry once.
+  localparam int FULL_EXTRAS = 16;
+
+  task automatic case_issue_full(int slice);
+    logic [63:0] line;
+    logic [63:0] addr[2][$];
+    logic [63:0] extra_addr[$];
+    logic [63:0] leftover_addr[$];
+    int holders[$];
+    int waiters[$];
+    int leftover_holder[$];
+    int row;
+    int taken_extras;
+    int waited;
+    int issued;
+    int tag;
+    int id;
+    string name;
+    name = $sformatf("full issue queue, slice %0d", slice);
+    row = 2 * random_below(60);
+
+    // holders at the host, the first WAIT_DEPTH with a waiter each
+    for (int i = 0; i < WAIT_DEPTH + FULL_EXTRAS; i++) begin
+      line = line_address(make_hash(slice, i % BANKS, (i / BANKS) % 8, row + i / 32), random32());
+      line = {line[63:8], 8'h00};
+      addr[0].push_back(operation(line));
+      addr[1].push_back(operation(line ^ BUCKET_BITS));
+      offer(addr[0][i]);
+    end
+    wait_cycles(WAIT_DEPTH + FULL_EXTRAS + 40);
+    for (int i = 0; i < WAIT_DEPTH; i++)
+      offer(addr[1][i]);
+    wait_cycles(WAIT_DEPTH + 40);
+    foreach (addr[0][i]) begin
+      holders.push_back(taken(addr[0][i], -1, name));
+      if (holders[i] >= 0 && model.ops[holders[i]].issued < 0)
+        fail($sformatf("%s: holder %0d never reached the host", name, i));
+    end
+    for (int i = 0; i < WAIT_DEPTH; i++) begin
+      waiters.push_back(taken(addr[1][i], -1, name));
+      expect_waiting(waiters[i], name);
+    end
+
+    // every waiter woken with the host stalled
+    host_mode = HOST_LOW;
+    wait_cycles(4);
+    for (int i = 0; i < WAIT_DEPTH; i++)
+      complete(holders[i]);
+    wait_cycles(WAIT_DEPTH + 60);
+
+    // Arrivals behind the extra holders take the credits that the merge returned. The last two stay in
+    // the receive stage, so the bench knows how many became waiters and wakes exactly those.
+    for (int i = WAIT_DEPTH; i < WAIT_DEPTH + FULL_EXTRAS; i++) begin
+      extra_addr.push_back(addr[1][i]);
+      offer(addr[1][i]);
+    end
+    wait_cycles(20);
+    waited = 0;
+    while (cycle - last_rx_fire < 40 && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    src_mode = SRC_OFF;
+    script.delete();
+    taken_extras = 0;
+    foreach (extra_addr[i])
+      if (find_op(extra_addr[i]) >= 0)
+        taken_extras++;
+    $display("run %s: %s, %0d arrivals taken behind the extra holders", test_name, name, taken_extras);
+    if (taken_extras < 3 || taken_extras == FULL_EXTRAS || rx_ready) begin
+      fail($sformatf("%s: %0d arrivals taken behind the extra holders, so the credits did not run out as expected",
+                     name, taken_extras));
+      drain(3000);
+      return;
+    end
+    wait_cycles(4);
+    src_mode = SRC_SCRIPT;
+    for (int i = 0; i < taken_extras - 2; i++)
+      complete(holders[WAIT_DEPTH + i]);
+    for (int i = taken_extras - 2; i < taken_extras; i++) begin
+      leftover_addr.push_back(extra_addr[i]);
+      leftover_holder.push_back(holders[WAIT_DEPTH + i]);
+    end
+    wait_cycles(40);
+
+    // one host transfer, one pop and one wake a step
+    for (int step = 0; step < WAIT_DEPTH + 4; step++) begin
+      issued = model.issued_total;
+      @(posedge clk);
+      host_mode = HOST_HIGH;
+      @(posedge clk);
+      host_mode = HOST_LOW;
+      wait_cycles(2);
+      if (model.issued_total != issued + 1) begin
+        fail($sformatf("%s: step %0d, %0d host transfers in one cycle of host_ready", name, step,
+                       model.issued_total - issued));
+        break;
+      end
+      tag = held[$];
+      id = model.tag_op[tag];
+      leftover_addr.push_back(operation({model.ops[id].desc[63:8], 8'h00} ^ BUCKET_BITS));
+      leftover_holder.push_back(id);
+      offer(leftover_addr[$]);
+      wait_cycles(40);
+      void'(taken(leftover_addr[0], -1, name));
+      expect_waiting(find_op(leftover_addr[0]), name);
+      void'(leftover_addr.pop_front());
+      complete(leftover_holder.pop_front());
+      wait_cycles(12);
+    end
+
+    // the rest leaves once the host resumes
+    drain(3000);
+  endtask
+
   // minimum-width core reset in mid-traffic, with both valids held high through it
   task automatic case_reset_minimum(real phase);
     longint fall;
@@ -1911,6 +2028,9 @@ module aou_tb;
     for (int s = 0; s < SLICES; s++)
       for (int round = 0; round < 2; round++)
         case_issue_fill(s);
+
+    // full issue queue through every entry
+    case_issue_full(1);
     end_checks();
   endtask
 

@@ -35,10 +35,12 @@ export ADDITIONAL_GDS = $(SLICE_GDS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_ABSTRACT)/aou_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_ABSTRACT)/aou_slice_fast.lib
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(SLICE_ABSTRACT)/aou_slice_typ.lib
 export LAYER_PARASITICS_FILE = $(AOU_FLOW)/aou/setup.tcl
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(AOU_FLOW)/lib/outline.tcl
+include $(AOU_FLOW)/aou/outline.mk
 export OUTLINE_UTILIZATION = 0.54
 export OUTLINE_MARGIN = 0 0
 export CHANNEL_WIDTH = 10.152
@@ -51,7 +53,7 @@ export PDN_TCL = $(AOU_FLOW)/aou/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(AOU_FLOW)/lib/stitch.tcl
-export PRE_RESIZE_TCL = $(AOU_FLOW)/aou/scan_enable.tcl
+export PRE_RESIZE_TCL = $(AOU_FLOW)/lib/scan_enable.tcl
 export POST_RESIZE_TCL = $(AOU_FLOW)/lib/supplies.tcl
 export SCAN_CHAINS = clk:24,25,26,27,28,29 pclk:30
 export SCAN_PORT_SIDE = south

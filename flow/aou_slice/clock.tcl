@@ -1,37 +1,20 @@
-# memory clock gates onto the nearest register leaf
+source $::env(AOU_FLOW)/lib/clock_taps.tcl
 set block [ord::get_db_block]
-set leaves [dict create]
-foreach flop [all_registers -cells] {
-  set inst [sta::sta_to_db_inst $flop]
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if { $clock_net eq "NULL" } {
-    continue
-  }
-  foreach term [$clock_net getITerms] {
-    if { [$term isOutputSignal] } {
-      dict set leaves [$clock_net getName] [[$term getInst] getLocation]
-    }
-  }
-}
-foreach gate $::macro_gates {
-  set inst [$block findInst [lindex $gate 0]]
-  lassign [$inst getLocation] gate_x gate_y
-  set nearest ""
-  set best 0
-  dict for {net location} $leaves {
-    lassign $location x y
-    set distance [expr { abs($x - $gate_x) + abs($y - $gate_y) }]
-    if { $nearest eq "" || $distance < $best } {
-      set nearest $net
-      set best $distance
-    }
-  }
-  [$inst findITerm CLK] connect [$block findNet $nearest]
-  puts "clock: [$inst getName] on $nearest, [format %.1f [expr { $best / 1000.0 }]] um from its driver"
-}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# memory clock gates onto the tree, each bank pin level with the mean flop
+# arrival. on the nearest register leaf, the gate and its buffer put the
+# banks about 75 ps after the flops, which the top cannot balance within
+# 100 ps of skew.
+set tree_nets [clock_tree_nets clk]
+set flop_mean $::clock_flop_mean
+clock_hang_macro_gates $tree_nets $flop_mean
+
+# input port registers 37 ps before the mean (18 ps behind a gate), for hold
+# at their ports
+set top_inputs [get_ports {rst_n disp_valid disp_tag* disp_bucket* cmp_valid cmp_bucket* iss_credit iss_fast_credit mbist_mode mbist_cmd*}]
+clock_hang_port_registers $tree_nets $top_inputs [expr { $flop_mean - 37.0 }] [expr { $flop_mean - 18.0 }]
 
 # chain output buffers
 # the stitcher moves every scan_out port onto the last flop of its chain,
@@ -73,6 +56,9 @@ clock_insertion_report $::env(REPORTS_DIR)/4_clock_insertion.rpt
 # the bank clock pins sit a gate and a buffer after the flops, so the bank
 # input pins need hold buffers here.
 repair_timing_helper
+# the port registers' window is narrower than the margins above, which
+# leaves them unrepaired; they get a pass of their own with small margins
+repair_timing -hold -hold_margin 2 -setup_margin 2 -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -31,6 +31,7 @@ export LAYER_PARASITICS_FILE = $(AOU_FLOW)/aou_slice/setup.tcl
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(AOU_FLOW)/lib/outline.tcl
+include $(AOU_FLOW)/aou_slice/outline.mk
 export OUTLINE_UTILIZATION = 0.54
 export OUTLINE_CORE_HEIGHT = 74.52
 export OUTLINE_MARGIN = 0.432 0.54
@@ -42,6 +43,7 @@ export PDN_TCL = $(AOU_FLOW)/aou_slice/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(AOU_FLOW)/lib/stitch.tcl
+export PRE_RESIZE_TCL = $(AOU_FLOW)/lib/scan_enable.tcl
 export POST_RESIZE_TCL = $(AOU_FLOW)/lib/supplies.tcl
 export SCAN_CHAINS = clk:0,1,2,3,4,5
 export SCAN_PORT_SIDE = east

@@ -4,10 +4,17 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # extracted parasitics at each corner
+# extraction drops the router's patches from the database, and a detailed
+# route on such a database stops in pin access (a crash, seen on the slice).
+# so the parasitics are extracted in a session of their own (ECO_PHASE =
+# extract), and the repair session only reads them.
 set spef $::env(OBJECTS_DIR)/5_4_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+if { [info exists ::env(ECO_PHASE)] && $::env(ECO_PHASE) == "extract" } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
 foreach corner [sta::scenes] {
   read_spef -corner $corner $spef
 }
@@ -57,7 +64,15 @@ set connections [eco_connections $block]
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
-repair_timing -setup_margin 0 -hold_margin 0 -verbose
+# the rebuffering move can stop on a net whose global route it cannot read
+# (RSZ-0074, seen on the top's scan_en trunk); the repair then goes on
+# without new setup buffers, and hold is repaired on its own
+if { [catch { repair_timing -setup_margin 0 -hold_margin 0 -verbose } message] } {
+  puts "eco: repair_timing stopped: $message"
+  puts "eco: setup repair again without buffering, then hold repair"
+  repair_timing -setup -skip_buffering -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin 0 -verbose
+}
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -125,6 +140,7 @@ global_connect
 write_db $::env(RESULTS_DIR)/5_4_eco.odb
 
 # timing after the eco, on wires extracted again
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 foreach corner [sta::scenes] {

@@ -50,17 +50,32 @@ module aou_slice
   assign bist_mode = mbist_mode_q & ~test_mode;
   assign run = rst_n_q & ~bist_mode;
 
+  // the valid and credit inputs are registered as they come, and the run
+  // state of the cycle they arrived in is applied after the register, so
+  // that no gate stands between a port and its register (runs/slice_backend.rst, B3)
+  logic run_q;
+  logic disp_valid_in_q;
+  logic cmp_valid_in_q;
+  logic iss_credit_in_q;
+  logic iss_fast_credit_in_q;
+
+  assign disp_valid_q = run_q & disp_valid_in_q;
+  assign cmp_valid_q = run_q & cmp_valid_in_q;
+  assign iss_credit_q = run_q & iss_credit_in_q;
+  assign iss_fast_credit_q = run_q & iss_fast_credit_in_q;
+
   always_ff @(posedge clk) begin
     rst_n_q <= rst_n;
     mbist_mode_q <= mbist_mode;
     mbist_cmd_q <= mbist_cmd;
-    disp_valid_q <= run & disp_valid;
+    run_q <= run;
+    disp_valid_in_q <= disp_valid;
     disp_tag_q <= disp_tag;
     disp_bucket_q <= disp_bucket;
-    cmp_valid_q <= run & cmp_valid;
+    cmp_valid_in_q <= cmp_valid;
     cmp_bucket_q <= cmp_bucket;
-    iss_credit_q <= run & iss_credit;
-    iss_fast_credit_q <= run & iss_fast_credit;
+    iss_credit_in_q <= iss_credit;
+    iss_fast_credit_in_q <= iss_fast_credit;
   end
 
   // counter clear sweep

@@ -119,15 +119,19 @@ foreach term [$port_net getITerms] {
   $term disconnect
   $term connect $net
 }
+# the root buffer sits just inside the core, level with the pin
 set pin_box [[lindex [$port_net getBTerms] 0] getBBox]
+set core [$block getCoreArea]
+set root_x [expr { min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000) }]
+set root_y [expr { min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 1080) }]
 set buffer [odb::dbInst_create $block $slice_buffer scan_enable_root_buffer]
-$buffer setLocation [$pin_box xMin] [expr { [$pin_box yMax] + 1080 }]
+$buffer setLocation $root_x $root_y
 $buffer setPlacementStatus PLACED
 [$buffer findITerm A] connect $port_net
 [$buffer findITerm Y] connect $net
 
-# each slice pin gets its own buffer straight off the root, because a slice
-# needs scan_en early in its own period
+# at the top, each slice pin gets its own buffer straight off the root,
+# because a slice needs scan_en early in its own period. the slice has none.
 foreach item $slice_pins {
   lassign $item x y term
   set name [[$term getInst] getName]_scan_enable
