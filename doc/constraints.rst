@@ -74,7 +74,7 @@ Every clock has 27 ps of setup and 10 ps of hold uncertainty. Every input, clock
 Port budgets
 ------------
 
-Port delays count from the mean clock arrival at the level's registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), so the insertion delay of the clock tree does not eat into them. Before the tree is built they count from the ideal clock. Every minimum delay is 0 ps.
+Port delays count from the mean clock arrival at the level's registers (``at_mean_arrival`` from ``/opt/signoff/sdc.tcl``), so the insertion delay of the clock tree does not eat into them. Before the tree is built they count from the ideal clock. Every minimum delay is 0 ps. Because the reference is the mean and not the capturing register's own clock, the timer gives no common-path credit on these checks, and with 0 ps of minimum delay the slice's input port registers are clocked about 35 ps before the mean by the flow to meet hold (``runs/slice_ports.rst``).
 
 .. list-table:: Ports of ``aou``
    :header-rows: 1

@@ -113,7 +113,24 @@ The outline is derived from the synthesized netlist at the start of the floorpla
    * - die
      - 104.976 x 75.6 um
 
-The plan estimated 118 x 75 um from 26,000 cells at 0.14 um2. The RTL synthesizes to 20,308 cells and 2,770 um2, which gives the narrower slice. Taps and endcaps (1,368 cells) and the buffers of ``repair_design`` add about half a point each, so the placed slice stands at 54.9%.
+The plan estimated 118 x 75 um from 26,000 cells at 0.14 um2. The RTL synthesizes to 20,308 cells and 2,770 um2, which gives the narrower slice. Taps and endcaps (1,368 cells) and the buffers of ``repair_design`` add about half a point each, so the placed slice stood at 54.9%.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The outline was frozen at RTL freeze from the first routed pass, so that the routed slice, not the synthesized one, stands at 54%. In B2 (``runs/slice_backend.rst``) the cells, taps and banks of the routed slice took 4,541.5 um2, 58.5% of the 104.112 x 74.52 um core, because the clock tree, hold buffers and the ``scan_en`` tree came on top of the synthesized area. At 54% they need 8,410 um2, which at the same core height is 112.86 um, rounded up to 113.184 um.
+
+.. list-table:: Frozen slice outline (``flow/aou_slice/outline.mk``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core
+     - 113.184 x 74.52 um, from (0.432, 0.54)
+   * - die
+     - 114.048 x 75.6 um, 8,621.9 um2
+   * - routed utilization, B3
+     - 53.4% (4,507.8 um2 of cells, taps and banks)
 
 Banks
 ~~~~~
@@ -197,7 +214,26 @@ The top's outline is derived by the same script from the slice's abstract and th
    * - die width, 2 x 104.976 + 2 x 10.152 + 63.072
      - 293.328 um
 
-The die is 1.82:1, not the 2:1 of the requirements. The slice cannot be lower than about 70 um, because its banks stand two high, and at 54% the current slice is only 105 um wide. A 2:1 die with this RTL would need the slices or the column below 54%.
+Frozen outline
+~~~~~~~~~~~~~~
+
+The top's outline was frozen with the slice's, from the first routed pass of the top (T6 in ``runs/top_backend.rst``). There the cells and memories of the column took 5,815 um2, 57.1% of a column 63.072 um wide. At 54% they need 10,769 um2, a column 66.69 um wide over the die height, rounded up to 66.96 um.
+
+.. list-table:: Frozen top outline (``flow/aou/outline.mk``)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die height, 2 x 75.6 + 10.224 rounded up to 598 rows
+     - 161.46 um
+   * - column
+     - 66.96 um
+   * - die width, 2 x 114.048 + 2 x 10.152 + 66.96
+     - 315.36 um
+   * - die
+     - 315.36 x 161.46 um, 50,918 um2, 1.95:1
+
+The slice cannot be lower than about 70 um, because its banks stand two high, so the die comes to 1.95:1 rather than exactly 2:1.
 
 Blocks and memories
 ~~~~~~~~~~~~~~~~~~~
@@ -345,7 +381,7 @@ After global placement the flops are stitched by location (``flow/lib/scan.tcl``
    * - ``aou_slice``
      - 6 on ``clk``
      - ``scan_in[5:0]``, ``scan_out[5:0]``
-     - 661 or 662
+     - 663
    * - ``aou``
      - 6 on ``clk``
      - ``scan_in[29:24]``, ``scan_out[29:24]``
@@ -360,7 +396,14 @@ The slices' chains pass from top pins ``[6s+5:6s]`` straight to slice *s* in the
 Clock plan
 ----------
 
-Inside the slice the eight ICGx1 gates of the bank clock pins are taken off the clock before the tree is built (``flow/lib/macro_clocks.tcl``), placed next to their banks with a BUFx8 after each, and hung on the nearest register-tree leaf once the tree exists (``flow/aou_slice/clock.tcl``), so the banks are on the register tree. The routed slice has 168 to 188 ps of insertion at its flops and 252 to 256 ps at its bank pins at the slow corner. At the top, ``flow/aou/clock.tcl`` hangs the memory gates on the tree net that brings each macro pin nearest 20 ps after the mean flop arrival, and adds delay buffers in front of the slice clock pins until the top's flops sit between the slice's earliest and latest sinks. ``scan_en`` is built as a balanced buffer tree before ``repair_design`` (``flow/aou/scan_enable.tcl``), because ``repair_design`` made it a chain of up to 27 buffers. The runs are recorded in ``runs/slice_backend.rst`` and ``runs/top_backend.rst``.
+Each level's tree is built by the tree builder from BUFx8 and BUFx12 (LVT) on M5 and above, with the wire estimate set to M5. Two kinds of sinks are then moved onto tree nets of their choice by ``flow/lib/clock_taps.tcl``, before the flow SDC is read again and timing is repaired.
+
+* Memory clock gates. The ICGx1 gate of every macro clock pin is taken off the clock before the tree is built (``flow/lib/macro_clocks.tcl``) and placed next to its macro with a BUFx8 after it, because the tree builder would otherwise give each gate a macro tree of its own. Afterwards each gate hangs on the tree net that brings its macro pin nearest the mean flop arrival, with about 85 ps counted for the gate and its buffer and 0.5 ps a micron of wire. In the routed slice (B3) the bank pins arrive at 176 to 185 ps and the flops at 180 ps on average.
+* Slice input port registers. Every slice input is registered at the port, and its minimum delay counts from the mean register arrival with no common-path credit, so hold at the fast corner and setup at the slow corner leave a window of a few ps, narrower than the smallest hold buffer. The port registers are swapped to ``SDFHx4``, which has the shortest hold time, and get BUFx8 leaves of their own, twelve registers at most, hung one level above the ordinary leaves, so that they are clocked about 37 ps before the mean at the slow corner. Sign-off allows up to 45.45 ps. ``runs/slice_ports.rst`` gives the derivation and the trials.
+
+At the top, ``flow/aou/clock.tcl`` adds delay buffers in front of the slice clock pins until the top's flops sit between the slice's earliest and latest sinks, as read from the slice's view (``min_clock_tree_path`` and ``max_clock_tree_path``). The top's own input ports keep their ordinary leaves, since their hold closes there.
+
+``scan_en`` is built at both levels as a balanced buffer tree before ``repair_design`` (``flow/lib/scan_enable.tcl``): BUFx4 leaves of up to 24 loads, BUFx8 levels above them and a BUFx12 at the port, with each slice pin on its own BUFx12 from the root at the top. ``repair_design`` had made it a chain of up to 27 buffers. The runs are recorded in ``runs/slice_backend.rst``, ``runs/slice_ports.rst`` and ``runs/top_backend.rst``.
 
 ``clk`` enters on the south edge at the middle of the column. The top's tree will run up the column and branch to the four slice clock pins, which sit at mid-height on each slice's inner edge. Inside a slice the macro clock pins (behind their clock gates) are to hang on the register tree, not on a separate macro tree. About 250 ps is planned inside a slice and 200 ps from the top pin to a slice pin, with the top's own flops and memories balanced to the same arrival. The limits are 600 ps of insertion delay and 100 ps of skew across both levels. ``pclk`` enters beside ``clk`` and clocks only the APB block in the lower column.
 

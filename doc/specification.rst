@@ -355,12 +355,17 @@ Every flop is on a scan chain, collars included. Chains are built per clock doma
    * - Level
      - Chains
      - Pins
+     - Length (flops)
    * - ``aou_slice``
      - 6, core clock
      - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - 663 each (3,978)
    * - ``aou``
      - 24 slice chains, 6 core-clock chains, 1 APB-clock chain
      - ``scan_in[30:0]``, ``scan_out[30:0]``
+     - slice chains 663, core-clock chains 457 or 458 (2,745), APB-clock chain 136
+
+The lengths are those of the frozen RTL, from the stitcher's report (``scan_chains.rpt``) of each level's build.
 
 Top bits ``[6s+5:6s]`` connect to slice *s*, bits ``[29:24]`` are the top's core-clock chains and bit 30 its APB-clock chain. Clock gates take their test enable from ``scan_en``, so they are open during shift, while capture uses and tests the functional enables. ``test_mode`` keeps ``mbist_mode`` low inside the design.
 
@@ -444,7 +449,28 @@ The die is a rectangle of about 2:1. Slices 0 and 1 stand on the west and slices
      - about 320 x 160 um
      - two slices and a channel on each side of the column
 
-The estimates above set the plan. The outline is derived again from each synthesis by the floorplan script, as described in :doc:`physical`. With ``WAIT_DEPTH`` = 48 the slice synthesizes to 20,308 cells and 2,770 um2 of standard cells, which at 54% gives a slice of 104.976 x 75.6 um, a central column 63.072 um wide and a die of 293.328 x 161.46 um (1.82:1). The slice cannot be lower than about 70 um, because its banks stand two high, so a 2:1 die would need the slices or the column below 54%. The outline is fixed at RTL freeze.
+The estimates above set the plan. The outline was derived from the first routed pass and frozen with the RTL, so that the routed partitions stand at 54%, as described in :doc:`physical`.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - Slice
+     - 114.048 x 75.6 um (core 113.184 x 74.52 um)
+   * - Central column
+     - 66.96 x 161.46 um
+   * - Channels
+     - 10.152 um (vertical), 10.224 um (horizontal)
+   * - Die
+     - 315.36 x 161.46 um, 50,918 um2 (1.95:1)
+
+The slice cannot be lower than about 70 um, because its banks stand two high, so the die comes to 1.95:1 rather than exactly 2:1.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from the commit that wrote this section. The last changes before the freeze came from the first full pass: the slice's valid and credit inputs are registered before the run gate (``runs/slice_ports.rst``). After the freeze an RTL change needs a reason from a report, a review finding or a failing test, named in its commit and in the run record that follows it.
 
 The receive pins sit on the west edge in the channel between slices 0 and 1, and the host and completion pins on the east edge between slices 2 and 3, both at mid-height, on M4 and M6 at one or two tracks' pitch. APB, BIST, scan, clock and reset pins sit on the south edge below the column. The descriptor macros stand side by side in the upper half of the column with their pin edges facing a logic strip between them (west MY, east R0). The tag map, the completion path, the BIST controller and the APB block sit in the lower half, the APB block nearest the south pins. Inside a slice the four counter banks stand in two facing pairs (MY and R0), each pair sharing one strip of forwarding logic and collars between its pin edges. The wait buffer lies between the banks and the port edge. Macros are placed R0 or MY only.
 

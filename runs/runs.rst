@@ -136,3 +136,33 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - \-
      - :doc:`top_backend`
+   * - C1
+     - ``aou_slice``
+     - ECO (stopped)
+     - -11.9
+     - \-
+     - -20.2
+     - 0
+     - \-
+     - \-
+     - :doc:`slice_ports`
+   * - C2 to C5
+     - ``aou_slice``
+     - clock tree
+     - -12.7 to +11.1
+     - \-
+     - -14.1 to +6.6
+     - \-
+     - \-
+     - \-
+     - :doc:`slice_ports`
+   * - B3
+     - ``aou_slice``
+     - GDS, whole sign-off
+     - +0.95
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 3,341
+     - :doc:`slice_backend`

@@ -10,15 +10,15 @@ aou_slice,bench_ops_per_kcycle,942
 aou_slice,bench_outstanding_mean,502.31
 aou_slice,bench_wake_latency_cycles,10
 aou_slice,bench_wake_latency_samples,1552
-aou_slice,cell_area_um2,3378.03
-aou_slice,core_area_um2,7758.43
-aou_slice,die_area_um2,7936.19
+aou_slice,cell_area_um2,3340.53
+aou_slice,core_area_um2,8434.47
+aou_slice,die_area_um2,8622.03
 aou_slice,excepted_endpoints,0
 aou_slice,exceptions,15
-aou_slice,hold_slack_ns,-0.021226
+aou_slice,hold_slack_ns,0.002395
 aou_slice,period_ns,0.909
-aou_slice,power_mw,20.0303
-aou_slice,setup_slack_ns,0.010006
-aou_slice,synth_cells,20198
-aou_slice,timed_endpoints,34220
-aou_slice,wire_length_um,132003
+aou_slice,power_mw,19.8541
+aou_slice,setup_slack_ns,0.00095
+aou_slice,synth_cells,20194
+aou_slice,timed_endpoints,34228
+aou_slice,wire_length_um,132693

@@ -8,8 +8,12 @@ if { [info exists ::env(FLOORPLAN_CONFIG)] } {
 read_db $::env(FLOORPLAN_ODB)
 
 # targets
+# utilization is 54% after routing, within 3 points. the clock tree, hold
+# buffers and timing repair add 3 to 4 points after placement (runs B2 and B3
+# of the slice), so a floorplan or placed design may stand up to 6 below.
 set utilization_target 54.0
-set utilization_tolerance 3.0
+set utilization_low 48.0
+set utilization_high 57.0
 set max_chain 800
 set top_layer [dict get {aou_slice M6 aou M7} $level]
 set supply_layer [dict get {aou_slice M6 aou M9} $level]
@@ -149,9 +153,9 @@ if { $level == "aou" } {
   set region core
 }
 set utilization [expr { 100.0 * $cell_area / $area }]
-result [expr { abs($utilization - $utilization_target) <= $utilization_tolerance }] \
-  [format "utilization %.1f%% of the %s (target %.0f%% +- %.0f)" $utilization $region \
-    $utilization_target $utilization_tolerance]
+result [expr { $utilization >= $utilization_low && $utilization <= $utilization_high }] \
+  [format "utilization %.1f%% of the %s (%.0f%% to %.0f%% before routing, for %.0f%% after)" $utilization $region \
+    $utilization_low $utilization_high $utilization_target]
 
 # pin sides by interface
 set die [$block getDieArea]

@@ -4,6 +4,8 @@ set test_mode [[$block findBTerm test_mode] getNet]
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
     set enable [$inst findITerm SE]
+    # the scan_en tree's leaf nets are kept from rebuffering
+    [$enable getNet] setDoNotTouch 0
     $enable disconnect
     $enable connect $test_mode
     puts "[$inst getName] test enable moved to test_mode"
