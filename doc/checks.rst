@@ -94,7 +94,7 @@ By default the targets read the sign-off command's outputs of each level, ``buil
 Utilization and SLVT share
 --------------------------
 
-``scripts/util_slvt.tcl`` reads one level's database. Cell area is the area of every standard cell, tap and memory, without fillers and decaps and, at the top, without the slices. It is divided by the core area of the slice, or at the top by the central column, which spans the core height between the slices' inner edges less one channel width (``CHANNEL_WIDTH`` in ``flow/aou/config.mk``) on each side. The utilization must be 54% within 3 points, the same rule that the floorplan check applies. SLVT cells (``*_ASAP7_75t_SL``) may be at most 35% of the standard cells, taps, fillers and decaps excluded.
+``scripts/util_slvt.tcl`` reads one level's database. Cell area is the area of every standard cell, tap and memory, without fillers and decaps and, at the top, without the slices. It is divided by the core area of the slice, or at the top by the central column, which spans the core height between the slices' inner edges less one channel width (``CHANNEL_WIDTH`` in ``flow/aou/config.mk``) on each side. The utilization of the routed level must be 54% within 3 points. The floorplan check applies 48% to 57% before routing, because the clock tree, hold buffers and repair add 3 to 4 points after placement. SLVT cells (``*_ASAP7_75t_SL``) may be at most 35% of the standard cells, taps, fillers and decaps excluded.
 
 .. code-block:: sh
 

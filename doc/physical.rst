@@ -91,7 +91,7 @@ Outline
 
 The outline is derived from the synthesized netlist at the start of the floorplan stage (``flow/lib/outline.tcl``). Every ``DFFHQNx1`` is counted as the ``SDFHx1`` that replaces it, and the four banks are added. The sum at 54% utilization gives the core area. The core height holds the two bank pairs stacked, and the width follows. Widths are rounded up to a multiple of 0.432 um, where the site width (0.054 um) and the M4, M5 and M6 track pitches meet. The die adds 0.432 um on each side and 0.54 um (two rows) at the bottom and top. The floorplan log prints the derivation on its ``outline:`` lines. Once ``DIE_AREA`` and ``CORE_AREA`` are set, the script leaves them alone. They are now frozen in ``flow/aou_slice/outline.mk`` (see Frozen outline below).
 
-.. list-table:: Slice outline from the current RTL
+.. list-table:: Slice outline from synthesis, before the freeze
    :header-rows: 1
 
    * - Item
@@ -194,9 +194,9 @@ Top floorplan
 Outline
 ~~~~~~~
 
-The top's outline is derived by the same script from the slice's abstract and the top's own netlist. The die is two slices high with a horizontal channel of 10.224 um between them, rounded up to whole rows. The central column holds the top's cells and its three memories at 54%, and the width is two slices, two channels of 10.152 um and the column. The channels are multiples of the site width, and the horizontal channel puts the north slices at 85.824 um, a multiple of 0.192 um, where the M4 and M6 tracks of both levels coincide.
+Before the freeze, the top's outline was derived by the same script from the slice's abstract and the top's own netlist. The die is two slices high with a horizontal channel of 10.224 um between them, rounded up to whole rows. The central column holds the top's cells and its three memories at 54%, and the width is two slices, two channels of 10.152 um and the column. The channels are multiples of the site width, and every slice must stand on a multiple of 0.192 um, where the M4 and M6 tracks of both levels coincide.
 
-.. list-table:: Top outline from the current RTL
+.. list-table:: Top outline from synthesis, before the freeze
    :header-rows: 1
 
    * - Item
@@ -217,21 +217,25 @@ The top's outline is derived by the same script from the slice's abstract and th
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The top's outline was frozen with the slice's, from the first routed pass of the top (T6 in ``runs/top_backend.rst``). There the cells and memories of the column took 5,815 um2, 57.1% of a column 63.072 um wide. At 54% they need 10,769 um2, a column 66.69 um wide over the die height, rounded up to 66.96 um.
+The top's outline was frozen with the slice's, from the first routed pass of the top (T6 in ``runs/top_backend.rst``). There the cells and memories of the column took 5,815 um2, 57.1% of a column 63.072 um wide. At 54% they need 10,769 um2, a column 66.70 um wide over the core height, rounded up to 66.96 um. The rows start 0.54 um (two rows) above the die's south edge, because a rail on the die's edge gets no via to the straps above it, and the final report then failed on VSS in the bottom row (PSM-0069). The south slices stand on the first multiple of 0.192 um inside the core and the north slices one channel above them, which sets the die height.
 
 .. list-table:: Frozen top outline (``flow/aou/outline.mk``)
    :header-rows: 1
 
    * - Item
      - Value
-   * - die height, 2 x 75.6 + 10.224 rounded up to 598 rows
-     - 161.46 um
+   * - south slices, lower edge
+     - 0.576 um
+   * - north slices, lower edge, 0.576 + 75.6 + 10.224
+     - 86.4 um
+   * - die height, to the north slices' upper edge
+     - 162.0 um (core from 0.54 um, 598 rows)
    * - column
      - 66.96 um
    * - die width, 2 x 114.048 + 2 x 10.152 + 66.96
      - 315.36 um
    * - die
-     - 315.36 x 161.46 um, 50,918 um2, 1.95:1
+     - 315.36 x 162.0 um, 51,088 um2, 1.95:1
 
 The slice cannot be lower than about 70 um, because its banks stand two high, so the die comes to 1.95:1 rather than exactly 2:1.
 
@@ -247,19 +251,19 @@ Blocks and memories
      - Place
    * - ``u_slice_0``
      - R0
-     - 0, 85.824
+     - 0, 86.4
      - north-west
    * - ``u_slice_1``
      - R0
-     - 0, 0
+     - 0, 0.576
      - south-west
    * - ``u_slice_2``
      - MY
-     - 188.352, 85.824
+     - 201.312, 86.4
      - north-east
    * - ``u_slice_3``
      - MY
-     - 188.352, 0
+     - 201.312, 0.576
      - south-east
    * - ``u_desc_ram_0.u_macro``
      - MY
@@ -419,7 +423,7 @@ Checks
 
 It also reports slack at the slow corner by path group, the worst functional paths with their logic depth, and the size. ``scripts/check_floorplan.tcl`` holds the database and the level's ``config.mk`` to the floorplan and scan targets:
 
-* utilization 54% within 3 points, of the core for the slice and of the central column for the top;
+* utilization between 48% and 57%, of the core for the slice and of the central column for the top, since the clock tree, hold buffers and repair add 3 to 4 points on the way to 54% after routing;
 * a halo on every memory, with no row inside it;
 * every pin on its interface's edge, and at the top, the side pins inside the channels between slices;
 * memory and block orientations R0 or MY only;
@@ -427,7 +431,7 @@ It also reports slack at the slow corner by path group, the worst functional pat
 * the test enable of every clock gate and every stitched scan flop traced back through buffers to ``scan_en``, so that capture uses the functional enables;
 * ``MAX_ROUTING_LAYER`` M6 for the slice and M7 for the top, with no signal pin above it and no supply pin above M6 (slice) or M9 (top).
 
-``tests/cases/check_floorplan_bad.sh`` makes three bad inputs from a placed slice (a copy of the database with a bank turned R180, a copy with one clock gate's test enable moved to ``test_mode``, and a copy of the settings with ``MAX_ROUTING_LAYER`` M7) and expects the check to fail on each.
+``tests/cases/check_floorplan_bad.sh`` makes four bad inputs from a placed slice (a copy of the database with a bank turned R180, a copy with one clock gate's test enable moved to ``test_mode``, a copy with 2,000 BUFx24 added, which reads 60.6%, and a copy of the settings with ``MAX_ROUTING_LAYER`` M7) and expects the check to fail on each.
 
 Placement results
 -----------------

@@ -459,11 +459,11 @@ The estimates above set the plan. The outline was derived from the first routed 
    * - Slice
      - 114.048 x 75.6 um (core 113.184 x 74.52 um)
    * - Central column
-     - 66.96 x 161.46 um
+     - 66.96 x 162.0 um
    * - Channels
      - 10.152 um (vertical), 10.224 um (horizontal)
    * - Die
-     - 315.36 x 161.46 um, 50,918 um2 (1.95:1)
+     - 315.36 x 162.0 um, 51,088 um2 (1.95:1)
 
 The slice cannot be lower than about 70 um, because its banks stand two high, so the die comes to 1.95:1 rather than exactly 2:1.
 

@@ -10,21 +10,23 @@ set die_height [ord::dbu_to_microns [$die yMax]]
 set halo 1.08
 
 # slices, the east ones mirrored so that every port edge faces the column.
-# the north slices must start on a multiple of 0.192 um, where the M4 and M6
-# tracks of both levels coincide.
+# every slice must start on a multiple of 0.192 um, where the M4 and M6
+# tracks of both levels coincide. the core starts two rows up, so the south
+# slices stand on the first such multiple inside it.
 set slice [[ord::get_db] findMaster aou_slice]
 set slice_width [ord::dbu_to_microns [$slice getWidth]]
 set slice_height [ord::dbu_to_microns [$slice getHeight]]
 set channel $::env(CHANNEL_WIDTH)
-set north_bottom [expr { $slice_height + $::env(CHANNEL_HEIGHT) }]
+set south_bottom [snap_up [ord::dbu_to_microns [[$block getCoreArea] yMin]] 0.192]
+set north_bottom [expr { $south_bottom + $slice_height + $::env(CHANNEL_HEIGHT) }]
 if { [ord::microns_to_dbu $north_bottom] % 192 != 0 } {
   utl::error FLW 933 "north slices at $north_bottom um would be off the M4 and M6 tracks"
 }
 set east_left [expr { $die_width - $slice_width }]
 place_macro_with_halo u_slice_0 0 $north_bottom R0 $halo
-place_macro_with_halo u_slice_1 0 0 R0 $halo
+place_macro_with_halo u_slice_1 0 $south_bottom R0 $halo
 place_macro_with_halo u_slice_2 $east_left $north_bottom MY $halo
-place_macro_with_halo u_slice_3 $east_left 0 MY $halo
+place_macro_with_halo u_slice_3 $east_left $south_bottom MY $halo
 
 # central column
 set column_left [expr { $slice_width + $channel }]
