@@ -55,7 +55,7 @@ place_macro_with_halo $tag_map [expr { $column_right - 8.36 }] $tag_map_bottom R
 # 0.064 um, alternating M4 and M6, puts the M6 pins two tracks apart and the
 # M4 pins two or three, so 150 pins fit in the 10.224 um channel.
 set channel_top $north_bottom
-set channel_bottom $slice_height
+set channel_bottom [expr { $south_bottom + $slice_height }]
 set channel_middle [expr { ($channel_top + $channel_bottom) / 2 }]
 set pitch -0.064
 set layers {M4 M6}

@@ -159,9 +159,8 @@ proc clock_groups { items size } {
     [clock_groups [lrange $items $half end] $size]]
 }
 
-# a register whose data comes through a gate (the slice's valid and credit
-# inputs are ANDed with its run state) has a longer path at both corners, so
-# it gets a later target of its own
+# a register whose data comes through a gate has a longer path at both
+# corners, so it gets a later target of its own
 proc clock_register_gated { inst } {
   set driver [[[$inst findITerm D] getNet] getFirstOutput]
   return [expr { $driver ne "NULL" && ![string match BUF* [[[$driver getInst] getMaster] getName]] }]
@@ -208,10 +207,9 @@ proc clock_hang_port_registers { tree_nets ports target gated_target } {
 
   set index 0
   foreach group [clock_groups $buffered 12] {
-    set group_target $target
     set x [expr { round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group])) }]
     set y [expr { round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group])) }]
-    lassign [clock_best_tap $tree_nets $x $y $leaf_delay $group_target] name arrival distance
+    lassign [clock_best_tap $tree_nets $x $y $leaf_delay $target] name arrival distance
     set leaf [odb::dbInst_create $block $leaf_master port_clock_leaf_$index]
     $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
@@ -225,7 +223,7 @@ proc clock_hang_port_registers { tree_nets ports target gated_target } {
       $clock_pin connect $net
     }
     puts [format "clock: port_clock_leaf_%d with %d registers on %s, driven at %.1f ps from %.1f um away, target %.1f ps" \
-      $index [llength $group] $name $arrival $distance $group_target]
+      $index [llength $group] $name $arrival $distance $target]
     incr index
   }
   estimate_parasitics -placement
