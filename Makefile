@@ -37,16 +37,16 @@ ci:
 	$(MAKE) function-aou_slice
 	$(MAKE) function-aou
 	$(MAKE) xcheck
-	$(MAKE) FLOW_THREADS=$(THREADS) early-aou_slice
-	$(MAKE) FLOW_THREADS=$(THREADS) early-aou
+	$(MAKE) early-aou_slice
+	$(MAKE) early-aou
 	tests/cases/check_floorplan_bad.sh
 
 # every level to gds, then the whole sign-off run and the project's own checks
 .PHONY: layout signoff signoff-aou_slice signoff-aou
 layout:
-	$(MAKE) FLOW_THREADS=$(THREADS) final-aou_slice
-	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final abstract-aou_slice
-	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final final-aou
+	$(MAKE) final-aou_slice
+	$(MAKE) FLOW_SLICE_STAGE=6_final abstract-aou_slice
+	$(MAKE) FLOW_SLICE_STAGE=6_final final-aou
 
 signoff-aou_slice signoff-aou: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(THREADS)
@@ -63,19 +63,19 @@ VIEWS := build/views
 views: views-aou_slice views-aou
 
 views-aou_slice:
-	$(MAKE) FLOW_THREADS=$(THREADS) final-aou_slice
-	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final abstract-aou_slice
+	$(MAKE) final-aou_slice
+	$(MAKE) FLOW_SLICE_STAGE=6_final abstract-aou_slice
 	scripts/views.sh aou_slice build/aou_slice $(VIEWS)/aou_slice
 
 views-aou: layout
-	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final abstract-aou
+	$(MAKE) FLOW_SLICE_STAGE=6_final abstract-aou
 	scripts/views.sh aou build/aou $(VIEWS)/aou
 
 # supply feed points of the top under its bumps, from its power grid; the
 # output is committed
 .PHONY: bumps
 bumps:
-	$(MAKE) FLOW_THREADS=$(THREADS) FLOW_SLICE_STAGE=6_final floorplan-aou
+	$(MAKE) FLOW_SLICE_STAGE=6_final floorplan-aou
 	BUMP_ODB=build/aou/results/asap7/aou/base/2_floorplan.odb BUMP_TOML=signoff/aou_bumps.toml \
 	  openroad -no_init -no_splash -exit scripts/bump_sources.tcl
 

@@ -48,7 +48,7 @@ The make fragment ``flow/flow.mk`` drives ORFS with ``WORK_HOME`` set to ``build
      - feed points of the top's bumps on its M9 straps, from the floorplan
      - ``signoff/aou_bumps.toml``
 
-``FLOW_THREADS`` (default 6) is passed to every OpenROAD session, so a run repeats exactly at a given thread count. From a clean checkout, ``place-aou_slice`` takes about five minutes on six threads, and ``placed-odb-aou`` about four and a half more.
+Each level's flow runs at a thread count pinned in ``flow/flow.mk`` (six for ``aou_slice``, eight for ``aou``), since a run repeats exactly only at the same count. From a clean checkout, ``place-aou_slice`` takes about five minutes on six threads, and ``placed-odb-aou`` about four and a half more.
 
 Settings by stage
 ~~~~~~~~~~~~~~~~~

@@ -2,7 +2,11 @@ FLOW_DIR := $(abspath $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST)))))
 FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
 FLOW_BUILD ?= $(FLOW_ROOT)/build
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_THREADS ?= 6
+# each level's flow runs at a pinned thread count, since placement and
+# routing repeat exactly only at the same count: the slice's signed-off run
+# was built at six, the top's at eight
+FLOW_THREADS_aou_slice := 6
+FLOW_THREADS_aou := 8
 FLOW_OPENROAD ?= openroad
 
 # the platform config overwrites DONT_USE_CELLS, so the lists go on the
@@ -28,7 +32,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/$(1) \
 	FLOW_VARIANT=base \
-	NUM_CORES=$(FLOW_THREADS) \
+	NUM_CORES=$(FLOW_THREADS_$(1)) \
 	SLICE_ABSTRACT=$(FLOW_SLICE_ABSTRACT) \
 	DONT_USE_CELLS='$(2)'
 
@@ -42,16 +46,18 @@ FLOW_STAMPS := $(FLOW_BUILD)/stamps
 .PHONY: flow-force
 flow-force:
 
-# $(1) stamp name, $(2) files, $(3) settings text
+# $(1) stamp name, $(2) files, $(3) settings text, $(4) generated files
+# among $(2), which are made first. the names are written relative to the
+# build and source folders, so that a build folder elsewhere stamps alike.
 define flow_stamp
-$(FLOW_STAMPS)/$(1).sum: flow-force
+$(FLOW_STAMPS)/$(1).sum: flow-force $(4)
 	@mkdir -p $(FLOW_STAMPS)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@{ sha256sum $(2) | sed -e 's|$(FLOW_BUILD)/||' -e 's|$(FLOW_ROOT)/||'; echo '$(3)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: $(1) changed"; fi
 endef
 
 define flow_level
-$(eval $(call flow_stamp,$(1)_synth,$(2) $(FLOW_DIR)/constraints/$(1).sdc $(FLOW_DIR)/$(1)/config.mk $(3),$(FLOW_DONT_USE_SYNTH) $(FLOW_DONT_USE_PNR)))
+$(eval $(call flow_stamp,$(1)_synth,$(2) $(FLOW_DIR)/constraints/$(1).sdc $(FLOW_DIR)/$(1)/config.mk $(3),$(FLOW_DONT_USE_SYNTH) $(FLOW_DONT_USE_PNR),$(3)))
 $(eval $(call flow_stamp,$(1)_floorplan,$(FLOW_DIR)/$(1)/outline.mk $(FLOW_DIR)/$(1)/floorplan.tcl $(FLOW_DIR)/$(1)/pdn.tcl $(FLOW_DIR)/$(1)/setup.tcl $(FLOW_FLOORPLAN_LIB),))
 $(eval $(call flow_stamp,$(1)_place,$(FLOW_PLACE_LIB),))
 $(eval $(call flow_stamp,$(1)_cts,$(FLOW_DIR)/$(1)/clock.tcl $(FLOW_CLOCK_LIB),))
