@@ -1,19 +1,18 @@
 # supply feed points of the top under its bump pattern
-# The block sits under the die's area array of microbumps: a square array at
-# 43.2 um pitch, two M9 strap pitches, in both directions, the rails in a
-# checkerboard, so that each rail's bumps stand 61 um apart on the
-# diagonals. Each bump is a 16 um
-# pad centred on an M9 strap of its own rail; it feeds that strap where the
-# pad covers it, at its middle and 6 um either side. Bumps whose middle lies
-# outside the die belong to the neighbouring blocks.
+# the block sits under the die's area array of microbumps, a square array at
+# 43.2 um pitch with the rails in a checkerboard, so that each rail's bumps
+# stand 61 um apart on the diagonals. each bump is a 16 um pad centred on an
+# M9 strap of its own rail, and feeds every strap of that rail that it
+# covers, at five points 3 um apart. bumps whose middle lies outside the die
+# belong to the neighbouring blocks.
 #
-# Reads BUMP_ODB (a database of the top with its power grid) and writes
-# BUMP_TOML, the [power] sources of signoff/aou.toml. The output is committed;
-# this script is its generator.
+# reads BUMP_ODB (a database of the top with its power grid) and writes
+# BUMP_TOML, the [power] sources of signoff/aou.toml. the output is
+# committed, and this script is its generator.
 
 set pitch 43.2
 set pad 16.0
-set points {-6.0 0.0 6.0}
+set points {-6.0 -3.0 0.0 3.0 6.0}
 
 if { ![file isfile $::env(BUMP_ODB)] } {
   puts "bump_sources: missing $::env(BUMP_ODB)"

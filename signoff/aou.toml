@@ -79,8 +79,8 @@ reason = "BIST start and the sticky clears are toggles from the APB domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_regs.core_ready", "u_core_regs.drop_sticky", "u_core_regs.underflow_sticky", "u_mbist.busy", "u_mbist.done", "u_mbist.fail"]
-reason = "status levels from the core domain"
+from = ["u_core_regs.core_ready", "u_core_regs.drop_sticky", "u_core_regs.underflow_sticky", "u_mbist.busy", "u_mbist.done", "u_mbist.fail", "u_mbist.slice_fail_kept"]
+reason = "status levels from the core domain; synthesis merges the slices' bits of u_mbist.fail with u_mbist.slice_fail_kept, which has the same next state"
 
 [[crossing]]
 scheme = "synchroniser"

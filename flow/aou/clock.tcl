@@ -46,6 +46,34 @@ foreach pin $slice_pins {
   puts [format "clock: %s at %.1f ps after %d delay buffers" $name [clock_arrival $name] $added]
 }
 
+# chain output buffers
+# the stitcher moves the top's own scan_out ports onto the last flop of each
+# chain, which then drives the port with no buffer between. a buffer goes in
+# front of each such port, 2 um in from the south edge. the slices' chains
+# leave through their own buffers.
+set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+foreach port [get_ports scan_out*] {
+  set name [get_full_name $port]
+  set bterm [$block findBTerm $name]
+  set chain_net [$bterm getNet]
+  set driver [$chain_net getFirstOutput]
+  if { $driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]
+       || [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  regexp {\[(\d+)\]} $name -> chain
+  set port_net [odb::dbNet_create $block scan_out_port_$chain]
+  $bterm connect $port_net
+  set buffer [odb::dbInst_create $block $master scan_out_buffer_$chain]
+  [$buffer findITerm A] connect $chain_net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr { [$box yMax] + round(2.0 * $dbu) }]
+  $buffer setPlacementStatus PLACED
+  puts "clock: scan_out_buffer_$chain in front of $name"
+}
+detailed_placement
+
 # port budgets against the built tree
 # the port delays of the flow sdc count from the mean register arrival once
 # ::clock_tree_built is set, so the sdc is read again before any repair.

@@ -11,8 +11,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 8.64 -offset 4.32
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 21.6 -offset 5.4
+# a 16 um bump pad covers three M9 straps of its own rail at 5.4 um, and M8
+# spreads at half the first pitch. with both at 21.6 um and one strap under
+# each pad, the drop at the slices read 4.3% against the top's 2%
+# (runs/top_backend.rst, T9)
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.8 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.8 -pitch 5.4 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
