@@ -1,4 +1,28 @@
 name,figure,value
+aou,bench_bank_blocked_cycles,699
+aou,bench_cycles,6791
+aou,bench_drops,837
+aou,bench_false_conflict_pct,3.44
+aou,bench_latency_cycles,10
+aou,bench_latency_samples,1346
+aou,bench_mbist_cycles,3373
+aou,bench_ops_per_kcycle,942
+aou,bench_outstanding_mean,502.31
+aou,bench_wake_latency_cycles,10
+aou,bench_wake_latency_samples,1552
+aou,cell_area_um2,2677.75
+aou,core_area_um2,50918
+aou,die_area_um2,51088.3
+aou,excepted_endpoints,464
+aou,exceptions,47
+aou,hold_slack_ns,0.001326
+aou,max_delays_ns,0.909
+aou,period_ns,0.909
+aou,power_mw,106.305
+aou,setup_slack_ns,0.002053
+aou,synth_cells,17991
+aou,timed_endpoints,26377
+aou,wire_length_um,174985
 aou_slice,bench_bank_blocked_cycles,699
 aou_slice,bench_cycles,6791
 aou_slice,bench_drops,837
@@ -15,10 +39,10 @@ aou_slice,core_area_um2,8434.47
 aou_slice,die_area_um2,8622.03
 aou_slice,excepted_endpoints,0
 aou_slice,exceptions,15
-aou_slice,hold_slack_ns,0.002395
+aou_slice,hold_slack_ns,0.002449
 aou_slice,period_ns,0.909
-aou_slice,power_mw,19.8541
-aou_slice,setup_slack_ns,0.00095
+aou_slice,power_mw,19.8553
+aou_slice,setup_slack_ns,0.003191
 aou_slice,synth_cells,20194
 aou_slice,timed_endpoints,34228
-aou_slice,wire_length_um,132693
+aou_slice,wire_length_um,132697

@@ -20,12 +20,15 @@ CHECKS_NETLIST_aou ?= $(CHECKS_BUILD)/estimate/aou.v
 CHECKS_SPEF_aou_slice ?= $(CHECKS_BUILD)/estimate/aou_slice_CORNER.spef
 CHECKS_SPEF_aou ?= $(CHECKS_BUILD)/estimate/aou_CORNER.spef
 CHECKS_PREPARE := checks-estimate
+CHECKS_SPEF_TAGS := slow:slow fast:fast
 else
 CHECKS_NETLIST_aou_slice ?= $(CHECKS_ROOT)/build/signoff/aou_slice/layout/final.v
 CHECKS_NETLIST_aou ?= $(CHECKS_ROOT)/build/signoff/aou/layout/final.v
 CHECKS_SPEF_aou_slice ?= $(CHECKS_ROOT)/build/signoff/aou_slice/parasitics/CORNER.spef
 CHECKS_SPEF_aou ?= $(CHECKS_ROOT)/build/signoff/aou/parasitics/CORNER.spef
 CHECKS_PREPARE :=
+# sign-off names its parasitics by corner: SS for slow, FF for fast
+CHECKS_SPEF_TAGS := slow:SS fast:FF
 endif
 
 .PHONY: checks-estimate scan-flush-aou_slice scan-flush-aou clock-latency flat-timing util-slvt-aou_slice util-slvt-aou checks
@@ -65,10 +68,10 @@ scan-flush-aou:
 # clock insertion and skew across both levels, a session per corner
 clock-latency: $(CHECKS_PREPARE)
 	mkdir -p $(CHECKS_BUILD)/clock_latency
-	status=0; for corner in $(CHECKS_CORNERS); do \
+	status=0; for pair in $(CHECKS_SPEF_TAGS); do corner=$${pair%%:*}; tag=$${pair##*:}; \
 	  CLOCK_CORNER=$$corner CLOCK_REPORT=$(CHECKS_BUILD)/clock_latency/$$corner.rpt \
 	  CLOCK_TOP_NETLIST=$(CHECKS_NETLIST_aou) CLOCK_SLICE_NETLIST=$(CHECKS_NETLIST_aou_slice) \
-	  CLOCK_TOP_SPEF=$(subst CORNER,$$corner,$(CHECKS_SPEF_aou)) CLOCK_SLICE_SPEF=$(subst CORNER,$$corner,$(CHECKS_SPEF_aou_slice)) \
+	  CLOCK_TOP_SPEF=$(subst CORNER,$$tag,$(CHECKS_SPEF_aou)) CLOCK_SLICE_SPEF=$(subst CORNER,$$tag,$(CHECKS_SPEF_aou_slice)) \
 	    sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit $(CHECKS_ROOT)/scripts/clock_latency.tcl \
 	    > $(CHECKS_BUILD)/clock_latency/$$corner.log 2>&1 || status=1; \
 	  grep -E '^(FAIL|clk:|pclk:|clock_latency)' $(CHECKS_BUILD)/clock_latency/$$corner.log \
@@ -78,11 +81,11 @@ clock-latency: $(CHECKS_PREPARE)
 # flat timing of both levels, a session per corner and mode
 flat-timing: $(CHECKS_PREPARE)
 	mkdir -p $(CHECKS_BUILD)/flat_timing
-	status=0; for corner in $(CHECKS_CORNERS); do for mode in $(CHECKS_MODES); do echo $$corner $$mode; done; done \
-	  | xargs -P $(CHECKS_THREADS) -n 2 sh -c 'FLAT_CORNER=$$0 FLAT_MODE=$$1 FLAT_REPORT=$(CHECKS_BUILD)/flat_timing/$$0_$$1.rpt \
+	status=0; for pair in $(CHECKS_SPEF_TAGS); do for mode in $(CHECKS_MODES); do echo $${pair%%:*} $${pair##*:} $$mode; done; done \
+	  | xargs -P $(CHECKS_THREADS) -n 3 sh -c 'FLAT_CORNER=$$0 FLAT_MODE=$$2 FLAT_REPORT=$(CHECKS_BUILD)/flat_timing/$$0_$$2.rpt \
 	    FLAT_TOP_NETLIST=$(CHECKS_NETLIST_aou) FLAT_SLICE_NETLIST=$(CHECKS_NETLIST_aou_slice) \
-	    FLAT_TOP_SPEF=$$(echo $(CHECKS_SPEF_aou) | sed s/CORNER/$$0/) FLAT_SLICE_SPEF=$$(echo $(CHECKS_SPEF_aou_slice) | sed s/CORNER/$$0/) \
-	    sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/$$0_$$1.log 2>&1' || status=1; \
+	    FLAT_TOP_SPEF=$$(echo $(CHECKS_SPEF_aou) | sed s/CORNER/$$1/) FLAT_SLICE_SPEF=$$(echo $(CHECKS_SPEF_aou_slice) | sed s/CORNER/$$1/) \
+	    sta -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat_timing/$$0_$$2.log 2>&1' || status=1; \
 	for corner in $(CHECKS_CORNERS); do for mode in $(CHECKS_MODES); do \
 	  log=$(CHECKS_BUILD)/flat_timing/$${corner}_$$mode.log; \
 	  grep -E '^(FAIL|check |setup |hold |flat_timing )' $$log || { echo "flat_timing $$corner $$mode: no result, see $$log"; status=1; }; \

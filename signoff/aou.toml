@@ -108,3 +108,13 @@ reason = "scan flops are swapped in at the floorplan and the chains are stitched
 [power]
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeregfile_128x64 = 1.2
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[20]", "apb_prdata[21]", "apb_prdata[23]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "no register has a field above bit 18, and the ID value 0x414F5501 has zeros at these bits, so read data there is always 0 (register map of the interface document)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word addressed, so byte address bits [1:0] are ignored; the only writable fields are CTRL.STOP and MBIST_CTRL.START at bit 0 and the STATUS clears at bits 2 and 3, so the other write data bits are ignored (register map of the interface document)"
