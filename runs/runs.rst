@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too. Timing is at the slow corner with 5% OCV, the 10% derate on the typical-only memory views and 27 ps of setup uncertainty, so every figure that involves a memory is an estimate. Placed figures are after global placement and ``repair_design``, before any setup repair, with ideal clocks. Hold, global-route overflow and DRC markers do not exist before routing and are left blank. Routed slice figures are ``signoff run``'s own, and DRC counts markers beyond the kit's stock ones. The top's routed figures come from the flow's final report on extracted parasitics, with the slices as views. Cell area is the standard-cell area without taps.
+Every run that decided something is listed here, failed ones too. Timing is at the slow corner with 5% OCV, the 10% derate on the typical-only memory views and 27 ps of setup uncertainty, so every figure that involves a memory is an estimate. Placed figures are after global placement and ``repair_design``, before any setup repair, with ideal clocks. Hold, global-route overflow and DRC markers do not exist before routing and are left blank. Routed slice figures are ``signoff run``'s own, and DRC counts markers beyond the kit's stock ones. The top's routed figures up to T9 come from the flow's final report on extracted parasitics, with the slices as views, and from T10 on they are ``signoff run``'s own, setup at the slow corner and hold at the worst corner and mode. Cell area is the standard-cell area without taps.
 
 .. list-table::
    :header-rows: 1
@@ -166,3 +166,53 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - 3,341
      - :doc:`slice_backend`
+   * - T7
+     - ``aou``
+     - final report (stopped, PSM-0069)
+     - +25.6
+     - 0
+     - +9.2
+     - 0
+     - \-
+     - \-
+     - :doc:`top_backend`
+   * - T8
+     - ``aou``
+     - global route (overflow)
+     - \-
+     - \-
+     - \-
+     - 69
+     - \-
+     - \-
+     - :doc:`top_backend`
+   * - T9
+     - ``aou``
+     - GDS, whole sign-off
+     - +14.5
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - \-
+     - :doc:`top_backend`
+   * - B4
+     - ``aou_slice``
+     - GDS, whole sign-off (pass)
+     - +3.2
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 3,341
+     - :doc:`slice_backend`
+   * - T10
+     - ``aou``
+     - GDS, whole sign-off (IR drop open)
+     - +2.1
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 2,678
+     - :doc:`top_backend`

@@ -83,3 +83,14 @@ The first build at the frozen outline (C1 in :doc:`slice_ports`) stopped in its 
 The ECO stage now extracts in a session of its own (``ECO_PHASE=extract``) and the repair session reads that SPEF. In B3 the routed slice had -2.6 ps of setup and +2.8 ps of hold on the flow's extraction. The ECO resized one cell and rerouted two nets, and ended at +1.0 ps and +2.9 ps. Sign-off then read +0.95 ps of setup (``u_wait_buffer.match[14]`` to ``woken_tag[0]``) and +2.4 ps of hold, and every check passed except ``slack``, whose pending row had nothing left under it, and ``record``, whose figures were those of B2. The row was removed and the slice was run again with ``--record``.
 
 The port registers now arrive 35.1 ps before the mean at the slow corner (sign-off allows 45.45 ps), so the slice's own clock skew is 51.2 ps, and the other 49 ps of the 100 ps shared by both levels is left for the top. Setup and hold both close with only a few ps to spare, and flat timing across both levels is expected to read hold 4 to 6 ps worse inside the slice than the slice's own run.
+
+B4: rebuild on a new machine
+----------------------------
+
+The build folder of B3 was lost with its machine, so B4 rebuilt the slice from synthesis with ``make layout`` (commit 35ca343, flow thread counts now pinned: six for the slice) from the same RTL and flow scripts, and ``signoff run signoff/aou_slice.toml -j 4 --record`` judged it whole in 12.7 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS aou_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Setup reads +3.19 ps at the slow corner (B3: +0.95 ps) and hold +2.45 ps (B3: +2.4 ps). Synthesized cells (20,194), cell area (3,340.5 um2) and power (19.855 mW) equal B3's, so the netlist is the same and the small difference in setup comes from placement and routing, which were not identical to B3's on this machine. The project's own checks on the B4 database: routed utilization 53.4% of the core, 0 SLVT cells of 22,311, and the scan flush of all six chains (663 flops each) passes (``make -f scripts/checks.mk scan-flush-aou_slice util-slvt-aou_slice``).

@@ -77,3 +77,37 @@ T8 overflowed global routing by 69 (M2 16, M4 23, M5 6, M6 24), all at the west 
         bbox = (110.5800, 72.9600) - (111.1500, 73.5300) on Layer -
 
 The side pins were still centred on the old channel, 0.29 um low, so the lowest receive pins sat 0.37 um above the south slice and their wires spilled over its edge. The pins are now centred on the channel as placed (T9).
+
+T10: denser top straps, chain output buffers
+--------------------------------------------
+
+T9's whole ``signoff run`` failed IR drop (VDD 4.33%, VSS 4.56%, against 2%, worst at the centre of ``u_slice_3``), ``electrical`` (top ``scan_out[24]`` to ``[29]`` driven by a chain's last flop with no buffer), ``crossings`` (``u_mbist.slice_fail_kept``, a merged copy of the slices' fail bits, not listed) and ``structure`` (unread APB inputs and constant read-data bits not listed). For T10, M8 went from 21.6 to 10.8 um pitch and M9 from 21.6 to 5.4 um, so that a 16 um bump pad covers three straps of its own rail, and ``scripts/bump_sources.tcl`` feeds every strap under a pad at five points 3 um apart (``signoff/aou_bumps.toml``, 16 VDD and 16 VSS bumps, 230 and 240 points). ``flow/aou/clock.tcl`` puts a BUFx2 in front of each top ``scan_out`` port. The crossing and the APB bits are listed in ``signoff/aou.toml`` with their reasons.
+
+T10 was built from the B4 slice with ``make layout`` (eight threads for the top) and judged by ``signoff run signoff/aou.toml -j 8 --record``, once while the slice's own run was still going (so ``levels`` could not yet see a passing slice run), then again alone (14 minutes):
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 281 s
+           fail drop/VSS: 2.3394 % (at most 2), 16.4 mV at u_slice_3 (258.336, 37.836)
+   SIGNOFF FAIL aou (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+All other checks pass, DRC, LVS, equivalence, gate-level simulation with the at-speed BIST on all 19 macros, crossings and timing in all four modes among them. Setup is +2.05 ps at the slow corner and hold +1.33 ps (fast corner, shift mode). Global routing had no overflow, and M7 carries only 0.74% of its capacity in signal wires. Total power is 106.3 mW, 95.7 mW of it in the macros' typical-only views.
+
+The VDD drop reads 1.98%, within the limit, at ``u_slice_2`` (258.336, 124.044), and the VSS drop 2.34% at ``u_slice_3``: both at the centre of an east slice, farthest from the bumps of their rail. The denser straps took the drop from 4.6% to 2.3%. Each slice's current enters through its nine M6 pin shapes a rail, under M7 straps at 8.64 um pitch, so the next fix is more supply pin shapes in the slice's grid or denser M7 over the slices (M7 has room), which needs both levels rebuilt. The miss stands in ``signoff/pending``.
+
+The project's own checks on the T10 and B4 databases (``make -f scripts/checks.mk``, sign-off's netlists and SS and FF parasitics):
+
+.. code-block:: text
+
+   clk: insertion 393.3 ps (limit 600), skew 131.1 ps (limit 100), 18693 sinks
+   FAIL  clk: skew 131.1 ps between u_desc_ram_0.u_macro/clk and u_slice_1/u_wait_buffer.age[998]$_SDFFE_PP0P_/CLK
+   clk: insertion 228.0 ps (limit 600), skew 77.9 ps (limit 100), 18693 sinks
+   FAIL  setup, top: worst -45.8 ps, 283 failing endpoints
+   setup  top to slice       443.5        0      212
+   setup  slice to top       474.1        0       41
+   hold   top to slice        26.7        0      212
+   flat_timing slow func: 1 failed
+
+The first block is the slow corner, then the fast. The memory gates at the top hang level with the top's own mean flop arrival, which lies earlier than the slices' latest flops, so the skew across both levels exceeds the limit at the slow corner. The flat failures are input ports to top registers: the port delays count from the mean register arrival, which in the flat run takes in the slices' 33,924 flops and reads 360.7 ps, where the capturing flop sees 274.5 ps. The top's own run, with the slices as views, gives these paths +2.05 ps. Shift mode and the fast corner pass in all four modes; hold inside the slice reads +10.8 ps flat at the fast corner against +2.45 ps alone. Routed utilization is 54.3% of the central column, with no SLVT cells, and the scan flush of all 31 top chains passes with the slices' chains in place.
+
+The top's mutant run kills 29 of 30 mutants and 16 of 20 control mutants. Survivor 30, ``u_slice_2.run_q`` stuck at 1, is new since the port valids were registered before the run gate (B3): no bench test yet holds a slice's run gate low while traffic arrives at its ports.

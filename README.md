@@ -2,13 +2,17 @@
 
 Keelson-AOU is the address-hazard ordering unit of an HPC NIC. It sits behind the NIC's two 400 Gb/s ports and lets operations to the same 256-byte line leave for the host one at a time, in arrival order, while operations to other lines pass freely. It is built in ASAP7 for a 1.1 GHz core clock as a top level (`aou`) and four copies of one hardened partition (`aou_slice`), with 19 SRAM macros, memory BIST at speed and full scan.
 
-![Top level after detailed routing: four slices as blocks (blue), the central column with the descriptor macros and the tag map (orange), registers (dark green) and logic (light green)](runs/aou_5_3_fillcell.png)
+![Top level after detailed routing: four slices as blocks (blue), the central column with the descriptor macros and the tag map (orange), registers (dark green) and logic (light green)](runs/aou_6_final.png)
 
-The picture is the top level after detailed routing, from the run recorded in `runs/top_backend.rst`, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` (`make picture-<level>` draws a level from its own build folder). The slices appear as their abstracts. `runs/aou_slice_6_final.png` shows the routed slice.
+The picture is the top level after routing and fill, from run T10 recorded in `runs/top_backend.rst`, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` (`make picture-<level>` draws a level from its own build folder). The slices appear as their abstracts. `runs/aou_slice_6_final.png` shows the routed slice.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete at full size and passes its testbench, its coverage and mutant bars and the Murphi models of the ordering protocol. The RTL is not frozen yet. `aou_slice` has been taken to GDS, and in its whole `signoff run` 26 checks pass, including DRC, LVS, equivalence, gate-level simulation, crossings, IR drop and power. The one miss is hold at its input port registers (-21.2 ps at the fast corner), which stands in `signoff/pending`, so the slice is SIGNOFF OPEN, not signed off. Its figures are recorded in `runs/signoff.csv`. The top has been routed in a scratch build with the slices as views, with 0 DRC markers but -116.6 ps of setup on the slices' `scan_en` inputs, and it has no GDS or sign-off run yet. Every open item is listed in `signoff/pending`.
+The RTL is frozen (see "RTL freeze" in `doc/specification.rst`); a later RTL change needs a reason from a report, a review or a failing test. Both levels have been taken to GDS with the slices merged into the top.
+
+`aou_slice` is **signed off**: its whole `signoff run` (run B4) gives SIGNOFF PASS with 27 checks, setup +3.19 ps, hold +2.45 ps, IR drop 0.43%.
+
+`aou` is **not signed off**. Its whole `signoff run` in all four modes (run T10) passes 28 checks, timing, DRC, LVS, equivalence and the gate-level BIST simulation of all 19 macros among them, and fails IR drop: VSS drops 2.34% against 2%. The project's own checks find two more misses: the clock skew across both levels is 131.1 ps at the slow corner against 100 ps, and the flat timing run fails setup by 45.8 ps at the top's input ports, where its port reference differs from the top's own run. Every open item is listed with its figure in `signoff/pending` and in `runs/top_backend.rst`.
 
 ## Targets and results
 
@@ -18,17 +22,17 @@ The design is **not signed off**. The RTL of both levels is complete at full siz
 | Receive to host, no conflict, no bank stall | at most 13 cycles | 10, also with wakes in every cycle | bench `test=workload`, `test=hot` | 9cc6dcf |
 | False conflicts, 512 outstanding | under 4% | 3.44% | bench `test=workload` | 9cc6dcf |
 | Memory BIST, 19 macros | at most 10,000 cycles | 3,373 | bench `test=mbist` | 9cc6dcf |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (100%); 30 of 30 and 16 of 20 | coverage: `signoff run --only ...,coverage,mutants`; mutants after the survivor tests | 9cc6dcf, d2b65dd |
-| Core clock, slice | 0.909 ns at SS, 0.63 V, 100 C | setup +10.0 ps; hold -21.2 ps at FF (port registers) | `runs/slice_backend.rst`, B2 | 2758624 |
-| Core clock, top | 0.909 ns | placed +26.7 ps; routed -116.6 ps (slice `scan_en` inputs) | `runs/top_host_output.rst`, `runs/top_backend.rst` | 4c3fdbd, 2758624 |
-| Clock insertion, top pin to every sink | at most 600 ps | 445 ps (slow), estimate | `runs/top_backend.rst`, T6 | 2758624 |
-| Clock skew across both levels | at most 100 ps | 102.0 ps (slow), estimate | `runs/top_backend.rst`, T6 | 2758624 |
-| Static IR drop | 1% slice, 2% top | slice 0.41%; top not measured | `runs/slice_backend.rst`, B2 | 2758624 |
-| Partition utilization | 54% | placed: slice 54.9%, column 55.2%; routed: 58.5%, 57.1% | `make place-<level>`, B2, T6 | 2758624 |
-| Scan chains | at most 800 flops | slice 662 or 663, top 457 or 458 (`clk`) and 136 (`pclk`); flush passes on the routed slice | `make -f scripts/checks.mk scan-flush-aou_slice` | 2758624 |
-| SLVT share | at most 35% of cells | 0% | `make -f scripts/checks.mk util-slvt-aou_slice` | 2758624 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (100%); top 29 of 30 and 16 of 20 (survivor 30, `run_q` of a slice stuck at 1, has no test yet) | `signoff run`, T10 | ac82a3f |
+| Core clock, slice | 0.909 ns at SS, 0.63 V, 100 C | setup +3.19 ps; hold +2.45 ps | `signoff run`, B4 | ac82a3f |
+| Core clock, top | 0.909 ns | setup +2.05 ps; hold +1.33 ps (views); flat: -45.8 ps at input ports, boundary paths +443.5 ps | `signoff run`, T10; `make -f scripts/checks.mk flat-timing` | ac82a3f |
+| Clock insertion, top pin to every sink | at most 600 ps | 393.3 ps (slow) | `make -f scripts/checks.mk clock-latency`, T10 | ac82a3f |
+| Clock skew across both levels | at most 100 ps | 131.1 ps (slow), 77.9 ps (fast): miss | `make -f scripts/checks.mk clock-latency`, T10 | ac82a3f |
+| Static IR drop | 1% slice, 2% top | slice 0.43%; top VDD 1.98%, VSS 2.34%: miss | `signoff run`, B4, T10 | ac82a3f |
+| Partition utilization | 54% | routed: slice 53.4%, column 54.3% | `make -f scripts/checks.mk util-slvt-<level>`, B4, T10 | ac82a3f |
+| Scan chains | at most 800 flops | slice 663, top 457 or 458 (`clk`) and 136 (`pclk`); flush passes on both routed levels | `make -f scripts/checks.mk scan-flush-<level>`, B4, T10 | ac82a3f |
+| SLVT share | at most 35% of cells | 0% at both levels | `make -f scripts/checks.mk util-slvt-<level>` | ac82a3f |
 | Cells | about 120,000 | 98,789 synthesized (4 x 20,308 + 17,557) | `runs/first_synthesis.rst` | 5e6be95 |
-| Outline | about 2:1 | 293.3 x 161.5 um (1.82:1) | `make floorplan-aou` | 5e6be95 |
+| Outline | about 2:1 | die 315.36 x 162.0 um, 51,088 um2 (1.95:1); slice 114.048 x 75.6 um | `signoff run`, T10 | ac82a3f |
 
 The figures come from the runs recorded in `runs/`. Figures that involve the SRAM macros rest on their typical-only Liberty views and are estimates.
 
@@ -44,7 +48,7 @@ The test command, which continuous integration runs through `.ci/run`:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the four-state reset simulation, the flow of `aou_slice` through global placement with its checks, `signoff run --early` on the placed slice and on the top's synthesized netlist, and the floorplan check on bad inputs. It took 14 minutes on 8 threads from a clean checkout.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset simulation, the flow of `aou_slice` through global placement with its checks, `signoff run --early` on the placed slice and on the top's synthesized netlist, and the floorplan check on bad inputs. It took about 17 minutes from a clean checkout.
 
 | Target | Work |
 |---|---|
@@ -56,9 +60,11 @@ It runs `signoff run --only lock,design,bench,mutants` on both levels, the four-
 | `make picture-<level>` | the layout picture in `runs/` |
 | `make -f flow/flow.mk cts-<level> grt-<level> route-<level> final-<level>` | clock tree, routing, ECO and GDS |
 | `make -f scripts/checks.mk <check>` | the project's own checks (`doc/checks.rst`) |
-| `make signoff` | both levels to GDS, the whole `signoff run` of each, and the project's own checks (not yet run whole) |
+| `make layout` | both levels to GDS |
+| `make views`, `make views-<level>` | hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
+| `make signoff` | both levels to GDS, the whole `signoff run` of each, and the project's own checks |
 
-`THREADS` (default 8) and `FLOW_THREADS` (default 6) set the thread counts. Results repeat exactly at a given count. Everything is built under `build/`.
+`THREADS` (default 8) sets the thread count of `signoff run`. The flow's thread counts are pinned in `flow/flow.mk` (six for `aou_slice`, eight for `aou`), since its results repeat exactly only at the same count. From a clean checkout, `make layout` took 60 minutes. Everything is built under `build/`.
 
 ## Contents
 
