@@ -100,7 +100,7 @@ Runs
      - 20 arrivals to one line in consecutive cycles with immediate completions, then four to one line in each of the 16 slice and bank pairs. The eight lanes of one row and eight rows of one lane back to back. Two counters of one bank with arrivals and completions in every alignment. Then 1,500 cycles of arrivals and completions all on bank 0 of slice 0.
      - Every touched counter back at zero. The forced bank traffic holds the receive port for at least 300 cycles. Slice 0 has all its credits afterwards.
    * - ``backpressure``
-     - 1,500 cycles with ``host_ready`` high half the time, 30% gaps in ``rx_valid`` and 10% of offers withdrawn, then ``host_ready`` held low for 500 cycles, then toggling every cycle, then high 10% of the time. Then M8 and two issue-queue fills in every slice, and the full issue queue in slice 1.
+     - 1,500 cycles with ``host_ready`` high half the time, 30% gaps in ``rx_valid`` and 10% of offers withdrawn, then ``host_ready`` held low for 500 cycles, then toggling every cycle, then high 10% of the time. Then M8 (each arrival in a bucket of its own) and two issue-queue fills in every slice, and the full issue queue in slice 1.
      - While the host is held low, no operation leaves and the receive port closes within 400 cycles.
    * - ``exhaust``
      - 520 arrivals to different buckets with every tag held at the host, then one completion, then the rest in random order. A second completion of each of the 512 tags. Then the credit probe of slice 2.
@@ -273,9 +273,9 @@ A copy of the bench that drove ``apb_psel`` to X during a read failed as expecte
 Results
 -------
 
-The bench with the full wait buffer, the issue-queue fill and the minimum APB resets was run by ``signoff run signoff/aou.toml --only lock,design,bench,mutants -j 4`` on the RTL, with the default seed. All twelve runs pass. They take 16.5 s of CPU time together, of which ``mbist_faults`` takes 10.5 s. D1 checks 333 of 360 arrivals at exactly 10 cycles, with 27 skipped for a bank stall.
+The whole sign-off runs B5 (``aou_slice``) and T12 (``aou``) ran the bench with the default seed on the RTL, on the synthesized netlists and on the final netlists of both levels. All twelve runs pass in each. The RTL runs take about 17 s of CPU time together, of which ``mbist_faults`` takes about 10 s. Line and branch coverage of all runs together is 100% at both levels. The gate-level check (``gatesim``) passed every run on both netlists of each level from three random starts and from all ones. D1 checks 333 of 360 arrivals at exactly 10 cycles, with 27 skipped for a bank stall.
 
-The figures of the default seed below are from this run. The column for seeds 2 to 8 is from an earlier revision of the bench, because those seeds were not run again with the directed cases, and ``scripts/xcheck.sh`` was not run again either.
+Run V1 (``runs/bench_seeds.rst``) repeated all twelve runs with seeds 1 to 8 in RTL simulation. Three ``backpressure`` runs failed there because case M8 drew one bucket twice, and the case was corrected. The seed-1 runs are unchanged by the correction. The figures below are from T12 for the default seed and from V1 for seeds 2 to 8, which were not run at gate level or with mutants. ``scripts/xcheck.sh`` runs in ``make ci``.
 
 .. list-table::
    :header-rows: 1
@@ -288,7 +288,7 @@ The figures of the default seed below are from this run. The column for seeds 2 
    * - ``ops_per_kcycle``
      - 942.0
      - at least 910
-     - 932.8 to 944.4
+     - 932.8 to 941.6
    * - ``latency_cycles``
      - 10
      - at most 13 (specified 10)
@@ -296,7 +296,7 @@ The figures of the default seed below are from this run. The column for seeds 2 
    * - ``false_conflict_pct``
      - 3.44
      - at most 3.99
-     - 2.43 to 2.86
+     - 2.77 to 3.77
    * - ``mbist_cycles``
      - 3,373
      - at most 10,000
@@ -304,14 +304,12 @@ The figures of the default seed below are from this run. The column for seeds 2 
    * - ``outstanding_mean``
      - 502.3
      - at least 490
-     - 502.1 to 502.7
-
-Coverage was not run on this revision of the bench. No gate-level run of the bench has been made, and seeds 2 to 8 were not run again.
+     - 501.3 to 503.1
 
 Mutants
 ~~~~~~~
 
-The mutant check of the same run catches all 30 drawn mutants and 16 of the 20 control mutants, against bars of 26 and 14. One drawn mutant was proved to change no output and was replaced. The table lists the survivors of the previous run, which used the bench without the three new cases, and what became of them. Mutant 30 is the survivor of run T10, which used the bench without the ``bist_window`` case. The mutant run was repeated with that case (same 30 drawn and 20 control mutants), and caught the same 29 and 16.
+The mutant check of T12 caught 29 of the 30 drawn mutants and 16 of the 20 control mutants, against bars of 26 and 14. One drawn mutant was proved to change no output and was replaced. The table lists the survivors of T12 and two mutants of an earlier run that the directed cases were written to catch. Mutant 30 first survived in run T10. The ``bist_window`` case was added for it, and the mutant run repeated with that case (same 30 drawn and 20 control mutants) caught the same 29 and 16.
 
 .. list-table::
    :header-rows: 1

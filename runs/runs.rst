@@ -246,3 +246,13 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - 2,685
      - :doc:`top_backend`
+   * - V1
+     - ``aou`` bench
+     - RTL simulation, seeds 1 to 8 (3 of 96 runs failed on a bench fault, fixed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`bench_seeds`

@@ -1168,11 +1168,20 @@ module aou_tb;
   task automatic case_m8(int slice);
     logic [63:0] addr[$];
     int id[$];
+    int used[int];
+    logic [63:0] line;
     int count;
     count = FAST_ENTRIES + HOST_ENTRIES + 4;
     host_mode = HOST_LOW;
-    for (int i = 0; i <= count; i++)
-      addr.push_back(operation(fresh_line(slice, i % BANKS)));
+
+    // every arrival needs a bucket of its own, since none completes before the check
+    for (int i = 0; i <= count; i++) begin
+      do
+        line = fresh_line(slice, i % BANKS);
+      while (used.exists(line_hash(line)));
+      used[line_hash(line)] = 1;
+      addr.push_back(operation(line));
+    end
     for (int i = 0; i < count; i++)
       offer(addr[i]);
     wait_cycles(count + 40);
