@@ -37,6 +37,8 @@ One Murphi rule is one clock edge. The rule takes the inputs of the cycle (at mo
 * S3: the lane is taken from the forward register when it holds the same row and lane, and otherwise from the word read at the last edge. The counter is incremented or decremented, written back under a one-lane mask, and copied into the forward register. A read at the same edge as a write of the same row returns the old word.
 * S4 and S5: a waiting arrival enters the wait buffer, a wake removes the oldest entry of its bucket, and issued tags go to the issue queue or, on the fast path, straight to the issued-tag register. The issue queue head uses the bus when no fast tag does and a slow credit is held.
 
+The design registers woken waiters and non-fast arrivals once more before they enter the issue queue (see Issue queue in :doc:`specification`), where the model writes them at S4. That register delays both kinds by one cycle alike, keeps the woken waiter first and takes no credit, so it was reasoned to leave the model's results unchanged. The model itself does not contain it.
+
 The top around the slice registers the issued tag in T1 (which returns the dispatch credit), keeps the fast and slow merge queues, and returns a merge credit when its read-tag register takes an entry, fast entries first. Completions are sent for tags that the read-tag register has taken, at any later cycle, which includes round trips shorter than the real host can make. The top frees a tag in the cycle in which it sends the tag's completion, and does not allocate it again in that cycle.
 
 Sizes

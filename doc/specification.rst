@@ -149,7 +149,7 @@ The table lists the register that each stage ends in. Edge A0 is the edge at whi
    * - A5
      - S4, S5
      - slice
-     - issue decision, ending in the issued-tag output register, the wait buffer or the issue queue
+     - issue decision, ending in the issued-tag output register (fast path), the wait buffer, or the register in front of the issue queue
    * - A6
      - T1
      - top
@@ -204,7 +204,7 @@ The wait buffer has ``WAIT_DEPTH`` entries of tag, bucket and valid bit, with an
 Issue queue
 ~~~~~~~~~~~
 
-Woken waiters and non-fast issues enter the issue queue of ``WAIT_DEPTH`` entries. A woken waiter and an arrival that finds zero but cannot take the fast path can reach S4 in the same cycle (in different banks), so the queue takes two writes a cycle, the woken waiter first. An empty queue is not bypassed. Its head goes out on the ``iss_`` bus when the slice holds a slow credit and no fast tag uses the bus in that cycle. A stall of the host port therefore never stalls a completion.
+Woken waiters and non-fast issues enter the issue queue of ``WAIT_DEPTH`` entries. A woken waiter and an arrival that finds zero but cannot take the fast path can reach S4 in the same cycle (in different banks), so the queue takes two writes a cycle, the woken waiter first. Both are registered at the end of S4 and written into the queue at the next edge, so that the wait buffer's search ends in a flop. An empty queue is not bypassed. Its head goes out on the ``iss_`` bus when the slice holds a slow credit and no fast tag uses the bus in that cycle. A tag bound for the queue therefore reaches the issued-tag register two edges after S4 at the earliest, where a fast tag reaches it at S4. A stall of the host port never stalls a completion.
 
 The fast path always wins the ``iss_`` bus and the merge, so a woken waiter is only sure to leave in cycles without a fast tag. The receive port's rate of at most 1.0 G operations a second leaves about one cycle in eleven for them. A source that offered an arrival in every cycle could hold woken waiters back without limit.
 

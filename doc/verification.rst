@@ -1,7 +1,7 @@
 Verification
 ============
 
-The unit is verified at its ports by one self-checking testbench, ``aou_tb``, written from :doc:`specification` and :doc:`interface` without reference to the RTL. The design stands once as ``dut``. The bench drives the receive, host, completion, APB and BIST pins, and a transaction-level reference model (package ``aou_ref_model``, class ``ref_model``) predicts what the ports must show. The bench has twelve runs, selected by ``+test=NAME``. Each run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` after the errors it found. A short four-state simulation under Icarus checks that no control output is unknown after reset.
+The unit is verified at its ports by a self-checking testbench, ``aou_tb``, written from :doc:`specification` and :doc:`interface` without reference to the RTL. A second testbench, ``aou_slice_tb``, drives one slice at its own ports (see Slice bench below). The design stands once as ``dut``. The bench drives the receive, host, completion, APB and BIST pins, and a transaction-level reference model (package ``aou_ref_model``, class ``ref_model``) predicts what the ports must show. The bench has twelve runs, selected by ``+test=NAME``. Each run ends with ``BENCH PASS`` as its last line, or with ``BENCH FAIL`` after the errors it found. A short four-state simulation under Icarus checks that no control output is unknown after reset.
 
 Building and running
 --------------------
@@ -270,6 +270,32 @@ Four-state check
 
 A copy of the bench that drove ``apb_psel`` to X during a read failed as expected (``apb_pready`` unknown, then a time-out).
 
+Slice bench
+-----------
+
+``aou_slice_tb`` (``tb/aou_slice_tb.sv``) holds one ``aou_slice`` as ``dut`` and drives its dispatch, completion, credit and BIST pins with inputs that the top never sends, such as completions that find their counter at zero. It was written from :doc:`specification` and :doc:`interface` by someone who did not write the slice. Its model follows every stage of the slice's pipeline at the ports and predicts every ``iss_`` output exactly: fast tags three edges after their dispatch, the fast credit count, the issue queue order with the woken waiter first, slow issues under the slow credits, bank stalls and the arrival queue. It is an ``[[extra_bench]]`` of ``signoff/aou_slice.toml``, so sign-off runs it in the coverage and mutant checks of the slice. All six runs together take under one second of simulation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Stimulus and checks
+   * - ``order``, ``order +seed=2``
+     - Random dispatches and completions over eight buckets (two lanes of one row, another row of the same lane, every bank) in seven phases, with the fast and slow credits and the host held back at times. Every issued tag is checked against the model, and every counter is probed back to zero at the end.
+   * - ``underflow``
+     - Completions to counters at zero while idle, in bursts over the banks and on one bucket, at offsets of -3 to +3 cycles from an arrival to the same bucket, next to a bucket with waiters, and in 8% of the cycles of random traffic. Each must give exactly one ``err_underflow`` pulse at a fixed delay and no issue. Later traffic on the same buckets is checked.
+   * - ``reset``
+     - Four resets in mid-traffic, one during the counter clear, with random inputs during reset. The outputs are low from the second reset edge, ``init_done`` rises 128 to 136 cycles after the release, the credits are back at 8 fast and 4 slow, and nothing from before the reset is issued.
+   * - ``full``
+     - ``WAIT_DEPTH`` operations in the slice: the wait buffer full on one bucket and over 16 buckets, the issue queue full, and the arrival queue full while completions hold bank 0 in every cycle. Then drain and probe.
+   * - ``mbist``
+     - BIST entered in mid-traffic. The clear command and March C- with the mask elements, a wrong pattern that sets every fail bit until the next clear, and a stuck-at-0, stuck-at-1 and mask fault in each bank that sets only that bank's bit. After BIST every one of the 4,096 counters is probed at zero.
+
+The bounds of 8 cycles on ``init_done`` after the 128-cycle clear, of 3 cycles on the ``err_underflow`` pulse after S3 and of 6 cycles on the fail bits after the last BIST command are the bench's own, because the specification gives no cycle for them. Scan, dispatches during the counter clear, ``iss_tag`` while ``iss_valid`` is low and ``mbist_fail`` across ``rst_n`` are not checked.
+
+The first version of the bench failed every run on the RTL, because it let a tag bound for the issue queue leave one edge earlier than the design does. The specification's pipeline had left out the register in front of the issue queue, which the RTL has had since its first version. The specification was corrected and the bench follows it (``runs/slice_bench.rst``). A copy of the bench that expected fast tags one edge late failed ``order``, ``underflow`` and ``full``, and so did a copy whose model woke the youngest waiter.
+
 Results
 -------
 
@@ -343,44 +369,36 @@ The mutant check of T12 caught 29 of the 30 drawn mutants and 16 of the 20 contr
 Slice mutants
 ~~~~~~~~~~~~~
 
-The slice's check, ``make function-aou_slice THREADS=4`` (``signoff run signoff/aou_slice.toml --only lock,design,bench,coverage,mutants -j 4``), mutates the module ``aou_slice`` and runs the top-level bench, so each mutant is present in all four slices. Both runs below were made on commit 4bf1c6e with the registered valid and credit inputs of ``aou_slice.sv`` applied but not yet committed. The first used the bench of that commit. It caught 27 of the 30 drawn mutants and 18 of the 20 control mutants, against bars of 26 and 14, and control mutant 99 was proved equivalent and replaced. The second added the full issue queue case to ``backpressure`` and caught 27 and 19. Its runs pass on the unmutated RTL with line and branch coverage at 100%, and ``make bench-aou THREADS=4`` also passes with the new case.
+The slice's check, ``make function-aou_slice THREADS=4`` (``signoff run signoff/aou_slice.toml --only lock,design,bench,coverage,mutants -j 4``), mutates the module ``aou_slice`` and runs the top-level bench, in which each mutant is present in all four slices, and the slice bench. In run B6 (``runs/slice_bench.rst``) it caught 28 of the 30 drawn mutants and 19 of the 20 control mutants, against bars of 26 and 14, and control mutant 99 was proved equivalent and replaced. The top-level bench alone catches 27 and 19. The table lists the mutants that survived an earlier run and what became of them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 30 50 12
+   :widths: 8 35 57
 
    * - Mutant
      - Change
      - Outcome
-     - Run
    * - 94
      - In the issue queue, entry 5 is written by the second write port whenever the second pointer stands on it, with or without a second write.
      - Caught by ``backpressure`` in the full issue queue case. The second pointer reaches a live entry only when the queue is full, or full but one with a first write, and then it stands on the head. The host receives a descriptor that is not waiting (tag 13), and the operation whose entry was overwritten never issues. A first version of the case filled the queue with arrivals alone, so the full queue stood on one entry only and this mutant survived. Run on a copy of the RTL with the mutant placed on each of the 48 entries in turn, the final case fails on every one.
-     - second
    * - 0
      - In counter bank 1, bit 7 of the value loaded into the forward register is stuck at 0.
      - Survives, and no legal input can show it. A counter never exceeds ``WAIT_DEPTH`` + 1 = 49 (see Credits in :doc:`specification`), so bit 7 of every value that the forward register takes is 0 in the unmutated design as well. The bit is set only from a count of 128.
-     - both
    * - 6
      - In counter bank 0, the write clock gate's test enable is inverted, so in functional mode the gate passes every clock edge.
      - Survives, and no legal input can show it. The register-file model writes only on an edge with ``wen_in`` high, and every such edge passes in both designs, because the gate's enable contains the write enable. Only clock activity changes, as for top-level mutant 100. With ``scan_en`` high the gate follows its enable instead, and the same holds.
-     - both
    * - 13
      - The S3 wake loses its ``cmp_old_zero`` term, so a completion that finds its counter at zero also wakes a waiter.
-     - Survives, and no legal input at the ports of ``aou`` can show it. The top passes a completion to a slice only for a tag at the host, and that operation incremented its counter in S3 before it was issued, so the counter is at least 1. For the same reason ``STATUS.UNDERFLOW`` is never set. At the slice's own ports such a completion is legal and specified (ignored, with a pulse on ``err_underflow``), and the mutant would issue a tag that was never dispatched, but no bench drives the slice alone.
-     - both
+     - Caught by the slice bench (``reset``, and also ``underflow`` and ``full``), which sends completions to counters at zero. With the mutant such a completion wakes a waiter and the slice issues a tag that was never dispatched. No legal input at the ports of ``aou`` can show it, because the top passes a completion to a slice only for a tag at the host, whose counter is at least 1. For the same reason ``STATUS.UNDERFLOW`` is never set at the top.
    * - 96
      - In counter bank 2, the reset term of the read clock gate's enable is inverted, so the gate is open whenever the slice runs and follows the read enable in reset.
      - Survives, and no legal input can show it. The model reads only on an edge with ``ren_in`` high, and the gate's enable contains the read enable in both designs, so every read happens as before, in BIST too. Only clock activity changes. This is the read-gate form of top-level mutant 100.
-     - both
-
-The top-level check, ``signoff run signoff/aou.toml --only lock,design,bench,mutants``, was not run again with the new case, so the top-level figures above are still those of the earlier bench. The new case was not run with other seeds or on a netlist.
 
 Limits of the bench
 -------------------
 
 * ``DROP_COUNT`` saturation at 65,535 is not reached, because it needs about 65,000 cycles of drops.
-* ``STATUS.UNDERFLOW`` is only checked to stay clear. No legal input sequence sets it.
+* ``STATUS.UNDERFLOW`` is only checked to stay clear. No legal input sequence sets it. The slice bench checks the slice's ``err_underflow`` pulses.
 * A false sticky clear when the core leaves reset cannot be seen, because the core reset itself clears ``DROP``.
 * The order between fast tags of different slices after a host stall (lower slice first) is not checked. The model treats different buckets as unordered.
 * What a BIST run does when ``mbist_mode`` falls in the middle of it is not specified and is not tested.

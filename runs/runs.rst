@@ -256,3 +256,23 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - \-
      - \-
      - :doc:`bench_seeds`
+   * - V2
+     - ``aou_slice`` bench
+     - RTL simulation of the new slice bench (every run failed on a pipeline register missing from the specification, which was corrected)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`slice_bench`
+   * - B6
+     - ``aou_slice``
+     - whole sign-off with the slice bench (pass, 28 of 30 mutants)
+     - +3.2
+     - 0
+     - +2.4
+     - 0
+     - 0
+     - 3,341
+     - :doc:`slice_bench`

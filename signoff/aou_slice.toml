@@ -46,6 +46,12 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
+# the slice alone at its own ports, with inputs the top never sends
+[[extra_bench]]
+top = "aou_slice_tb"
+files = ["tb/aou_fault_pkg.sv", "tb/aou_slice_tb.sv"]
+plusargs = ["+test=order", "+test=order +seed=2", "+test=underflow", "+test=reset", "+test=full", "+test=mbist"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/aou_fault_pkg.sv", "rtl/macros/fakeregfile_128x64.v"]

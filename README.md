@@ -10,7 +10,7 @@ The picture is the top level after routing and fill, from run T12 recorded in `r
 
 The RTL is frozen (see "RTL freeze" in `doc/specification.rst`); a later RTL change needs a reason from a report, a review or a failing test. Both levels have been taken to GDS with the slices merged into the top.
 
-`aou_slice` is **signed off**: its whole `signoff run` (runs B4 and B5) gives SIGNOFF PASS with 27 checks, setup +3.19 ps, hold +2.45 ps, IR drop 0.43%.
+`aou_slice` is **signed off**: its whole `signoff run` (runs B4 to B6) gives SIGNOFF PASS with 27 checks, setup +3.19 ps, hold +2.45 ps, IR drop 0.43%. Its function checks run the top-level bench and a bench of the slice alone at its own ports.
 
 `aou` is **signed off**: its whole `signoff run` in all four modes (run T12) gives SIGNOFF PASS with 29 checks, timing, IR drop, DRC, LVS, equivalence and the gate-level BIST simulation of all 19 macros among them, with setup +13.97 ps, hold +7.59 ps and a worst drop of 1.82%. The project's own checks across both levels pass: clock skew 67.0 ps and insertion 357.2 ps at the slow corner, flat timing in every mode at both corners, utilization, SLVT share and the scan flush of every chain. `signoff/pending` lists one item, a locked limit that is looser than the specification.
 
@@ -22,7 +22,7 @@ The RTL is frozen (see "RTL freeze" in `doc/specification.rst`); a later RTL cha
 | Receive to host, no conflict, no bank stall | at most 13 cycles | 10, also with wakes in every cycle | bench `test=workload`, `test=hot` | 9cc6dcf |
 | False conflicts, 512 outstanding | under 4% | 3.44% | bench `test=workload` | 9cc6dcf |
 | Memory BIST, 19 macros | at most 10,000 cycles | 3,373 | bench `test=mbist` | 9cc6dcf |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (100%); top 29 of 30 and 16 of 20 (survivor 30, `run_q` of a slice stuck at 1, cannot be shown at the top's ports, see `doc/verification.rst`) | `signoff run`, T12 | 1151cb0 |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (100%); top 29 of 30 and 16 of 20 (survivor 30, `run_q` of a slice stuck at 1, cannot be shown at the top's ports, see `doc/verification.rst`); slice 28 of 30 and 19 of 20 | `signoff run`, T12; B6 | 1151cb0; see git log |
 | Core clock, slice | 0.909 ns at SS, 0.63 V, 100 C | setup +3.19 ps; hold +2.45 ps | `signoff run`, B5 | 1151cb0 |
 | Core clock, top | 0.909 ns | setup +13.97 ps; hold +7.59 ps (views); flat: setup +3.1 ps, hold +7.6 ps, boundary paths +419.4 ps setup and +8.2 ps hold | `signoff run`, T12; `make -f scripts/checks.mk flat-timing` | 1151cb0 |
 | Clock insertion, top pin to every sink | at most 600 ps | 357.2 ps (slow), 223.5 ps (fast) | `make -f scripts/checks.mk clock-latency`, T12 | 1151cb0 |
@@ -52,7 +52,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 
 | Target | Work |
 |---|---|
-| `make function-<level>` | testbench, mutants |
+| `make function-<level>` | testbenches, coverage, mutants |
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make model` | the Murphi models of the ordering protocol |
 | `make synth-<level>`, `floorplan-<level>`, `place-<level>` | the flow through global placement, with its checks |
@@ -71,7 +71,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, the wrappers and the project's own macro models |
-| `tb/`, `model/` | the testbench, the reference model and the Murphi models |
+| `tb/`, `model/` | the testbenches of both levels, the reference model and the Murphi models |
 | `flow/` | constraints by mode and level, and the flow scripts of both levels |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `scripts/`, `tests/` | the project's own checks and their bad inputs |
