@@ -22,7 +22,7 @@ The RTL is frozen (see "RTL freeze" in `doc/specification.rst`); a later RTL cha
 | Receive to host, no conflict, no bank stall | at most 13 cycles | 10, also with wakes in every cycle | bench `test=workload`, `test=hot` | 9cc6dcf |
 | False conflicts, 512 outstanding | under 4% | 3.44% | bench `test=workload` | 9cc6dcf |
 | Memory BIST, 19 macros | at most 10,000 cycles | 3,373 | bench `test=mbist` | 9cc6dcf |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (100%); top 29 of 30 and 16 of 20 (survivor 30, `run_q` of a slice stuck at 1, cannot be shown at the top's ports, see `doc/verification.rst`); slice 28 of 30 and 19 of 20 | `signoff run`, T12; B6 | 1151cb0; see git log |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (100%); top 29 of 30 and 16 of 20 (survivor 30, `run_q` of a slice stuck at 1, cannot be shown at the top's ports, see `doc/verification.rst`); slice 28 of 30 and 19 of 20 | `signoff run`, T12; B6 | 1151cb0; 991aa9c |
 | Core clock, slice | 0.909 ns at SS, 0.63 V, 100 C | setup +3.19 ps; hold +2.45 ps | `signoff run`, B5 | 1151cb0 |
 | Core clock, top | 0.909 ns | setup +13.97 ps; hold +7.59 ps (views); flat: setup +3.1 ps, hold +7.6 ps, boundary paths +419.4 ps setup and +8.2 ps hold | `signoff run`, T12; `make -f scripts/checks.mk flat-timing` | 1151cb0 |
 | Clock insertion, top pin to every sink | at most 600 ps | 357.2 ps (slow), 223.5 ps (fast) | `make -f scripts/checks.mk clock-latency`, T12 | 1151cb0 |
