@@ -428,6 +428,33 @@ Partition budgets
 
 Both ends of every top-to-slice net are registers. A path from a top register to a slice register has 909 - 27 = 882 ps after uncertainty, and up to 100 ps of skew between the levels leaves 782 ps for both sides. The slice side is a port register and takes 150 ps (input pin to register, including setup). Its output side is a register driving the port and takes 150 ps. The rest, 632 ps, is the top's. In the slice's constraints the port delays are therefore 909 - 150 = 759 ps before the 27 ps uncertainty.
 
+Size
+----
+
+The plan estimated 26,000 cells for each slice, 16,000 for the top's own logic and about 120,000 in all. These were estimates made before the RTL. The sizing parameter ``WAIT_DEPTH`` stands at 48, the top of its accepted range, and every depth in the range gives fewer cells than the slice's estimate (``runs/first_synthesis.rst``). The planned size is therefore corrected to what the design synthesizes to. Nothing was added to reach the first estimates and nothing was removed to meet the corrected ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - First estimate
+     - Planned size
+     - Cell ceiling in sign-off
+   * - ``aou_slice``
+     - 26,000
+     - about 20,200
+     - 40,400
+   * - ``aou`` (own cells)
+     - 16,000
+     - about 18,000
+     - 32,000
+   * - Block (four slices and the top)
+     - about 120,000
+     - about 98,800
+     -
+
+The cell ceiling in each level's locked limits is twice its planned size (the top's 32,000 covers 16,000 to 18,000). It bounds growth and does not restate the planned size. The cell counts of each sign-off run are in the README.
+
 Floorplan
 ---------
 
