@@ -102,6 +102,17 @@ Utilization and SLVT share
 
 ``tests/cases/util_slvt_bad.sh`` makes two copies of the placed slice with ``tests/cases/util_slvt_swap.tcl``, one with 40% of its cells swapped to their SLVT twins and one with every fourth cell removed, and expects the check to fail on each.
 
+Pin map
+-------
+
+``scripts/pin_map.tcl`` reads the routed databases of both levels (``6_final.odb``) in one OpenROAD session and writes :doc:`pin_map`. For every port it gives the edge, layer, centre, direction, clock and modes, the clock and modes taken from the four mode constraint files. It lists every scan chain with its ports, clock and length from the stitcher's reports, and traces each top ``scan_in`` and ``scan_out`` of a slice chain through the top's buffers to the slice instance's scan pins. The order of the BIST fail bits is read from the RTL, and each bit is given its macro's placed location at both levels. The edge rule of each interface is the floorplan check's. The script fails, and leaves the document as it was, when a port has no pin shape, a pin sits off its interface's edge or outside the die, a slice instance's pins at the top differ from the routed slice's own, a chain report is missing or has a line that cannot be read, a constraint command is unknown to it, or a macro has no fail bit or more than one.
+
+.. code-block:: sh
+
+   make -f scripts/checks.mk pin-map
+
+``tests/cases/pin_map_bad.sh`` makes copies of the routed databases with ``tests/cases/pin_map_damage.tcl`` (``rx_valid`` moved to the south edge, the pin shapes of ``mbist_fail`` removed, ``rx_ready`` moved outside the die), one slice chain report with a line that cannot be read and a missing top report, and expects the script to fail on each with its reason.
+
 Results
 -------
 

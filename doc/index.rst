@@ -10,5 +10,6 @@ Keelson-AOU
    model_checking
    constraints
    physical
+   pin_map
    checks
    design_review

@@ -31,7 +31,7 @@ CHECKS_PREPARE :=
 CHECKS_SPEF_TAGS := slow:SS fast:FF
 endif
 
-.PHONY: checks-estimate scan-flush-aou_slice scan-flush-aou clock-latency flat-timing util-slvt-aou_slice util-slvt-aou checks
+.PHONY: checks-estimate scan-flush-aou_slice scan-flush-aou clock-latency flat-timing util-slvt-aou_slice util-slvt-aou pin-map checks
 
 checks-estimate:
 	mkdir -p $(CHECKS_BUILD)/estimate
@@ -98,6 +98,15 @@ util-slvt-aou_slice util-slvt-aou: util-slvt-%:
 	status=0; UTIL_LEVEL=$* UTIL_ODB=$(CHECKS_ODB_$*) openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/util_slvt.tcl \
 	  > $(CHECKS_BUILD)/util_slvt/$*.log 2>&1 || status=1; \
 	grep -E '^(ok|FAIL|util_slvt)' $(CHECKS_BUILD)/util_slvt/$*.log || status=1; exit $$status
+
+# bist and scan pin map of both levels, from the routed databases into the documents
+pin-map:
+	mkdir -p $(CHECKS_BUILD)/pin_map
+	status=0; PIN_MAP_TOP_ODB=$(call checks_results,aou)/6_final.odb PIN_MAP_SLICE_ODB=$(call checks_results,aou_slice)/6_final.odb \
+	  PIN_MAP_TOP_CHAINS=$(call checks_chains,aou) PIN_MAP_SLICE_CHAINS=$(call checks_chains,aou_slice) \
+	  PIN_MAP_RST=$(CHECKS_ROOT)/doc/pin_map.rst openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/pin_map.tcl \
+	  > $(CHECKS_BUILD)/pin_map/pin_map.log 2>&1 || status=1; \
+	grep -E '^(FAIL|Error|edges|chains|fail bits|pin_map)' $(CHECKS_BUILD)/pin_map/pin_map.log || status=1; exit $$status
 
 checks:
 	status=0; for target in scan-flush-aou_slice scan-flush-aou clock-latency flat-timing util-slvt-aou_slice util-slvt-aou; do \
