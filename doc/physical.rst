@@ -267,18 +267,18 @@ Blocks and memories
      - south-east
    * - ``u_desc_ram_0.u_macro``
      - MY
-     - 115.128, 77.424
+     - 124.2, 78.0
      - column, upper half, west
    * - ``u_desc_ram_1.u_macro``
      - R0
-     - 161.48, 77.424
+     - 174.44, 78.0
      - column, upper half, east
    * - ``u_tag_map.u_macro``
      - R0
-     - 169.84, 41.664
+     - 182.8, 42.24
      - column, below the east descriptor macro
 
-The descriptor macros stand against the north edge with their pin edges facing a 29.6 um logic strip between them. The tag map stands below the east one with its pins facing the completion logic in the lower half of the column. Every block and memory has a 1.08 um halo.
+The descriptor macros stand against the north edge with their pin edges facing a 33.52 um logic strip between them. The tag map stands below the east one with its pins facing the completion logic in the lower half of the column. Every block and memory has a 1.08 um halo. The places above are read from the routed top (T12), and the generated :doc:`pin_map` gives every macro's place with its fail bit.
 
 Pins
 ~~~~
