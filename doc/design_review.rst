@@ -98,7 +98,7 @@ The plan was read by reviewers who had no part in it and were given only the req
      - The top stretches the synchronized core reset to at least eight cycles and drives the slices' reset from it.
      - bench ``test=core_reset`` (reset of minimum width)
    * - F1
-     - A waiter woken by a completion can be held back for as long as the source offers a non-conflicting arrival in every cycle to banks that no completion touches, because every merge slot and ``iss_`` slot of its slice then goes to a fast tag. The bench never offers an arrival in every cycle.
+     - A waiter woken by a completion can be held back for as long as the source offers a non-conflicting arrival in every cycle to banks that no completion touches, because every merge slot and ``iss_`` slot of its slice then goes to a fast tag. The bench's workload offers an arrival in every cycle, but its uniform addresses bring conflicts and bank stalls, and no run fills every cycle with non-conflicting arrivals while wakes are pending.
      - serious
      - Open. Planned for the first release after 1.0 as a functional ECO of the top, with the slices unchanged: after a set number of consecutive accepted arrivals, or while a woken tag has waited in the merge past a set age, ``rx_ready`` is held low for one cycle, and that bubble reaches the ``iss_`` bus and the merge of every slice as a free slot. The bound on the wait is to be derived in the specification.
      - planned: a bench run offering an arrival in every cycle with wakes pending, asserting the bound, and failing with the guard disabled

@@ -292,11 +292,11 @@ Pins
      - Layers and spacing
    * - west
      - ``rx_valid``, ``rx_ready``, ``rx_desc`` (130)
-     - channel between ``u_slice_0`` and ``u_slice_1``, centred at 80.7 um
+     - channel between ``u_slice_0`` and ``u_slice_1``, centred at 81.3 um
      - M4 and M6 alternating, 0.064 um a pin
    * - east
      - ``cpl_*``, ``host_valid``, ``host_ready``, ``host_tag``, ``host_desc`` (150)
-     - channel between ``u_slice_2`` and ``u_slice_3``, centred at 80.7 um
+     - channel between ``u_slice_2`` and ``u_slice_3``, centred at 81.3 um
      - M4 and M6 alternating, 0.064 um a pin
    * - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out`` (64)
