@@ -57,19 +57,29 @@ signoff: layout
 	$(MAKE) -f scripts/checks.mk checks
 
 # hand-off views of each level: gds, abstract lef, liberty by corner (a
-# session each), netlist, extracted parasitics and the flow's sdc
+# session each), the routed netlist, sign-off's parasitics at both
+# extraction corners and the sdc of every mode. the manifest is committed.
 VIEWS := build/views
-.PHONY: views views-aou_slice views-aou
+PYTHON_EXE ?= python3
+.PHONY: views views-aou_slice views-aou views-readback
 views: views-aou_slice views-aou
+	python3 scripts/views_manifest.py --views $(VIEWS) --out runs/views_manifest.rst --made-by "make views"
+	$(MAKE) views-readback
 
 views-aou_slice:
 	$(MAKE) final-aou_slice
 	$(MAKE) FLOW_SLICE_STAGE=6_final abstract-aou_slice
-	scripts/views.sh aou_slice build/aou_slice $(VIEWS)/aou_slice
+	scripts/views.sh aou_slice build/aou_slice build/signoff/aou_slice $(VIEWS)/aou_slice
 
 views-aou: layout
 	$(MAKE) FLOW_SLICE_STAGE=6_final abstract-aou
-	scripts/views.sh aou build/aou $(VIEWS)/aou
+	scripts/views.sh aou build/aou build/signoff/aou $(VIEWS)/aou
+
+# read-back of the views in openroad, opensta and klayout. PYTHON_EXE
+# must import klayout.db
+views-readback:
+	$(PYTHON_EXE) scripts/views_readback.py --views $(VIEWS) --out runs/views_readback.rst \
+	  --logs build/views_readback --threads 4 --made-by "make views-readback"
 
 # supply feed points of the top under its bumps, from its power grid; the
 # output is committed

@@ -113,6 +113,13 @@ Pin map
 
 ``tests/cases/pin_map_bad.sh`` makes copies of the routed databases with ``tests/cases/pin_map_damage.tcl`` (``rx_valid`` moved to the south edge, the pin shapes of ``mbist_fail`` removed, ``rx_ready`` moved outside the die), one slice chain report with a line that cannot be read and a missing top report, and expects the script to fail on each with its reason.
 
+Views read-back
+---------------
+
+``make views`` collects the hand-off views of each level with ``scripts/views.sh``, lists them with their sizes and SHA-256 sums in ``runs/views_manifest.rst`` (``scripts/views_manifest.py``), and reads them back (``make views-readback``, ``scripts/views_readback.py`` and ``scripts/views_readback.tcl``) into ``runs/views_readback.rst``. The read-back reads each LEF in OpenROAD and compares its size with the outline and with the die area of the GDS, which KLayout reads, and it requires the top's GDS to hold the slice's cell four times. It reads each Liberty view alone in OpenSTA and requires the median delay to fall from slow through typical to fast, which catches a fast view written with slow delays. Each netlist is read with the SPEF and the resolved constraints of every mode at both extraction corners, and every driven net must have parasitics. The collection fails when sign-off's parasitics are missing or were extracted from another layout.
+
+``tests/cases/views_readback_bad.sh`` builds a view set with the slice's fast Liberty over its slow one, a top LEF of the wrong size, a top GDS whose slice cell is empty, a slice SPEF without one net and a missing top SPEF, and expects the read-back to fail on each.
+
 Results
 -------
 

@@ -62,6 +62,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 | `make -f scripts/checks.mk <check>` | the project's own checks (`doc/checks.rst`) |
 | `make layout` | both levels to GDS |
 | `make views`, `make views-<level>` | hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
+| `make views-readback` | reads the views back in OpenROAD, OpenSTA and KLayout against each other and the outline, into `runs/views_readback.rst` |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, and the project's own checks |
 
 `THREADS` (default 8) sets the thread count of `signoff run`. The flow's thread counts are pinned in `flow/flow.mk` (six for `aou_slice`, eight for `aou`), since its results repeat exactly only at the same count. From a clean checkout, `make layout` took 60 minutes. Everything is built under `build/`.
