@@ -11,5 +11,6 @@ Keelson-AOU
    constraints
    physical
    pin_map
+   integration
    checks
    design_review
