@@ -128,7 +128,11 @@ proc clock_port_registers { ports { depth 4 } } {
       }
     }
   }
-  return [lsort -unique $registers]
+  # sorted by name, since the handles sort by address, which changes from
+  # run to run and with it the order of the leaves' pins
+  set block [ord::get_db_block]
+  set names [lsort -unique [lmap inst $registers { $inst getName }]]
+  return [lmap name $names { $block findInst $name }]
 }
 
 # input port registers on early leaves of their own
