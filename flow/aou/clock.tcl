@@ -117,6 +117,81 @@ foreach gate $::macro_gates {
     [clock_arrival $memory_pin] $added $flop_mean]
 }
 
+# port register leaves toward the mean
+# the host output registers stand at the east pins, 60 to 100 um from the
+# column, and the tree builder left their leaves up to 51 ps after the mean
+# flop arrival at this stage (48 ps at sign-off in M2, against a port window
+# of 45 ps). every leaf that clocks a port register more than 15 ps after the
+# mean is hung again on the tree net that brings it nearest the mean.
+set tree_nets [clock_tree_nets clk]
+set flop_mean $::clock_flop_mean
+set data_inputs {}
+foreach port [get_ports -filter "direction == input" *] {
+  if { [get_full_name $port] ni {clk pclk} } {
+    lappend data_inputs $port
+  }
+}
+set port_registers [clock_port_registers $data_inputs]
+foreach port [get_ports -filter "direction == output" *] {
+  set nets [list [list [[$block findBTerm [get_full_name $port]] getNet] 0]]
+  while { [llength $nets] } {
+    lassign [lindex $nets 0] net level
+    set nets [lrange $nets 1 end]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set inst [$driver getInst]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    } elseif { [[$inst getMaster] isSequential] } {
+      lappend port_registers $inst
+    } elseif { $level < 4 } {
+      foreach input [$inst getITerms] {
+        if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+          lappend nets [list [$input getNet] [expr { $level + 1 }]]
+        }
+      }
+    }
+  }
+}
+set late_leaves [dict create]
+foreach inst $port_registers {
+  set net [[$inst findITerm CLK] getNet]
+  set late [expr { [clock_arrival [$inst getName]/CLK] - $flop_mean }]
+  if { [dict exists $tree_nets [$net getName]] && $late > 15.0 } {
+    if { ![dict exists $late_leaves [$net getName]] || [dict get $late_leaves [$net getName]] < $late } {
+      dict set late_leaves [$net getName] $late
+    }
+  }
+}
+# a leaf goes only behind a branch net, since behind another leaf it would
+# add a stage
+set branch_nets $tree_nets
+foreach pin [all_registers -clock clk -clock_pins] {
+  set branch_nets [dict remove $branch_nets [[[sta::sta_to_db_pin $pin] getNet] getName]]
+}
+foreach name [lsort [dict keys $late_leaves]] {
+  set leaf [[dict get $tree_nets $name] getInst]
+  lassign [$leaf getLocation] x y
+  lassign [clock_best_tap $branch_nets $x $y 30.0 $flop_mean] tap arrival distance
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect [$block findNet $tap]
+  puts [format "clock: %s %.1f ps after the mean, hung on %s, driven at %.1f ps from %.1f um away" \
+    [$leaf getName] [dict get $late_leaves $name] $tap $arrival $distance]
+}
+estimate_parasitics -placement
+foreach name [lsort [dict keys $late_leaves]] {
+  set latest 0.0
+  foreach term [[$block findNet $name] getITerms] {
+    if { [$term isInputSignal] } {
+      set latest [expr { max($latest, [clock_arrival [[$term getInst] getName]/[[$term getMTerm] getName]]) }]
+    }
+  }
+  puts [format "clock: %s now %.1f ps after the mean" $name [expr { $latest - $flop_mean }]]
+}
+
 # chain output buffers
 # the stitcher moves the top's own scan_out ports onto the last flop of each
 # chain, which then drives the port with no buffer between. a buffer goes in
