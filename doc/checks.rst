@@ -123,7 +123,7 @@ Views read-back
 Results
 -------
 
-The checks were run on the databases present at the time: the slice after global routing (``5_1_grt.odb``, clock tree built) and the top after placement (``3_4_place_resized.odb``, no clock tree). The flat and clock runs used estimated parasitics (``CHECKS_INPUTS=estimate``), so their figures are estimates, and every figure through a memory rests on typical-only memory views. No sign-off netlist or extracted parasitics exist yet, so the default targets ``clock-latency`` and ``flat-timing`` fail on the missing files.
+The checks below ran as the last step of ``make signoff THREADS=8 CHECKS_THREADS=8`` in the release build M3 (``runs/clean_rebuild.rst``), on sign-off's netlists and SS and FF parasitics of both routed levels. Every figure through a memory rests on typical-only memory views.
 
 .. list-table::
    :header-rows: 1
@@ -133,29 +133,30 @@ The checks were run on the databases present at the time: the slice after global
      - Figures
    * - ``scan-flush-aou_slice``
      - pass
-     - 6 chains of 661 or 662 flops, 790 shift cycles, 26 s
+     - 6 chains of 663 flops, 791 shift cycles
    * - ``scan-flush-aou``
      - pass
-     - 31 chains (24 through the slices), 790 shift cycles, 3 minutes 22 s
+     - 31 chains (24 through the slices), 791 shift cycles
    * - ``clock-latency``, slow
-     - fail
-     - no tree at the top. ``clk`` 6,348 ps insertion and 5,695 ps skew, ``pclk`` 156 ps and 13 ps
+     - pass
+     - ``clk`` 362.7 ps insertion and 74.0 ps skew over 18,693 sinks, ``pclk`` 89.9 ps and 2.6 ps
    * - ``clock-latency``, fast
-     - fail
-     - no tree at the top. ``clk`` 4,737 ps insertion and 4,524 ps skew, ``pclk`` 80 ps and 14 ps
+     - pass
+     - ``clk`` 218.1 ps insertion and 46.4 ps skew, ``pclk`` 52.0 ps and 2.9 ps
    * - ``flat-timing``
-     - fail
-     - no tree at the top, so clocks ideal. Slow setup of the top -116.5 ps (142 endpoints) in ``func``, ``capture`` and ``bist``, fast hold of the top -6.1 ps (5 endpoints) in ``shift``
+     - pass
+     - worst setup +4.2 ps inside a slice (slow, ``func``), worst hold +6.3 ps in the top (fast, ``shift``); top to slice +421.6 ps setup and +11.7 ps hold
    * - ``util-slvt-aou_slice``
-     - fail
-     - 58.2% of the core after global routing (54.8% after placement), no SLVT cells
+     - pass
+     - 53.4% of the core, no SLVT cells
    * - ``util-slvt-aou``
      - pass
-     - 55.2% of the central column, no SLVT cells
+     - 54.2% of the central column, no SLVT cells
+   * - ``pin-map`` (run after the checks)
+     - pass
+     - 130 pins west, 150 east, 153 south at the top, 85 east in the slice, no pin off its edge
 
-The slice's own tree spreads its flops and banks over 39 ps at the slow corner. Its insertion from the slice's clock input reads 1.32 to 1.49 ns at the slow corner, but only because the top's clock net still drives 2,755 pins and four slice inputs directly, and the slew that it delivers slows the slice's first buffer. The figure has no meaning until the top has its tree.
-
-In the flat runs every crossing class has positive slack. The worst are 391.6 ps of setup from the top into a slice and 62.3 ps of hold from a slice into the top at the slow corner, and 27.6 ps of hold from a slice into the top at the fast corner, all with ideal clocks. The top's setup miss is the one found in its placement (``host_ready`` to the host output buffer).
+The bad-input scripts of the pin map and the view read-back need a routed build and are not run in continuous integration, like those of the other checks that read routed databases. The clock and flat-timing checks count a net as annotated by its pins, so a net that drives only an output port and lacks parasitics would pass them. The view read-back counts such nets too.
 
 Each bad input was run once and failed as expected:
 
@@ -172,3 +173,7 @@ Each bad input was run once and failed as expected:
      - missing slice parasitics file, then one slice net without parasitics
    * - ``util_slvt_bad.sh``
      - 40.0% SLVT cells, then 44.9% utilization
+   * - ``pin_map_bad.sh``
+     - ``rx_valid`` on the south edge, ``mbist_fail`` without pin shapes, ``rx_ready`` outside the die, an unreadable chain report line and a missing report each failed with its reason
+   * - ``views_readback_bad.sh``
+     - the fast Liberty over the slow one, a LEF of the wrong size, an empty slice cell in the top GDS, a SPEF without one net and a missing SPEF each failed with its reason

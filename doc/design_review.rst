@@ -107,3 +107,13 @@ The plan was read by reviewers who had no part in it and were given only the req
      - minor
      - The planned size is corrected to the synthesized size (specification, Size), the slice's ceiling is locked at twice it (40,400), and the row is removed.
      - ``signoff run`` of both levels with an empty pending list (run F3)
+   * - F3
+     - The signed-off databases were built stage by stage on three machines (slice B5, top T12 on B5), and no single clean rebuild of one commit had gone through ``make signoff``.
+     - minor
+     - One ``make signoff`` from an empty build folder of the release commit, with its figures in the README. The first such rebuild (M1) showed that the port registers' clock pins were connected in an order that followed memory addresses, so rebuilds did not repeat, and the second (M2) that the top's host output registers had met the port skew limit by chance. Both were fixed in the flow.
+     - runs M1 to M3 (``runs/clean_rebuild.rst``), with a repeat of the slice flow that gave the same routed database
+   * - F4
+     - The pin and chain facts were spread over the specification, the interface and the constraints, and no document told an integrator how to place, power, clock, reset, test and time the block.
+     - minor
+     - :doc:`integration`, and :doc:`pin_map` generated from the routed layouts by ``scripts/pin_map.tcl``, which fails on a missing pin or a pin off its interface's edge.
+     - ``make -f scripts/checks.mk pin-map`` on the routed databases of M3, checked against the floorplan check's edge rule (no pin off its edge at either level); ``tests/cases/pin_map_bad.sh``

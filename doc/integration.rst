@@ -3,7 +3,7 @@ Integration notes
 
 ``aou`` is delivered as one hard block for the NIC floorplan. It holds the top's logic, its three SRAM macros and four placed copies of the hardened partition ``aou_slice``, and it closes at 0.909 ns in the ASAP7 PDK. The receive pipeline lies to its west and the host interface to its east, and the APB, test, clock and reset signals enter from the south. Function, ports and registers are specified in :doc:`specification` and :doc:`interface`, and the position of every pin, chain and macro is listed in :doc:`pin_map`.
 
-The top was signed off in run T12 and the slice in runs B5 and B6 (``runs/runs.rst``). Every figure below names the run that made it, and every figure that involves an SRAM macro rests on typical-only Liberty views and is an estimate.
+Release 1.0 was built in run M3, one ``make signoff`` of commit d0ac70a from an empty build folder (``runs/clean_rebuild.rst``), which signed off both levels. Every figure below names the run that made it. The clock and flat-timing tables come from M3. The port slack, IR and power tables come from the earlier signed-off build (top T12, slice B5 and B6) and were not read again on M3, where the sign-off figures moved by less than 0.01 points of drop and 0.05 mW (``runs/clean_rebuild.rst``). Every figure that involves an SRAM macro rests on typical-only Liberty views and is an estimate.
 
 The block
 ---------
@@ -267,24 +267,24 @@ Both ends of every core-clock net between the top and a slice are registers, and
 
 Flat timing of both levels together, on sign-off's netlists and parasitics (``make -f scripts/checks.mk flat-timing``), confirms the split. The table gives the worst slack of each class over the four modes.
 
-.. list-table:: Flat timing, T12 (ps)
+.. list-table:: Flat timing, M3 (ps)
    :header-rows: 1
 
    * - Class
      - Setup, slow corner
      - Hold, fast corner
    * - top to slice
-     - +419.4
-     - +8.2 (``shift``)
+     - +421.6
+     - +11.7 (``shift``)
    * - slice to top
-     - +513.0
-     - +30.1
+     - +527.3
+     - +23.9 (``shift``)
    * - inside a slice
-     - +3.1
+     - +4.2
      - +10.8
    * - inside the top
-     - +14.0
-     - +7.6
+     - +18.0
+     - +6.3 (``shift``)
 
 Clocks
 ------
@@ -293,45 +293,42 @@ Clocks
 
 The figures below were measured across both levels by ``make -f scripts/checks.mk clock-latency`` (every flop and macro clock pin, late rising arrival with the 5% derate) and by the ``clocks`` check of sign-off, whose port reference is the mean register arrival midway between early and late. Insertion and skew are within the limits of 600 ps and 100 ps at both corners.
 
-.. list-table:: Clock figures, T12 (ps, from the pin)
+.. list-table:: Clock figures, M3 (ps, from the pin)
    :header-rows: 1
 
    * - Figure
      - Slow corner
      - Fast corner
    * - ``clk`` insertion, latest sink of both levels
-     - 357.2
-     - 223.5
+     - 362.7
+     - 218.1
    * - ``clk`` earliest sink
-     - 290.3
-     - 169.0
+     - 288.7
+     - 171.7
    * - ``clk`` skew across both levels
-     - 67.0
-     - 54.5
+     - 74.0
+     - 46.4
    * - ``clk`` mean arrival at the top's flops
-     - 313.4
-     - 181.5
+     - 315.4
+     - 181.3
    * - ``clk`` mean arrival at a slice's flops (four slices)
-     - 328.2 to 338.4
-     - 193.9 to 202.3
+     - 326.7 to 344.2
+     - 193.0 to 205.9
    * - ``clk`` at the slices' clock inputs
-     - 130.1 to 137.6
-     - 77.3 to 83.8
+     - 129.6 to 142.3
+     - 76.8 to 87.0
    * - ``clk`` port reference (sign-off)
-     - 293.9
-     - 170.6
+     - 295.8
+     - 170.4
    * - Largest offset of a ``clk`` port register from the reference (limit 45.45)
-     - 38.9
-     - 38.7
+     - 25.7
+     - 22.3
    * - ``pclk`` insertion
-     - 89.8
-     - 51.7
+     - 89.9
+     - 52.0
    * - ``pclk`` skew
-     - 2.3
-     - 2.4
-   * - ``pclk`` port reference (sign-off)
-     - 81.2
-     - 46.6
+     - 2.6
+     - 2.9
 
 A neighbour is balanced to the block when its port registers are clocked at the same time as the block's port reference, which follows the edge at the block's ``clk`` pin by the reference figure above. A neighbour clocked earlier or later moves the edge against which the budgets count, and the difference comes out of its own share.
 

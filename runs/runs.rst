@@ -276,3 +276,33 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - 3,341
      - :doc:`slice_bench`
+   * - M1
+     - ``aou_slice``, ``aou``
+     - clean ``make signoff`` of 38d7c0c (pass at both levels, project checks pass)
+     - slice +1.83, top +16.68
+     - 0
+     - slice +2.48, top +11.02
+     - 0
+     - 0
+     - slice 3,341, top 2,674
+     - :doc:`clean_rebuild`
+   * - M2
+     - ``aou_slice``, ``aou``
+     - clean ``make signoff`` of 5f72bec (slice pass, top fails port skew, 47.9 ps)
+     - slice +4.34, top +21.09
+     - 0
+     - slice +2.59, top +1.40
+     - 0
+     - 0
+     - slice 3,341, top 2,686
+     - :doc:`clean_rebuild`
+   * - M3
+     - ``aou_slice``, ``aou``
+     - clean ``make signoff`` of d0ac70a, release build (pass at both levels, project checks pass)
+     - slice +4.34, top +17.99
+     - 0
+     - slice +2.59, top +6.26
+     - 0
+     - 0
+     - slice 3,341, top 2,672
+     - :doc:`clean_rebuild`

@@ -10,19 +10,19 @@ aou,bench_ops_per_kcycle,942
 aou,bench_outstanding_mean,502.31
 aou,bench_wake_latency_cycles,10
 aou,bench_wake_latency_samples,1552
-aou,cell_area_um2,2685.43
+aou,cell_area_um2,2671.52
 aou,core_area_um2,50918
 aou,die_area_um2,51088.3
 aou,excepted_endpoints,464
 aou,exceptions,47
-aou,hold_slack_ns,0.007593
+aou,hold_slack_ns,0.006263
 aou,max_delays_ns,0.909
 aou,period_ns,0.909
-aou,power_mw,106.324
-aou,setup_slack_ns,0.013966
+aou,power_mw,106.342
+aou,setup_slack_ns,0.017986
 aou,synth_cells,17991
 aou,timed_endpoints,26377
-aou,wire_length_um,175089
+aou,wire_length_um,174297
 aou_slice,bench_bank_blocked_cycles,699
 aou_slice,bench_cycles,6791
 aou_slice,bench_drops,837
@@ -39,10 +39,10 @@ aou_slice,core_area_um2,8434.47
 aou_slice,die_area_um2,8622.03
 aou_slice,excepted_endpoints,0
 aou_slice,exceptions,15
-aou_slice,hold_slack_ns,0.002449
+aou_slice,hold_slack_ns,0.002589
 aou_slice,period_ns,0.909
-aou_slice,power_mw,19.8553
-aou_slice,setup_slack_ns,0.003191
+aou_slice,power_mw,19.8538
+aou_slice,setup_slack_ns,0.004342
 aou_slice,synth_cells,20194
 aou_slice,timed_endpoints,34228
-aou_slice,wire_length_um,132697
+aou_slice,wire_length_um,132670

@@ -4,41 +4,59 @@ Keelson-AOU is the address-hazard ordering unit of an HPC NIC. It sits behind th
 
 ![Top level after detailed routing: four slices as blocks (blue), the central column with the descriptor macros and the tag map (orange), registers (dark green) and logic (light green)](runs/aou_6_final.png)
 
-The picture is the top level after routing and fill, from run T12 recorded in `runs/top_backend.rst`, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` (`make picture-<level>` draws a level from its own build folder). The slices appear as their abstracts. `runs/aou_slice_6_final.png` shows the routed slice.
+The picture is the routed top of the release build M3, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` (`make picture-<level>`). The slices appear as their abstracts, and `runs/aou_slice_6_final.png` shows the routed slice.
 
 ## Status
 
-The RTL is frozen (see "RTL freeze" in `doc/specification.rst`); a later RTL change needs a reason from a report, a review or a failing test. Both levels have been taken to GDS with the slices merged into the top.
+Release 1.0 is built from commit d0ac70a. One `make signoff` of that commit from an empty build folder (run M3, `runs/clean_rebuild.rst`) built both levels to GDS and gave SIGNOFF PASS at both, with an empty pending list, and every project check passed. `signoff run --release` then passed at both levels on that build (`runs/release.rst`). The integration notes for placing the block are in `doc/integration.rst`, and the pin, scan and BIST map in `doc/pin_map.rst`.
 
-`aou_slice` is **signed off**: its whole `signoff run` (runs B4 to B6) gives SIGNOFF PASS with 27 checks, setup +3.19 ps, hold +2.45 ps, IR drop 0.43%. Its function checks run the top-level bench and a bench of the slice alone at its own ports.
+Closed: function, coverage and mutants at both levels; setup and hold in every mode at SS and FF; slew, capacitance and fanout; port budgets and port skew; DRC, LVS and equivalence; static IR drop with the bump feed points; clock-domain crossings; the goals, the outline among them; clock insertion and skew across both levels; flat timing of both levels together; utilization, SLVT share, the scan flush and the four-state reset simulation. `runs/closure.rst` follows each class from the first routed pass to the release build.
 
-`aou` is **signed off**: its whole `signoff run` in all four modes (run T12) gives SIGNOFF PASS with 29 checks, timing, IR drop, DRC, LVS, equivalence and the gate-level BIST simulation of all 19 macros among them, with setup +13.97 ps, hold +7.59 ps and a worst drop of 1.82%. The project's own checks across both levels pass: clock skew 67.0 ps and insertion 357.2 ps at the slow corner, flat timing in every mode at both corners, utilization, SLVT share and the scan flush of every chain. `signoff/pending` lists one item, a locked limit that is looser than the specification.
+Open: woken waiters can be held back without bound by a source that offers a non-conflicting arrival in every cycle (review case F1). The fix is planned as a functional ECO of the top for the first release after 1.0.
 
 ## Targets and results
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate, uniform addresses | at least 910 ops per 1,000 cycles | 942.0 | bench `test=workload` in `make function-aou` | 9cc6dcf |
-| Receive to host, no conflict, no bank stall | at most 13 cycles | 10, also with wakes in every cycle | bench `test=workload`, `test=hot` | 9cc6dcf |
-| False conflicts, 512 outstanding | under 4% | 3.44% | bench `test=workload` | 9cc6dcf |
-| Memory BIST, 19 macros | at most 10,000 cycles | 3,373 | bench `test=mbist` | 9cc6dcf |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | pass (100%); top 29 of 30 and 16 of 20 (survivor 30, `run_q` of a slice stuck at 1, cannot be shown at the top's ports, see `doc/verification.rst`); slice 28 of 30 and 19 of 20 | `signoff run`, T12; B6 | 1151cb0; 991aa9c |
-| Core clock, slice | 0.909 ns at SS, 0.63 V, 100 C | setup +3.19 ps; hold +2.45 ps | `signoff run`, B5 | 1151cb0 |
-| Core clock, top | 0.909 ns | setup +13.97 ps; hold +7.59 ps (views); flat: setup +3.1 ps, hold +7.6 ps, boundary paths +419.4 ps setup and +8.2 ps hold | `signoff run`, T12; `make -f scripts/checks.mk flat-timing` | 1151cb0 |
-| Clock insertion, top pin to every sink | at most 600 ps | 357.2 ps (slow), 223.5 ps (fast) | `make -f scripts/checks.mk clock-latency`, T12 | 1151cb0 |
-| Clock skew across both levels | at most 100 ps | 67.0 ps (slow), 54.5 ps (fast) | `make -f scripts/checks.mk clock-latency`, T12 | 1151cb0 |
-| Static IR drop | 1% slice, 2% top | slice 0.43%; top 1.82% (VDD at the tag map), slices 1.33% at the top plus 0.43% of their own | `signoff run`, B5, T12 | 1151cb0 |
-| Partition utilization | 54% | routed: slice 53.4%, column 54.3% | `make -f scripts/checks.mk util-slvt-<level>`, B5, T12 | 1151cb0 |
-| Scan chains | at most 800 flops | slice 663, top 457 or 458 (`clk`) and 136 (`pclk`); flush passes on both routed levels | `make -f scripts/checks.mk scan-flush-<level>`, B5, T12 | 1151cb0 |
-| SLVT share | at most 35% of cells | 0% at both levels | `make -f scripts/checks.mk util-slvt-<level>`, B5, T12 | 1151cb0 |
-| Cells | about 120,000 | 98,767 synthesized (4 x 20,194 + 17,991) | `signoff run`, B5, T12 | 1151cb0 |
-| Outline | about 2:1 | die 315.36 x 162.0 um, 51,088 um2 (1.95:1); slice 114.048 x 75.6 um | `signoff run`, T12 | 1151cb0 |
+| Sustained rate, uniform addresses | at least 910 ops per 1,000 cycles | 942.0 | bench `test=workload` in `signoff run` | d0ac70a |
+| Receive to host, no conflict, no bank stall | at most 13 cycles | 10, also with wakes in every cycle | bench `test=workload`, `test=hot` | d0ac70a |
+| False conflicts, 512 outstanding | under 4% | 3.44% | bench `test=workload` | d0ac70a |
+| Memory BIST, 19 macros | at most 10,000 cycles | 3,373 | bench `test=mbist` | d0ac70a |
+| Coverage, mutants | 90% lines and branches; 85% of drawn and 70% of control mutants | 100% lines and branches at both levels; top 29 of 30 and 16 of 20; slice 28 of 30 and 19 of 20 (27 of 30 in the release run, which leaves out the slice bench) | `signoff run`, M3 | d0ac70a |
+| Core clock, slice | 0.909 ns at SS, 0.63 V, 100 C | setup +4.34 ps; hold +2.59 ps | `signoff run`, M3 | d0ac70a |
+| Core clock, top | 0.909 ns | setup +17.99 ps; hold +6.26 ps (slice views); flat: setup +4.2 ps (inside a slice), hold +6.3 ps (top, shift, fast); top to slice +421.6 ps setup and +11.7 ps hold | `signoff run`, M3; `make -f scripts/checks.mk flat-timing` | d0ac70a |
+| Clock insertion, top pin to every sink | at most 600 ps | 362.7 ps (slow), 218.1 ps (fast) | `make -f scripts/checks.mk clock-latency`, M3 | d0ac70a |
+| Clock skew across both levels | at most 100 ps | 74.0 ps (slow), 46.4 ps (fast) | `make -f scripts/checks.mk clock-latency`, M3 | d0ac70a |
+| Static IR drop | 1% slice, 2% top | slice 0.43% (VSS); top 1.82% (VDD at the tag map) | `signoff run`, M3 | d0ac70a |
+| Power, workload | none set | slice 19.85 mW, top with four slices 106.34 mW | `signoff run`, M3 | d0ac70a |
+| Partition utilization | 54% | routed: slice 53.4%, column 54.2% | `make -f scripts/checks.mk util-slvt-<level>`, M3 | d0ac70a |
+| Scan chains | at most 800 flops | slice 663, top 457 or 458 (`clk`) and 136 (`pclk`); flush passes on both routed levels | `make -f scripts/checks.mk scan-flush-<level>`, M3 | d0ac70a |
+| SLVT share | at most 35% of cells | 0% at both levels | `make -f scripts/checks.mk util-slvt-<level>`, M3 | d0ac70a |
+| Cells | planned about 98,800 (specification, Size) | 98,767 synthesized (4 x 20,194 + 17,991) | `signoff run`, M3 | d0ac70a |
+| Outline | about 2:1; goals 8,622 to 8,623 and 51,088 to 51,089 um2 | die 315.36 x 162.0 um, 51,088.32 um2 (1.95:1); slice 114.048 x 75.6 um, 8,622.03 um2 | `signoff run`, M3 | d0ac70a |
 
-The figures come from the runs recorded in `runs/`. Figures that involve the SRAM macros rest on their typical-only Liberty views and are estimates.
+Figures that involve the SRAM macros rest on their typical-only Liberty views and are estimates. `runs/signoff.csv` holds the figures that `signoff run --record` wrote on the M3 build.
+
+## Known weaknesses
+
+Each is described with its cause in `doc/integration.rst` (Known weaknesses):
+
+- Woken waiters have no bound on their wait while a source offers a non-conflicting arrival in every cycle (F1, planned fix after 1.0).
+- Top mutant 30, a slice's registered run state stuck at 1, cannot be shown at the top's ports. Slice mutant 13 is caught only by the slice's own bench, which a release run does not count.
+- The slice's bench and the top bench's seeds 2 to 8 run in RTL simulation only.
+- The IR margin at the top is small, and the slices' drop under the top is added by reasoning, not solved as one grid.
+- The top's GDS and abstract reach 0.023 um beyond the north edge (rails and strap ends of the top row).
+- The kit's SRAM macros have no layout and typical-only timing views, and the kit has no antenna rules and no device-level LVS.
+
+## Releases
+
+| Release | Commit of the build | Build run | Verdicts | Notes |
+|---|---|---|---|---|
+| 1.0 | d0ac70a | M3 (`make signoff` from an empty build folder) | SIGNOFF PASS at both levels, in the whole run and with `--release` | F1 open, planned as a functional ECO of the top |
 
 ## Tools
 
-The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also uses OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with the slang frontend, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of the flow, all found on `PATH` or in `$FLOW_HOME`. `make model` needs rumur (Debian package `rumur`).
+The project needs the `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also uses OpenROAD, OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with the slang frontend, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of the flow, all found on `PATH` or in `$FLOW_HOME`. `make views-readback` needs a Python that imports `klayout.db` (`PYTHON_EXE`). `make model` needs rumur (Debian package `rumur`).
 
 ## Use
 
@@ -60,12 +78,13 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 | `make picture-<level>` | the layout picture in `runs/` |
 | `make -f flow/flow.mk cts-<level> grt-<level> route-<level> final-<level>` | clock tree, routing, ECO and GDS |
 | `make -f scripts/checks.mk <check>` | the project's own checks (`doc/checks.rst`) |
+| `make -f scripts/checks.mk pin-map` | the pin, scan and BIST map in `doc/pin_map.rst`, from the routed databases |
 | `make layout` | both levels to GDS |
-| `make views`, `make views-<level>` | hand-off views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC |
-| `make views-readback` | reads the views back in OpenROAD, OpenSTA and KLayout against each other and the outline, into `runs/views_readback.rst` |
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, and the project's own checks |
+| `make views`, `make views-<level>` | hand-off views after `make signoff`: GDS, LEF, Liberty by corner, netlist, SPEF by corner, SDC by mode, with the manifest `runs/views_manifest.rst` |
+| `make views-readback` | reads the views back in OpenROAD, OpenSTA and KLayout against each other and the outline, into `runs/views_readback.rst` |
 
-`THREADS` (default 8) sets the thread count of `signoff run`. The flow's thread counts are pinned in `flow/flow.mk` (six for `aou_slice`, eight for `aou`), since its results repeat exactly only at the same count. From a clean checkout, `make layout` took 60 minutes. Everything is built under `build/`.
+`THREADS` (default 8) sets the thread count of `signoff run`. The flow's thread counts are pinned in `flow/flow.mk` (six for `aou_slice`, eight for `aou`), and at those counts a rebuild repeats the databases exactly (`runs/clean_rebuild.rst`). From an empty build folder, `make signoff THREADS=8 CHECKS_THREADS=8` took 92 minutes, of which the flow of both levels took 65. Everything is built under `build/`.
 
 ## Contents
 
@@ -75,6 +94,6 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 | `tb/`, `model/` | the testbenches of both levels, the reference model and the Murphi models |
 | `flow/` | constraints by mode and level, and the flow scripts of both levels |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `scripts/`, `tests/` | the project's own checks and their bad inputs |
-| `doc/` | specification, interface, verification, constraints, physical design and the design review |
-| `runs/` | the run table, run records and layout pictures |
+| `scripts/`, `tests/` | the project's own checks, the pin map and view scripts, and their bad inputs |
+| `doc/` | specification, interface, integration notes, pin map, verification, constraints, physical design, checks and the design review |
+| `runs/` | the run table, run records, the closure record, the view manifest and read-back, and layout pictures |
