@@ -306,3 +306,13 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - slice 3,341, top 2,672
      - :doc:`clean_rebuild`
+   * - R1
+     - ``aou_slice``, ``aou``
+     - ``signoff run --record`` and ``--release`` on the M3 build (SIGNOFF PASS at both levels in each)
+     - slice +4.34, top +17.99
+     - 0
+     - slice +2.59, top +6.26
+     - 0
+     - 0
+     - slice 3,341, top 2,672
+     - :doc:`release`
