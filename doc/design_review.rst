@@ -106,7 +106,7 @@ The plan was read by reviewers who had no part in it and were given only the req
      - The pending list held a row calling the cell ceilings looser than the specification, so a release run could not pass, though no requirement was missed: the cell figures were estimates and ``WAIT_DEPTH`` is at the top of its range.
      - minor
      - The planned size is corrected to the synthesized size (specification, Size), the slice's ceiling is locked at twice it (40,400), and the row is removed.
-     - ``signoff run`` of both levels with an empty pending list (run F3)
+     - ``signoff run`` of both levels with an empty pending list (runs M3 and R1)
    * - F3
      - The signed-off databases were built stage by stage on three machines (slice B5, top T12 on B5), and no single clean rebuild of one commit had gone through ``make signoff``.
      - minor
