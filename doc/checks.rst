@@ -52,14 +52,16 @@ Clock insertion delay and skew
 
 ``scripts/clock_latency.tcl`` links both levels' netlists in one OpenSTA session, with each slice's netlist under its instance. It reads the top's parasitics and each slice's parasitics with ``read_spef -path``, the ``func`` constraints and propagated clocks, one corner a session (slow and fast). Every register clock pin and every macro clock pin (``clk``, ``rclk``, ``wclk``) of both levels is a sink. Insertion delay is the latest rising arrival at a sink, and skew is the latest less the earliest, both with the 5% late derate of the constraints. Each clock has its own figures, and ``clk`` is listed by level and by kind (flops and macros). For each slice the report also gives the arrival at the first cell on its clock input and the spread of its own tree.
 
-The limits are 600 ps of insertion and 100 ps of skew. The check fails when any net with loads has no parasitics, and when a level has no clock tree. A level is taken to have no tree when a clock input (``clk`` or ``pclk`` at the top, ``clk`` inside a slice) drives more than 16 pins directly, because a built tree leaves only its root buffers there.
+The limits are 600 ps of insertion and 100 ps of skew. The check also fails when a net lacks parasitics and when a level has no clock tree. A level is taken to have no tree when a clock input (``clk`` or ``pclk`` at the top, ``clk`` inside a slice) drives more than 16 pins directly, because a built tree leaves only its root buffers there.
+
+Parasitics are counted by net on each level's own netlist. Every net that has a driver and at least one load must have a ``*D_NET`` in the SPEF of its level, where a port of the level counts as a driver or a load, and so does a pin of a slice instance at the top. A net that drives only an output port is therefore counted. The names are read from the SPEF itself, because OpenSTA files the parasitics of a slice net on a port under the top net, where they cannot be told apart from the top's own. The four slices share one netlist and one SPEF, so the nets of ``u_slice_0`` stand for all four. A failure gives the count and the first five names. The check fails as well when OpenSTA reports a driver as partly annotated.
 
 .. code-block:: sh
 
    make -f scripts/checks.mk clock-latency
    make -f scripts/checks.mk CHECKS_INPUTS=estimate clock-latency
 
-``tests/cases/clock_latency_bad.sh`` runs the check once with a slice parasitics file that does not exist and once with a copy that lacks the slice's ``clk`` net (``tests/cases/strip_spef_net.sh``), and expects both to fail for those reasons.
+``tests/cases/clock_latency_bad.sh`` runs the check with a slice parasitics file that does not exist, with a slice copy that lacks the ``clk`` net, and with a top copy that lacks a net whose only load is an output port, and expects each to fail for its reason. The copies are made by ``tests/cases/strip_spef_net.sh``, which removes a net by name or, given the name ``output-only``, the first net that connects one driver to one output port and nothing else.
 
 Flat timing
 -----------
@@ -80,7 +82,7 @@ Flat timing
    * - ``slice to top``
      - start in a slice, end in the top (a register or an output port)
 
-The report of each session (``build/checks/flat_timing/CORNER_MODE.rpt``) gives the worst slack and the failing endpoints of each class, and the worst five paths of each crossing class in full. The check fails on any negative slack, on a class with no paths, on a level without a clock tree (the clocks then stay ideal) and on missing parasitics. Eight sessions take about two minutes on three threads at the current size.
+The report of each session (``build/checks/flat_timing/CORNER_MODE.rpt``) gives the worst slack and the failing endpoints of each class, and the worst five paths of each crossing class in full. The check fails on any negative slack, on a class with no paths, on a level without a clock tree (the clocks then stay ideal) and on a net without parasitics, counted by net as in the clock check. Eight sessions take about two and a half minutes on four threads at the current size.
 
 By default the targets read the sign-off command's outputs of each level, ``build/signoff/LEVEL/layout/final.v`` and ``build/signoff/LEVEL/parasitics/CORNER.spef``, and fail while they do not exist. With ``CHECKS_INPUTS=estimate`` the target ``checks-estimate`` first writes each level's netlist and parasitics estimated from placement (``estimate_parasitics -placement``) into ``build/checks/estimate``. Estimated figures are for work before extraction and never stand for sign-off.
 
@@ -89,7 +91,7 @@ By default the targets read the sign-off command's outputs of each level, ``buil
    make -f scripts/checks.mk flat-timing
    make -f scripts/checks.mk CHECKS_INPUTS=estimate flat-timing
 
-``tests/cases/flat_timing_bad.sh`` runs the slow ``func`` session once with a slice parasitics file that does not exist and once with a copy that lacks one net, and expects both to fail for those reasons.
+``tests/cases/flat_timing_bad.sh`` runs the slow ``func`` session with a slice parasitics file that does not exist, with a slice copy that lacks one net, with a top copy that lacks a net whose only load is an output port, and with constraints that have no ``at_mean_arrival`` call, and expects each to fail for its reason.
 
 Utilization and SLVT share
 --------------------------
@@ -116,9 +118,11 @@ Pin map
 Views read-back
 ---------------
 
-``make views`` collects the hand-off views of each level with ``scripts/views.sh``, lists them with their sizes and SHA-256 sums in ``runs/views_manifest.rst`` (``scripts/views_manifest.py``), and reads them back (``make views-readback``, ``scripts/views_readback.py`` and ``scripts/views_readback.tcl``) into ``runs/views_readback.rst``. The read-back reads each LEF in OpenROAD and compares its size with the outline and with the die area of the GDS, which KLayout reads, and it requires the top's GDS to hold the slice's cell four times. It reads each Liberty view alone in OpenSTA and requires the median delay to fall from slow through typical to fast, which catches a fast view written with slow delays. Each netlist is read with the SPEF and the resolved constraints of every mode at both extraction corners, and every driven net must have parasitics. The collection fails when sign-off's parasitics are missing or were extracted from another layout.
+``make views`` collects the hand-off views of each level with ``scripts/views.sh``, lists them with their sizes and SHA-256 sums in ``runs/views_manifest.rst`` (``scripts/views_manifest.py``), and reads them back (``make views-readback``, ``scripts/views_readback.py`` and ``scripts/views_readback.tcl``) into ``runs/views_readback.rst``. The read-back reads each LEF in OpenROAD and compares its size with the outline and with the die area of the GDS, which KLayout reads, and it requires the top's GDS to hold the slice's cell four times. It reads each Liberty view alone in OpenSTA and requires the median delay to fall from slow through typical to fast, which catches a fast view written with slow delays. Each netlist is read with the SPEF and the resolved constraints of every mode at both extraction corners, and every net with a driver and a load, a port counting as either, must have a ``*D_NET`` in the SPEF. The collection fails when sign-off's parasitics are missing or were extracted from another layout.
 
-``tests/cases/views_readback_bad.sh`` builds a view set with the slice's fast Liberty over its slow one, a top LEF of the wrong size, a top GDS whose slice cell is empty, a slice SPEF without one net and a missing top SPEF, and expects the read-back to fail on each.
+Every shape of both views must lie inside the outline, and there is no tolerance. In the GDS every layer of the top cell, with its children, is held to the die area (layer 235/0). KLayout's bounding box per layer takes in every child instance, so it is the extent of the flattened layout on that layer. In the LEF every pin shape and obstruction is held to the box given by ``SIZE``. A shape on the edge is inside. Each layer that reaches past the outline is listed in the report with its worst overhang and the edge it crosses.
+
+``tests/cases/views_readback_bad.sh`` builds a view set with the slice's fast Liberty over its slow one, a slice LEF made wider than the outline, a top GDS whose slice cell is empty, a slice SPEF without a net whose only load is an output port and a missing top SPEF. The top's LEF is the released one, and the GDS copy keeps the top's own shapes, so both must fail at the north edge. The script expects the read-back to fail on each of these, and requires the slice's GDS and the shapes of its wider LEF to pass the outline check.
 
 Results
 -------
@@ -156,9 +160,11 @@ The checks below ran as the last step of ``make signoff THREADS=8 CHECKS_THREADS
      - pass
      - 130 pins west, 150 east, 153 south at the top, 85 east in the slice, no pin off its edge
 
-The bad-input scripts of the pin map and the view read-back need a routed build and are not run in continuous integration, like those of the other checks that read routed databases. The clock and flat-timing checks count a net as annotated by its pins, so a net that drives only an output port and lacks parasitics would pass them. The view read-back counts such nets too.
+The bad-input scripts of the pin map and the view read-back need a routed build and are not run in continuous integration, like those of the other checks that read routed databases.
 
-Each bad input was run once and failed as expected:
+After parasitics were counted by net, ``clock-latency`` and ``flat-timing`` were run again on the same sign-off outputs with ``CHECKS_THREADS=4``. Both passed with the figures above. At each corner all 20,631 top nets and 22,270 slice nets with a driver and a load had their ``*D_NET``, and the read-back counted the same nets in each level's views. Counted by pins, the clock check had passed on the top parasitics without ``scan_out[3]``, a net from an output buffer to its port. The read-back of the release 1.0 views (``build/views``) now fails on the top's outline and on nothing else. The top's GDS reaches past the north edge of the die on 15 layers, by up to 0.023 um on M5 (50/0), 0.022 um on GCut (10/0) and 0.017 um on M3 (30/0). Every obstruction of the top's LEF reaches to 162.023 um, 0.023 um past the north edge, on all 13 of its layers, and the supply pins on M9 reach to 162.009 um. In the GDS these shapes are the decaps, taps and M1 rails of the top row, and the ends of the M5 straps with their via stacks. ``runs/views_readback.rst`` was written before the outline check and records a pass. A copy of the release views with the top's GDS clipped to the die in KLayout and its LEF clipped to ``SIZE`` passed the read-back, and the slice's views lie inside their outline.
+
+Each bad input was run once and failed as expected. The clock and flat-timing scripts were given sign-off's netlists and SS parasitics of the release under the file names of the estimate.
 
 .. list-table::
    :header-rows: 1
@@ -168,12 +174,12 @@ Each bad input was run once and failed as expected:
    * - ``scan_flush_bad.sh``
      - chain 3: 661 flops expected, 660 seen, 76 of 130 samples wrong
    * - ``clock_latency_bad.sh``
-     - missing slice parasitics file, then the ``clk`` net of the slices partly annotated
+     - missing slice parasitics file, the slice's ``clk`` net without parasitics, and the top's ``scan_out[3]``, which drives only its output port, without parasitics
    * - ``flat_timing_bad.sh``
-     - missing slice parasitics file, then one slice net without parasitics
+     - missing slice parasitics file, one slice net without parasitics, the top's ``scan_out[3]`` without parasitics, and constraints without a port reference
    * - ``util_slvt_bad.sh``
      - 40.0% SLVT cells, then 44.9% utilization
    * - ``pin_map_bad.sh``
      - ``rx_valid`` on the south edge, ``mbist_fail`` without pin shapes, ``rx_ready`` outside the die, an unreadable chain report line and a missing report each failed with its reason
    * - ``views_readback_bad.sh``
-     - the fast Liberty over the slow one, a LEF of the wrong size, an empty slice cell in the top GDS, a SPEF without one net and a missing SPEF each failed with its reason
+     - the fast Liberty over the slow one, a slice LEF of the wrong size, an empty slice cell in the top GDS, a slice SPEF without ``mbist_fail[3]``, which drives only its output port, a missing SPEF, and the released top GDS and LEF 0.023 um past the north edge each failed with its reason

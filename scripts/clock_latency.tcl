@@ -62,27 +62,21 @@ foreach slice $slices {
 read_sdc $root/flow/constraints/aou_func.sdc
 set_propagated_clock [all_clocks]
 
-# a driver without loads, such as an unused input, has no net to annotate
+# parasitics by net, on each level's own netlist
+source $root/scripts/parasitics.tcl
+
+# the four slices share one netlist and one spef
+check_parasitics aou [get_nets *] $::env(CLOCK_TOP_SPEF)
+if { [llength $slices] > 0 } {
+  check_parasitics aou_slice [get_nets [get_full_name [lindex $slices 0]]/*] $::env(CLOCK_SLICE_SPEF)
+}
 sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
+report_parasitic_annotation
 set annotation [sta::redirect_string_end]
-if { ![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially} $annotation -> count names partial] } {
+if { ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
   fail "no parasitic annotation summary"
-} else {
-  set missing {}
-  foreach name [split [string trim $names] \n] {
-    set name [string trim $name]
-    set escaped [string map {[ \\[ ] \\]} $name]
-    set pin [get_pins -quiet $escaped]
-    set net [expr { [llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $escaped] }]
-    set loads [expr { [llength $net] ? [llength [get_pins -quiet -of_objects $net]] - [llength $pin] : 0 }]
-    if { $loads > 0 } {
-      lappend missing $name
-    }
-  }
-  if { [llength $missing] > 0 || $partial > 0 } {
-    fail "[llength $missing] driven nets without parasitics ([lrange $missing 0 4]), $partial partly annotated"
-  }
+} elseif { $partial > 0 } {
+  fail "$partial drivers partly annotated"
 }
 
 # a built tree leaves each clock input with its root buffers only

@@ -6,6 +6,7 @@ import subprocess
 import sys
 import tempfile
 import tomllib
+import xml.etree.ElementTree as xml
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
@@ -60,10 +61,22 @@ for level in levels:
         continue
     x0, y0, x1, y1 = (float(value) for value in found.groups())
     outline[level] = (x1 - x0, y1 - y0)
-    with open(root / "signoff" / f"{level}.toml", "rb") as stream:
-        modes[level] = [mode["name"] for mode in tomllib.load(stream).get("mode", [])]
+
+    # modes may stand in a file that the level's configuration includes
+    modes[level] = []
+    configurations = [f"signoff/{level}.toml"]
+    for name in configurations:
+        if not (root / name).is_file():
+            fail(f"{level}: missing {name}")
+            continue
+        with open(root / name, "rb") as stream:
+            configuration = tomllib.load(stream)
+        modes[level] += [mode["name"] for mode in configuration.get("mode", [])]
+        includes = configuration.get("include", [])
+        includes = [includes] if isinstance(includes, str) else includes
+        configurations += [include for include in includes if include not in configurations]
     if not modes[level]:
-        fail(f"{level}: no mode in signoff/{level}.toml")
+        fail(f"{level}: no mode in signoff/{level}.toml or the files it includes")
 
 # the full set of each level
 for level in levels:
@@ -95,6 +108,16 @@ except ImportError:
 # DIEAREA in the platform's layer map
 die_layer = (235, 0)
 gds = {}
+
+# layer names from the platform's KLayout properties, for the report only
+layer_names = {}
+properties = Path(os.environ.get("FLOW_HOME", "")) / "platforms" / "asap7" / "KLayout" / "asap7.lyp"
+if "FLOW_HOME" in os.environ and properties.is_file():
+    for entry in xml.parse(properties).iter("properties"):
+        source = (entry.findtext("source") or "").split("@")[0].strip()
+        found = re.match(r"\s*\d+\s*/\s*\d+\s+(\S.*)$", entry.findtext("name") or "")
+        if found and re.fullmatch(r"\d+/\d+", source):
+            layer_names[source] = found.group(1).strip()
 if kdb:
     for level in levels:
         path = view(level, f"{level}.gds")
@@ -119,6 +142,20 @@ if kdb:
             fail(f"{level}: no die area (layer {die_layer[0]}/{die_layer[1]}) in {path.name}")
         else:
             result["die"] = die
+
+            # every layer of the top cell with its children, as the bounding
+            # box per layer of the flattened cell, past each edge of the die
+            edge = top.bbox_per_layer(die_index)
+            result["reach"] = {}
+            for index in layout.layer_indexes():
+                extent = top.bbox_per_layer(index)
+                info = layout.get_info(index)
+                if extent.empty() or (info.layer, info.datatype) == die_layer:
+                    continue
+                key = f"{info.layer}/{info.datatype}"
+                name = f"{layer_names[key]} ({key})" if key in layer_names else key
+                result["reach"][name] = [(edge.left - extent.left) * layout.dbu, (edge.bottom - extent.bottom) * layout.dbu,
+                                         (extent.right - edge.right) * layout.dbu, (extent.top - edge.top) * layout.dbu]
         if level != slice_cell:
             merged = layout.cell(slice_cell)
             if merged is None or merged.is_empty() or merged.child_instances() == 0:
@@ -163,10 +200,20 @@ def session(name, tool, settings):
     lines = output.splitlines()
     problems = [line[6:] for line in lines if line.startswith("FAIL  ")]
     result = {}
+    reach = {}
+    for line in lines:
+        words = line.split()
+        if len(words) == 6 and words[0] == "reach":
+            try:
+                reach[words[1]] = [float(value) for value in words[2:]]
+            except ValueError:
+                problems.append(f"unreadable line: {line}")
     results = [line for line in lines if line.startswith("result ")]
     if results:
         words = results[-1].split()[1:]
         result = dict(zip(words[0::2], words[1::2]))
+        if name.startswith("lef_"):
+            result["reach"] = reach
     if not results or (code != 0 and not problems):
         problems.append(f"{tool} ended with {code} and no result, see {shown(log)}")
     return name, result, problems
@@ -244,6 +291,33 @@ for level in levels:
     if die and (abs(width - die.width()) > tolerance_um or abs(height - die.height()) > tolerance_um):
         fail(f"{level}: LEF size {width:g} x {height:g} um differs from the GDS die area {die.width():g} x {die.height():g} um")
 
+# every shape of the layout and the abstract inside the outline
+sides = ["west", "south", "east", "north"]
+overhangs = []
+for level in levels:
+    for kind, reach, edge in (("GDS", gds.get(level, {}).get("reach"), "die area"),
+                              ("LEF", results.get(f"lef_{level}", {}).get("reach"), "outline")):
+        if reach is None:
+            continue
+        if not reach:
+            fail(f"{level}: no shapes read from the {kind}")
+            continue
+        beyond = []
+        for layer, values in reach.items():
+            worst = max(values)
+            if worst > 0:
+                beyond.append((worst, layer, sides[values.index(worst)]))
+        beyond.sort(key=lambda item: -item[0])
+        for worst, layer, side in beyond:
+            overhangs.append((level, kind, layer, worst, side))
+            print(f"overhang {level} {kind} {layer}: {worst:.4f} um past the {side} edge", flush=True)
+        if beyond:
+            worst, layer, side = beyond[0]
+            tied = [name for value, name, _ in beyond if value == worst]
+            on = ", ".join(tied[:4]) + (f" and {len(tied) - 4} more" if len(tied) > 4 else "")
+            fail(f"{level}: {kind} shapes on {len(beyond)} layers lie outside the {edge}, worst {worst:.3f} um "
+                 f"past the {side} edge on {on}")
+
 # liberty by corner
 for level in levels:
     medians = {corner: number(results.get(f"liberty_{level}_{corner}", {}), "median_ps") for corner in corners}
@@ -296,16 +370,9 @@ lines = [
     "Each LEF was read in OpenROAD after the platform's technology LEF and the LVT and RVT cell LEFs, "
     f"from ``$FLOW_HOME/platforms/asap7/lef``. The GDS die area is the box on layer {die_layer[0]}/{die_layer[1]} of the top cell, "
     "and the outline is ``DIE_AREA`` of the level's ``flow/<level>/outline.mk``. "
-    "The die area is the figure compared with the LEF, because shapes on the die's edge may stand over it.",
+    "The die area is the figure compared with the LEF sizes.",
     "",
 ]
-for level in levels:
-    bbox, die = gds.get(level, {}).get("bbox"), gds.get(level, {}).get("die")
-    if bbox and die and bbox != die:
-        sides = {"west": die.left - bbox.left, "south": die.bottom - bbox.bottom,
-                 "east": bbox.right - die.right, "north": bbox.top - die.top}
-        over = ", ".join(f"{value:.3f} um on the {side}" for side, value in sides.items() if value > 0)
-        lines += [f"The top cell of ``{level}`` reaches beyond its die by {over or 'nothing'}.", ""]
 rows = []
 for row in abstracts:
     lef = row["lef"]
@@ -314,6 +381,16 @@ for row in abstracts:
                  size(row["die"].width(), row["die"].height()) if row["die"] else "not read",
                  size(*row["outline"]) if row["outline"] else "not read", box(row["bbox"])])
 lines += table(["Level", "LEF size (um)", "LEF pins", "GDS die area (um)", "Outline (um)", "GDS top cell box (um)"], rows)
+
+lines += ["Every shape must lie inside the outline: in the GDS, every layer of the top cell with its children "
+          "against the die area, and in the LEF, every pin shape and obstruction against the box of the macro's SIZE. "
+          "A shape on the edge is inside.", ""]
+if overhangs:
+    lines += ["These layers reach past the outline, each with its worst overhang:", ""]
+    lines += table(["Level", "View", "Layer", "Overhang (um)", "Edge"],
+                   [[f"``{level}``", kind, layer, f"{worst:.4f}", side] for level, kind, layer, worst, side in overhangs])
+else:
+    lines += ["No shape of either view reaches past the outline.", ""]
 
 lines += ["Layout", "------", "",
           "Each GDS was read in KLayout. The top must hold the slice's layout as a cell of its own, "
@@ -344,16 +421,16 @@ lines += ["Netlist, parasitics and constraints", "------------------------------
           "Each netlist was linked in OpenSTA with the platform's LVT and RVT Liberty of the corner (SS or FF), "
           "the typical-only memory views that the level's flow reads and, for the top, the slice's Liberty view of the corner "
           "from this set. The SPEF of the corner and one mode's SDC were then read, with the clocks propagated. "
-          "Every driver with a load must have parasitics. "
+          "Every net with a driver and a load, a port counting as either, must have a D_NET in the SPEF. "
           "The worst slacks are as read, for information. They are not a sign-off result.", ""]
 rows = []
 for level in levels:
     for corner in extraction_corners:
         for mode in modes.get(level, []):
             result = results.get(f"netlist_{level}_{corner}_{mode}", {})
-            rows.append([f"``{level}``", corner, mode, result.get("nets", "not read"), result.get("unannotated", "-"),
-                         result.get("unloaded_drivers", "-"), result.get("setup_ps", "-"), result.get("hold_ps", "-")])
-lines += table(["Level", "Corner", "Mode", "Nets", "Unannotated drivers with load", "Unannotated drivers without load",
+            rows.append([f"``{level}``", corner, mode, result.get("nets", "not read"), result.get("connected", "-"),
+                         result.get("unannotated", "-"), result.get("setup_ps", "-"), result.get("hold_ps", "-")])
+lines += table(["Level", "Corner", "Mode", "Nets", "With driver and load", "Without parasitics",
                 "Worst setup (ps)", "Worst hold (ps)"], rows)
 
 lines += ["Result", "------", ""]

@@ -36,6 +36,30 @@ if { $step == "lef" } {
   }
   set width [expr { double([$master getWidth]) / $dbu }]
   set height [expr { double([$master getHeight]) / $dbu }]
+
+  # pin shapes and obstructions by layer, past each edge of the outline
+  lassign [$master getOrigin] origin_x origin_y
+  set outline [list [expr { -$origin_x }] [expr { -$origin_y }] \
+    [expr { [$master getWidth] - $origin_x }] [expr { [$master getHeight] - $origin_y }]]
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  set reach [dict create]
+  foreach box $boxes {
+    set layer [expr { [$box isVia] ? [[$box getTechVia] getName] : [[$box getTechLayer] getName] }]
+    set sides [list [expr { [lindex $outline 0] - [$box xMin] }] [expr { [lindex $outline 1] - [$box yMin] }] \
+      [expr { [$box xMax] - [lindex $outline 2] }] [expr { [$box yMax] - [lindex $outline 3] }]]
+    if { [dict exists $reach $layer] } {
+      set sides [lmap old [dict get $reach $layer] new $sides { expr { max($old, $new) } }]
+    }
+    dict set reach $layer $sides
+  }
+  dict for { layer sides } $reach {
+    puts "reach $layer [join [lmap side $sides { format %.4f [expr { double($side) / $dbu }] }]]"
+  }
   finish [list class [$master getType] width $width height $height pins [llength [$master getMTerms]] \
     signal [expr { [dict get $kinds SIGNAL] + [dict get $kinds CLOCK] }] \
     supply [expr { [dict get $kinds POWER] + [dict get $kinds GROUND] }]]
@@ -151,29 +175,71 @@ if { $step == "netlist" } {
   set ::clock_tree_built 1
   read_sdc $::env(READBACK_SDC)
 
-  # a driver without loads, such as an unused input, has no net to annotate
+  # parasitics by net, a port counting as a driver or a load
+  set names [dict create]
+  set named [dict create]
+  set section ""
+  set stream [open $::env(READBACK_SPEF)]
+  while { [gets $stream line] >= 0 } {
+    if { [string index $line 0] != "*" } {
+      continue
+    }
+    set words [split $line]
+    set first [lindex $words 0]
+    if { $first == "*D_NET" } {
+      set name [lindex $words 1]
+      if { [dict exists $names $name] } {
+        set name [dict get $names $name]
+      }
+      dict set named [string map {\\ {}} $name] 1
+    } elseif { $section == "NAME_MAP" && [regexp {^\*\d+$} $first] } {
+      dict set names $first [lindex $words 1]
+    } elseif { [regexp {^\*[A-Z_]+$} $first] } {
+      set section [string range $first 1 end]
+    }
+  }
+  close $stream
+
+  set nets [get_nets *]
+  set connected 0
+  set missing {}
+  foreach net $nets {
+    set drivers 0
+    set loads 0
+    set pins [$net pin_iterator]
+    while { [$pins has_next] } {
+      set pin [$pins next]
+      incr drivers [$pin is_driver]
+      incr loads [$pin is_load]
+    }
+    $pins finish
+    # the level's own ports reach their nets through terms
+    set terms [$net term_iterator]
+    while { [$terms has_next] } {
+      set direction [get_property [[$terms next] pin] direction]
+      incr drivers [expr { $direction in {input bidirect} }]
+      incr loads [expr { $direction in {output bidirect tristate} }]
+    }
+    $terms finish
+    if { $drivers > 0 && $loads > 0 } {
+      incr connected
+      if { ![dict exists $named [get_name $net]] } {
+        lappend missing [get_name $net]
+      }
+    }
+  }
+  if { [llength $missing] > 0 } {
+    fail "[llength $missing] of $connected nets without parasitics ([join [lrange $missing 0 4] {, }])"
+  }
   sta::redirect_string_begin
-  report_parasitic_annotation -report_unannotated
+  report_parasitic_annotation
   set annotation [sta::redirect_string_end]
-  if { ![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially} $annotation -> count names partial] } {
+  if { ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial] } {
     fail "no parasitic annotation summary"
     finish ""
   }
-  set missing {}
-  foreach name [split [string trim $names] \n] {
-    set name [string trim $name]
-    set escaped [string map {[ \\[ ] \\]} $name]
-    set pin [get_pins -quiet $escaped]
-    set net [expr { [llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $escaped] }]
-    if { $net in {{} NULL} } {
-      continue
-    }
-    if { [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1 } {
-      lappend missing $name
-    }
-  }
-  if { [llength $missing] > 0 || $partial > 0 } {
-    fail "[llength $missing] driven nets without parasitics ([lrange $missing 0 4]), $partial partly annotated"
+  if { $partial > 0 } {
+    fail "$partial drivers partly annotated"
   }
 
   # worst slack as read, for information
@@ -182,8 +248,8 @@ if { $step == "netlist" } {
     set value [sta::worst_slack_cmd $side]
     lappend slack [expr { abs($value) < 1.0 ? [format %.2f [expr { $value * 1e12 }]] : "none" }]
   }
-  finish [list nets [llength [get_nets *]] unloaded_drivers [expr { $count - [llength $missing] }] \
-    unannotated [llength $missing] partial $partial setup_ps [lindex $slack 0] hold_ps [lindex $slack 1]]
+  finish [list nets [llength $nets] connected $connected unannotated [llength $missing] partial $partial \
+    setup_ps [lindex $slack 0] hold_ps [lindex $slack 1]]
 }
 
 fail "unknown step $step"

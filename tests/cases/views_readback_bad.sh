@@ -19,10 +19,14 @@ done
 rm "$scratch/views/aou_slice/aou_slice_slow.lib"
 cp "$views/aou_slice/aou_slice_fast.lib" "$scratch/views/aou_slice/aou_slice_slow.lib"
 
-# a top abstract of the wrong width
-rm "$scratch/views/aou/aou.lef"
-sed 's/^  SIZE 315.36 BY 162 ;/  SIZE 315 BY 162 ;/' "$views/aou/aou.lef" > "$scratch/views/aou/aou.lef"
-grep -q "^  SIZE 315 BY 162 ;" "$scratch/views/aou/aou.lef" || { echo "could not change the size in aou.lef"; exit 1; }
+# a slice abstract made wider, so that its shapes stay inside
+rm "$scratch/views/aou_slice/aou_slice.lef"
+sed 's/^  SIZE 114.048 BY 75.6 ;/  SIZE 115 BY 75.6 ;/' "$views/aou_slice/aou_slice.lef" > "$scratch/views/aou_slice/aou_slice.lef"
+grep -q "^  SIZE 115 BY 75.6 ;" "$scratch/views/aou_slice/aou_slice.lef" || { echo "could not change the size in aou_slice.lef"; exit 1; }
+
+# the top abstract stays as released. its rails, strap ends and
+# obstructions reach past the north edge, and so do the top gds's own
+# shapes, which the copy below keeps.
 
 # a top gds whose slice cell is an empty reference
 rm "$scratch/views/aou/aou.gds"
@@ -37,11 +41,12 @@ slice_cell.clear()
 layout.write(sys.argv[2])
 EOF
 
-# slice parasitics without the net of init_done, and no fast top parasitics
+# slice parasitics without a net whose only load is an output port, and no
+# fast top parasitics
 rm "$scratch/views/aou_slice/aou_slice_slow.spef" "$scratch/views/aou/aou_fast.spef"
-net=$(awk '$2 == "init_done" && $1 ~ /^\*[0-9]+$/ { print $1; exit }' "$views/aou_slice/aou_slice_slow.spef")
-"$root/tests/cases/strip_spef_net.sh" "$views/aou_slice/aou_slice_slow.spef" "$net" "$scratch/views/aou_slice/aou_slice_slow.spef" \
-  || { echo "no net init_done in the slice parasitics"; exit 1; }
+net=$("$root/tests/cases/strip_spef_net.sh" "$views/aou_slice/aou_slice_slow.spef" output-only "$scratch/views/aou_slice/aou_slice_slow.spef") \
+  || { echo "no net from a driver to an output port alone in the slice parasitics"; exit 1; }
+echo "stripped net $net from the slice parasitics"
 
 if "$python" "$root/scripts/views_readback.py" --views "$scratch/views" --out "$scratch/readback.rst" \
   --logs "$scratch/logs" --threads 4 > "$scratch/readback.log" 2>&1; then
@@ -49,15 +54,24 @@ if "$python" "$root/scripts/views_readback.py" --views "$scratch/views" --out "$
   exit 1
 fi
 echo "read-back failed as expected"
-grep "^FAIL" "$scratch/readback.log"
+grep -E "^(FAIL|overhang)" "$scratch/readback.log"
 
 status=0
+escaped=$(echo "$net" | sed 's/[][]/\\&/g')
 for expected in "aou_slice: median delay is not slow > typ > fast" \
-  "aou: LEF size 315 x 162 um differs from the outline" \
+  "aou_slice: LEF size 115 x 75.6 um differs from the outline" \
   "aou: the slice cell aou_slice is missing or empty" \
-  "netlist_aou_slice_slow_func: 1 driven nets without parasitics" \
-  "aou: missing .*aou_fast.spef"; do
+  "netlist_aou_slice_slow_func: 1 of [0-9]+ nets without parasitics \($escaped\)" \
+  "aou: missing .*aou_fast.spef" \
+  "aou: GDS shapes on [0-9]+ layers lie outside the die area, worst 0.023 um past the north edge" \
+  "aou: LEF shapes on [0-9]+ layers lie outside the outline, worst 0.023 um past the north edge"; do
   grep -q -E "^FAIL  $expected" "$scratch/readback.log" || { echo "no failure \"$expected\""; status=1; }
 done
+
+# the slice's own gds and its shapes in the wider lef are inside
+if grep -E "^FAIL  aou_slice: (GDS|LEF) shapes" "$scratch/readback.log"; then
+  echo "the slice's views should lie inside their outline"
+  status=1
+fi
 [ $status -eq 0 ] || tail -20 "$scratch/readback.log"
 exit $status
