@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 LEVELS := aou_slice aou
 
 include flow/flow.mk
+include eco/eco.mk
 -include model/model.mk
 include scripts/checks.mk
 
@@ -36,7 +37,9 @@ xcheck:
 ci:
 	$(MAKE) function-aou_slice
 	$(MAKE) function-aou
+	$(MAKE) bench-eco
 	$(MAKE) xcheck
+	$(MAKE) xcheck-eco
 	$(MAKE) early-aou_slice
 	$(MAKE) early-aou
 	tests/cases/check_floorplan_bad.sh

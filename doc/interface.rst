@@ -299,6 +299,8 @@ Where requests meet
      - Dropped. ``DROP_COUNT`` increments and ``STATUS.DROP`` is set. Other traffic is unaffected.
    * - Completion for a tag in the same cycle as that tag is taken by the host
      - Not possible in a correct system. The tag is not yet at the host, so the completion is dropped.
+   * - Arrivals offered in every cycle (release 1.1)
+     - After 20 transfers in consecutive cycles (``PROGRESS_RUN``), ``rx_ready`` is low for one cycle, so the receive neighbour sees at most 20 transfers in a row. The count runs on admissions, so a run of transfers that begins while the receive stage still holds an arrival ends sooner. The held arrival is taken in the next cycle, and its latency after the handshake is unchanged. Release 1.0 does not lower ``rx_ready`` for this.
    * - All 512 tags in use
      - ``rx_ready`` falls until a completion frees a tag.
    * - A slice out of dispatch credit

@@ -10,6 +10,8 @@ checks_odb = $(firstword $(wildcard $(patsubst %,$(call checks_results,$(1))/%.o
 checks_chains = $(CHECKS_ROOT)/build/$(1)/reports/asap7/$(1)/base/scan_chains.rpt
 CHECKS_ODB_aou_slice ?= $(call checks_odb,aou_slice)
 CHECKS_ODB_aou ?= $(call checks_odb,aou)
+CHECKS_CHAINS_aou_slice ?= $(call checks_chains,aou_slice)
+CHECKS_CHAINS_aou ?= $(call checks_chains,aou)
 
 # flat runs read sign-off's netlists and extracted parasitics. with
 # CHECKS_INPUTS=estimate they read estimates from the databases above.
@@ -50,7 +52,7 @@ scan-flush-aou_slice:
 	SCAN_ODB=$(CHECKS_ODB_aou_slice) SCAN_NETLIST=$(CHECKS_BUILD)/scan_flush/aou_slice/aou_slice.v \
 	  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/scan_flush.tcl > $(CHECKS_BUILD)/scan_flush/aou_slice/netlist.log 2>&1
 	$(CHECKS_ROOT)/scripts/scan_flush.py --level aou_slice \
-	  --netlist $(CHECKS_BUILD)/scan_flush/aou_slice/aou_slice.v --chains $(call checks_chains,aou_slice) \
+	  --netlist $(CHECKS_BUILD)/scan_flush/aou_slice/aou_slice.v --chains $(CHECKS_CHAINS_aou_slice) \
 	  --out $(CHECKS_BUILD)/scan_flush/aou_slice
 
 scan-flush-aou:
@@ -61,8 +63,8 @@ scan-flush-aou:
 	SCAN_ODB=$(CHECKS_ODB_aou_slice) SCAN_NETLIST=$(CHECKS_BUILD)/scan_flush/aou/aou_slice.v \
 	  openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/scan_flush.tcl >> $(CHECKS_BUILD)/scan_flush/aou/netlist.log 2>&1
 	$(CHECKS_ROOT)/scripts/scan_flush.py --level aou \
-	  --netlist $(CHECKS_BUILD)/scan_flush/aou/aou.v --chains $(call checks_chains,aou) \
-	  --slice-netlist $(CHECKS_BUILD)/scan_flush/aou/aou_slice.v --slice-chains $(call checks_chains,aou_slice) \
+	  --netlist $(CHECKS_BUILD)/scan_flush/aou/aou.v --chains $(CHECKS_CHAINS_aou) \
+	  --slice-netlist $(CHECKS_BUILD)/scan_flush/aou/aou_slice.v --slice-chains $(CHECKS_CHAINS_aou_slice) \
 	  --out $(CHECKS_BUILD)/scan_flush/aou
 
 # clock insertion and skew across both levels, a session per corner

@@ -47,14 +47,27 @@ if [ -s "$signoff/layout/final.v" ] && [ -s "$results/6_final.v" ] && ! cmp -s "
 fi
 
 # constraints of every mode, as sign-off reads them
-modes=$(awk '
-  /^\[\[mode\]\]/ { inside = 1; next }
-  /^\[/ { inside = 0 }
-  inside && $1 == "name" { gsub(/"/, "", $3); name = $3 }
-  inside && $1 == "sdc" { line = $0; sub(/^[^[]*\[/, "", line); sub(/\].*$/, "", line); gsub(/[" ]/, "", line); print name ":" line }
-' "$root/signoff/$level.toml")
+config=${5:-$root/signoff/$level.toml}
+modes=$(python3 - "$config" "$root" <<'PYTHON'
+import sys
+import tomllib
+from pathlib import Path
+
+def modes(path):
+    data = tomllib.loads(Path(path).read_text())
+    found = []
+    include = data.get("include", [])
+    for name in [include] if isinstance(include, str) else include:
+        found += modes(Path(sys.argv[2]) / name)
+    for mode in data.get("mode", []):
+        found.append(f"{mode['name']}:{','.join(mode['sdc'])}")
+    return found
+
+print("\n".join(modes(sys.argv[1])))
+PYTHON
+)
 if [ -z "$modes" ]; then
-  echo "views $level: no mode in signoff/$level.toml"
+  echo "views $level: no mode in $config"
   status=1
 fi
 for pair in $modes; do

@@ -2,7 +2,9 @@
 set -e
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=$root/build/tb/xcheck
+# XCHECK_SOURCES names a copy of rtl/ and tb/ (the eco's patched copy)
+sources=${XCHECK_SOURCES:-$root}
+out=${XCHECK_OUT:-$root/build/tb/xcheck}
 mkdir -p "$out"
 
 cells=${FLOW_HOME:-/nonexistent}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -11,7 +13,7 @@ if [ ! -f "$cells" ]; then
   exit 1
 fi
 
-cd "$root"
+cd "$sources"
 iverilog -g2012 -o "$out/aou_xcheck.vvp" -s aou_xcheck_tb \
   tb/aou_xcheck_tb.sv \
   rtl/common/aou_pkg.sv \

@@ -1,0 +1,23 @@
+include = ["signoff/aou.limits.toml", "signoff/aou_bumps.toml", "signoff/aou_common.toml"]
+design = "build/eco/src/design.json"
+
+[files]
+synth = "build/eco/results/asap7/aou/base/1_2_yosys.v"
+odb = "build/eco/results/asap7/aou/base/6_final.odb"
+gds = "build/eco/results/asap7/aou/base/6_final.gds"
+
+# release 1.1 against the routed 1.0 top
+[frozen]
+start = "build/aou/results/asap7/aou/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_receive.run_count*", "u_receive.run_hold*", "u_receive.eco_*", "FILLER_*"]
+reason = "the forward-progress guard adds six flops, on a leaf of the rx_ready register's clock, and its gates beside the receive stage; fill and decap cells in a 12 um window around them are removed to make room and the window is filled again"
+
+[[fault]]
+patch = "tests/faults/eco_guard_off.patch"
+build = "make eco-src"
+fails = "bench"
+
+[[goal]]
+figure = "bench_woken_wait_max_cycles"
+max = 5074
