@@ -195,6 +195,94 @@ The cases M1 to M11 are the traces listed under test cases in :doc:`model_checki
 
 The zero probe sends one arrival to each listed bucket after all traffic has completed, with no completions. Each must reach the host within 20 cycles, which shows that its counter is zero. The credit probe sends ``WAIT_DEPTH`` + 8 arrivals to one line of a slice with no completions. Exactly ``WAIT_DEPTH`` + 3 must be taken (one issued, ``WAIT_DEPTH`` waiting on credits, two in the receive stage), with one operation at the host and ``rx_ready`` low afterwards. The probe then completes each operation as it reaches the host while ``3 * WAIT_DEPTH`` more arrivals go to the same line, so the full wait buffer drains in order while every entry is reused.
 
+Cases added after release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Four cases were added as further phases of existing runs, each after the run's own stimulus and before its end checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Case
+     - Run
+     - Stimulus and check
+   * - ``DROP_COUNT`` saturation
+     - ``apb``
+     - After a drain, 65,534 completions of idle tags, one a cycle, with ``DROP_COUNT`` read every 2,048 cycles. It then reads 0xFFFE, and a clear of ``STATUS.DROP`` leaves it there. One more drop brings it to 0xFFFF, and 400 more, with reads back to back, leave it at 0xFFFF with ``DROP`` set. A write of 0 to ``DROP_COUNT`` and a clear of ``DROP`` leave 0xFFFF, and the next drop sets ``DROP`` again. Every read lies between the model's count 48 drops before the read and its count after it, capped at 0xFFFF, and is no lower than the read before. The end checks read 0xFFFF.
+   * - ``UNDERFLOW`` clear
+     - ``apb``
+     - With ``DROP`` set, three writes of 1 to ``STATUS.UNDERFLOW`` alone, a write of 0, a write of both sticky clears, and after one more drop a further ``UNDERFLOW`` clear. Every write completes without ``apb_pslverr``. ``UNDERFLOW`` reads 0 throughout, the ``UNDERFLOW`` clears leave ``DROP`` and ``DROP_COUNT`` unchanged, and only the write of both clears ``DROP``.
+   * - Stall order
+     - ``backpressure``
+     - Three rounds of ``FAST_ENTRIES`` arrivals to idle buckets of every slice with ``host_ready`` low, so that all take the fast path. The slices arrive in the order 3, 2, 1, 0 repeated, then in blocks from slice 3 down, then shuffled. No operation leaves during the stall. Once the host resumes, the operations that passed the merge before the host output buffer filled leave first in arrival order, and there are at most ``HOST_ENTRIES`` + 2 of them. The rest must reach the host lowest slice first, and in arrival order within a slice.
+   * - Abandoned BIST
+     - ``mbist``
+     - BIST mode and a start by APB with data bit 56 of bank 2 of slice 1 stuck at 1 (fail bit 9). After 1,000 cycles ``MBIST_STATUS`` shows ``BUSY`` and ``FAIL`` and ``MBIST_FAIL`` shows bit 9 alone. The fault is removed and ``mbist_mode`` falls. After four cycles and the status lag, ``BUSY`` and ``DONE`` read 0, ``FAIL`` and bit 9 stay, ``mbist_done`` is low, ``mbist_fail`` is high and ``MBIST_CTRL.START`` gives ``apb_pslverr``. The ports open after the counter clear, traffic runs on slice 1 bank 2 and elsewhere, and a zero probe of 64 buckets passes. Once the rest of the run would have ended, and again after ``mbist_mode`` rises with no start, ``DONE`` still reads 0 and bit 9 is kept. A new start then clears the fail bits and runs to ``DONE`` with none set, and traffic follows.
+
+``STATUS.UNDERFLOW`` cannot be set from the ports of ``aou``, so only its clear and its staying at 0 are checked. Every run but ``mbist_faults`` reads ``STATUS`` in its end checks, and several runs read it after resets and BIST, always with ``UNDERFLOW`` expected clear. A slice pulses ``err_underflow`` only for a completion that finds its counter at zero. The top passes a completion to a slice only for a tag at the host, and that tag's operation incremented its counter in S3 before it could issue. The at-host bit is cleared by the first completion, so a second completion of the tag is dropped at C2. Every event that clears the counters (a core reset, BIST entry and exit) also clears the top's tag state, because the slices take their reset from the top's stretched core reset, which BIST mode also holds. Stale completions are therefore dropped at C2 and never reach a slice. The set path is covered by the slice bench (``underflow``).
+
+Each case was seen to fail on a deliberate fault of its behaviour. The patches in ``tests/faults/`` apply with ``patch -p1`` to a copy of the sources, and ``tests/cases/bench_faults.sh [folder]`` builds a clean copy and one copy per patch, runs the affected run in each, and exits nonzero if the clean copy fails or a fault is not caught. It takes about 25 minutes with four threads and is not part of ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 36
+
+   * - Patch
+     - Fault
+     - Failing run
+     - First error
+   * - ``g1_drop_count``
+     - ``DROP_COUNT`` wraps from 0xFFFF to 0
+     - ``apb``
+     - ``DROP_COUNT read 23, expected 65521 to 65535 and no less than the last read 65535``
+   * - ``g1_underflow_clear``
+     - a clear of ``UNDERFLOW`` also clears ``DROP``
+     - ``apb``
+     - ``STATUS read 0x00000001, expected 0x00000005 under mask 0x0000001f``
+   * - ``g1_stall_order``
+     - the merge gives slice 3 priority among fast entries
+     - ``backpressure``
+     - ``stall order, round 0: host transfer 5 was operation 8 of slice 3, expected operation 7 of slice 0``
+   * - ``g1_bist_abandon``
+     - the controller ignores the fall of ``mbist_mode`` and runs to ``DONE``
+     - ``mbist``
+     - ``MBIST_STATUS after mbist_mode fell in a run read 0x00000005, expected 0x00000004 under mask 0x00000007``
+
+The saturation case needs more than 65,535 cycles of drops, so it sets the length of ``apb``. The times below are wall times of the RTL runs built by Verilator 5.046, each run on one thread, measured twice on a shared machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Run
+     - Cycles before
+     - Cycles after
+     - Seconds before
+     - Seconds after
+   * - ``apb``
+     - 4,062
+     - 72,687
+     - 0.4 to 0.5
+     - 6.1 to 6.7
+   * - ``backpressure``
+     - 11,488
+     - 12,148
+     - 0.9 to 1.3
+     - 1.0 to 1.1
+   * - ``mbist``
+     - 29,167
+     - 38,133
+     - 2.8 to 3.0
+     - 3.5 to 4.7
+   * - All twelve
+     -
+     -
+     - 23.9 to 27.0
+     - 29.9 to 33.1
+
+Sign-off's own figure for the RTL simulation of the bench (``rtl_simulation_s``) went from 16.3 s in the release 1.0 sign-off to 24.9 s in a function check (``--only lock,design,bench,coverage,mutants``) with the new cases, which gave the same coverage (100% of lines and branches) and the same mutant results (29 of 30 drawn and 16 of 20 control mutants caught) as release 1.0.
+
 Figures
 -------
 

@@ -1836,6 +1836,296 @@ module aou_tb;
     probe_zero(hashes);
   endtask
 
+  // Fast tags of every slice wait in the merge while the host is stalled. The first few pass the
+  // merge in arrival order before the host output buffer fills, and the rest must leave lowest slice
+  // first, each slice in arrival order.
+  localparam int STALL_PREFIX_LIMIT = HOST_ENTRIES + 2;
+
+  task automatic case_stall_order(int round);
+    logic [63:0] line;
+    logic [63:0] addr[$];
+    int slices[$];
+    int used[int];
+    int id[$];
+    int host_order[$];
+    int expected[$];
+    int prefix;
+    int swap;
+    int other;
+    string name;
+    name = $sformatf("stall order, round %0d", round);
+
+    // FAST_ENTRIES arrivals per slice, in an order that differs from the merge priority
+    for (int i = 0; i < SLICES * FAST_ENTRIES; i++) begin
+      case (round)
+        0: slices.push_back(SLICES - 1 - i % SLICES);
+        1: slices.push_back(SLICES - 1 - i / FAST_ENTRIES);
+        default: slices.push_back(i % SLICES);
+      endcase
+    end
+    if (round > 1)
+      for (int i = slices.size() - 1; i > 0; i--) begin
+        other = random_below(i + 1);
+        swap = slices[i];
+        slices[i] = slices[other];
+        slices[other] = swap;
+      end
+    foreach (slices[i]) begin
+      do
+        line = fresh_line(slices[i], random_below(BANKS));
+      while (used.exists(line_hash(line)));
+      used[line_hash(line)] = 1;
+      addr.push_back(operation(line));
+    end
+
+    // all of them fast while the host is stalled
+    cpl_auto = 1'b0;
+    host_mode = HOST_LOW;
+    wait_cycles(4);
+    foreach (addr[i])
+      offer(addr[i]);
+    wait_cycles(addr.size() + 40);
+    foreach (addr[i]) begin
+      id.push_back(taken(addr[i], -1, name));
+      expect_waiting(id[i], $sformatf("%s while the host was stalled", name));
+    end
+    host_mode = HOST_HIGH;
+    wait_cycles(addr.size() + 60);
+    foreach (id[i])
+      if (id[i] < 0 || model.ops[id[i]].issued < 0) begin
+        fail($sformatf("%s: operation %0d of %0d not at the host after the stall", name, i, id.size()));
+        drain(3000);
+        return;
+      end
+
+    // host order against the arrival prefix and then the merge priority
+    host_order = id;
+    host_order.sort() with (model.ops[item].issued);
+    prefix = 0;
+    while (prefix < id.size() && host_order[prefix] == id[prefix])
+      prefix++;
+    for (int i = 0; i < prefix; i++)
+      expected.push_back(id[i]);
+    for (int s = 0; s < SLICES; s++)
+      for (int i = prefix; i < id.size(); i++)
+        if (slices[i] == s)
+          expected.push_back(id[i]);
+    $display("run %s: %s, %0d operations passed the merge in arrival order before the stall held them",
+             test_name, name, prefix);
+    if (prefix > STALL_PREFIX_LIMIT)
+      fail($sformatf("%s: the first %0d operations left in arrival order, more than the host output buffer and T2 hold",
+                     name, prefix));
+    foreach (expected[i])
+      if (host_order[i] != expected[i]) begin
+        fail($sformatf("%s: host transfer %0d was operation %0d of slice %0d, expected operation %0d of slice %0d",
+                       name, i, host_order[i] - id[0], hash_slice(model.ops[host_order[i]].hash),
+                       expected[i] - id[0], hash_slice(model.ops[expected[i]].hash)));
+        break;
+      end
+    foreach (id[i])
+      complete(id[i]);
+    wait_cycles(addr.size() + 20);
+  endtask
+
+  // DROP_COUNT stops at its limit, and neither the sticky clear nor a write moves it
+  localparam int DROP_LIMIT = 65535;
+
+  int drop_count_last = 0;
+
+  task automatic check_drop_count_window(string name);
+    logic [31:0] data;
+    bit error;
+    int low;
+    int high;
+    low = model.drops - 48;
+    apb_read(REG_DROP_COUNT, data, error);
+    high = model.drops;
+    low = low < 0 ? 0 : (low > DROP_LIMIT ? DROP_LIMIT : low);
+    high = high > DROP_LIMIT ? DROP_LIMIT : high;
+    if (error || int'(data[15:0]) < low || int'(data[15:0]) > high || int'(data[15:0]) < drop_count_last)
+      fail($sformatf("%s: DROP_COUNT read %0d, expected %0d to %0d and no less than the last read %0d", name,
+                     data[15:0], low, high, drop_count_last));
+    drop_count_last = int'(data[15:0]);
+  endtask
+
+  task automatic idle_drops(int count, int read_every);
+    for (int i = 0; i < count; i++)
+      inject.push_back(random_below(TAGS));
+    while (inject.size() > 0) begin
+      wait_cycles(read_every);
+      check_drop_count_window("DROP_COUNT on the way to its limit");
+    end
+    wait_cycles(10);
+    settle();
+  endtask
+
+  task automatic case_drop_saturation();
+    int first;
+    drain(4000);
+    if (drop_sticky)
+      clear_drop();
+    drop_count_last = 0;
+    first = model.drops;
+
+    // one below the limit, then a sticky clear that leaves the count
+    idle_drops(DROP_LIMIT - 1 - first, 2048);
+    $display("run %s: %0d drops in cycle %0d", test_name, model.drops, cycle);
+    if (model.drops != DROP_LIMIT - 1)
+      fail($sformatf("DROP_COUNT saturation: %0d of %0d completions of idle tags dropped", model.drops - first,
+                     DROP_LIMIT - 1 - first));
+    expect_read(REG_DROP_COUNT, 32'hffff, DROP_LIMIT - 1, "DROP_COUNT one below its limit");
+    check_status(1'b1, 1'b0, 1'b0);
+    clear_drop();
+    expect_read(REG_DROP_COUNT, 32'hffff, DROP_LIMIT - 1, "DROP_COUNT after STATUS.DROP was cleared");
+
+    // the limit, then more drops read back to back
+    idle_drops(1, 1);
+    expect_read(REG_DROP_COUNT, 32'hffff, DROP_LIMIT, "DROP_COUNT at its limit");
+    check_status(1'b1, 1'b0, 1'b0);
+    idle_drops(400, 1);
+    expect_read(REG_DROP_COUNT, 32'hffff, DROP_LIMIT, "DROP_COUNT past its limit");
+    check_status(1'b1, 1'b0, 1'b0);
+
+    // neither a write nor the sticky clear moves a saturated count
+    expect_write(REG_DROP_COUNT, 32'h0, 1'b0, "DROP_COUNT");
+    expect_read(REG_DROP_COUNT, 32'hffff, DROP_LIMIT, "DROP_COUNT after a write of 0");
+    clear_drop();
+    expect_read(REG_DROP_COUNT, 32'hffff, DROP_LIMIT, "saturated DROP_COUNT after STATUS.DROP was cleared");
+    make_drop();
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    expect_read(REG_DROP_COUNT, 32'hffff, DROP_LIMIT, "DROP_COUNT after a drop with STATUS.DROP clear");
+  endtask
+
+  // No sequence at the ports sets UNDERFLOW, so its clear is checked for leaving the other bits alone.
+  task automatic case_underflow_clear();
+    int drops;
+    if (!drop_sticky)
+      make_drop();
+    drops = model.drop_count();
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    for (int i = 0; i < 3; i++) begin
+      expect_write(REG_STATUS, 32'h8, 1'b0, "STATUS with the UNDERFLOW clear");
+      settle();
+      check_status(1'b1, 1'b0, 1'b0);
+    end
+    expect_read(REG_DROP_COUNT, 32'hffff, drops, "DROP_COUNT after UNDERFLOW clears");
+    expect_write(REG_STATUS, 32'h0, 1'b0, "STATUS with no clear");
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    expect_write(REG_STATUS, 32'hc, 1'b0, "STATUS with both sticky clears");
+    drop_sticky = 1'b0;
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    make_drop();
+    expect_write(REG_STATUS, 32'h8, 1'b0, "STATUS with the UNDERFLOW clear");
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+  endtask
+
+  // mbist_mode falls in the middle of a run that has already found a fault
+  localparam int ABANDON_MACRO = 3 + 4 * 1 + 2;
+  localparam int ABANDON_AFTER = 1000;
+
+  task automatic case_bist_abandon(int full_cycles);
+    logic [31:0] data;
+    bit error;
+    longint started;
+    longint fall;
+    int polls;
+    int cycles;
+    int hashes[$];
+    logic [MBIST_MACROS-1:0] found;
+    found = MBIST_MACROS'(1) << ABANDON_MACRO;
+    drain(3000);
+    bist_enter();
+    settle();
+
+    // a stuck-at-1 bit that the first read element finds
+    aou_fault_pkg::fault_scope = "u_slice_1";
+    aou_fault_pkg::fault_macro = "u_bank_2";
+    aou_fault_pkg::fault_kind = aou_fault_pkg::FAULT_DATA_STUCK_1;
+    aou_fault_pkg::fault_bit = (13 * ABANDON_MACRO + 3) % 64;
+    bist_start(1'b0);
+    started = cycle;
+    polls = 0;
+    data = 0;
+    while (!data[0] && polls < 10) begin
+      apb_read(REG_MBIST_STATUS, data, error);
+      polls++;
+    end
+    if (!data[0])
+      fail("abandoned bist: MBIST_STATUS.BUSY never rose");
+    while (cycle - started < ABANDON_AFTER)
+      @(posedge clk);
+    expect_read(REG_MBIST_FAIL, 32'h7ffff, 32'(found), "MBIST_FAIL before mbist_mode falls");
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h5, "MBIST_STATUS before mbist_mode falls");
+
+    // the fall: idle within four cycles, done stays low, the fail bit stays
+    aou_fault_pkg::fault_kind = aou_fault_pkg::FAULT_NONE;
+    aou_fault_pkg::fault_scope = "";
+    aou_fault_pkg::fault_macro = "";
+    bist_exit();
+    fall = cycle;
+    wait_cycles(4);
+    settle();
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h4, "MBIST_STATUS after mbist_mode fell in a run");
+    expect_read(REG_MBIST_FAIL, 32'h7ffff, 32'(found), "MBIST_FAIL after mbist_mode fell in a run");
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b1)
+      fail($sformatf("abandoned bist: pins done %0b fail %0b, expected 0 and 1", mbist_done, mbist_fail));
+    expect_write(REG_MBIST_CTRL, 32'h1, 1'b1, "MBIST_CTRL.START after mbist_mode fell");
+    wait_open(1000);
+    $display("run %s: mbist_mode fell %0d cycles into a run, ports open %0d cycles after the fall", test_name,
+             fall - started, open_cycle - release_cycle);
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+
+    // traffic on cleared counters, in the faulty bank too
+    hot_lines.delete();
+    for (int i = 0; i < 8; i++)
+      hot_lines.push_back(line_address(make_hash(1, 2, random_below(8), random_below(128)), random32()));
+    src_mode = SRC_HOT;
+    hot_pct = 30;
+    host_mode = HOST_RANDOM;
+    host_ready_pct = 95;
+    cpl_auto = 1'b1;
+    cpl_min = 10;
+    cpl_max = 100;
+    wait_cycles(1500);
+    drain(3000);
+    for (int i = 0; i < 32; i++)
+      hashes.push_back(make_hash(1, 2, random_below(8), random_below(128)));
+    for (int i = 0; i < 32; i++)
+      hashes.push_back(random_below(BUCKETS));
+    probe_zero(hashes);
+
+    // the rest of the run never finishes by itself, in either mode
+    while (cycle - fall < full_cycles - ABANDON_AFTER + 200)
+      @(posedge clk);
+    settle();
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h4, "MBIST_STATUS a full run length after mbist_mode fell");
+    expect_read(REG_MBIST_FAIL, 32'h7ffff, 32'(found), "MBIST_FAIL after traffic");
+    bist_enter();
+    settle();
+    check_no_bist_start("mbist_mode rose again after an abandoned run");
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h4, "MBIST_STATUS in bist mode before a new start");
+    if (mbist_done !== 1'b0)
+      fail("abandoned bist: mbist_done rose without a new start");
+
+    // a new start clears the fail bits and runs to the end
+    bist_run(1'b0, '0, cycles, "bist after an abandoned run");
+    if (cycles > 10000)
+      fail($sformatf("bist after an abandoned run took %0d cycles", cycles));
+    bist_exit();
+    wait_open(1000);
+    src_mode = SRC_UNIFORM;
+    cpl_min = 10;
+    cpl_max = 100;
+    wait_cycles(500);
+    drain(3000);
+  endtask
+
   // runs
   task automatic run_workload();
     real rate;
@@ -2119,6 +2409,10 @@ module aou_tb;
 
     // full issue queue through every entry
     case_issue_full(1);
+
+    // fast tags of different slices after a host stall
+    for (int round = 0; round < 3; round++)
+      case_stall_order(round);
     end_checks();
   endtask
 
@@ -2398,6 +2692,10 @@ module aou_tb;
       fail("arrivals did not resume after CTRL.STOP was cleared");
     for (int i = 0; i < 8; i++)
       check_outstanding_window();
+
+    // saturated drop count, then the underflow clear beside a set DROP
+    case_drop_saturation();
+    case_underflow_clear();
     end_checks();
   endtask
 
@@ -2734,6 +3032,9 @@ module aou_tb;
     probe_zero(hashes);
     credit_probe(3);
     case_bist_window(2, 16);
+
+    // mbist_mode lost in the middle of a run
+    case_bist_abandon(first_cycles);
     end_checks();
   endtask
 
@@ -2815,9 +3116,10 @@ module aou_tb;
     void'(random32());
     case (test_name)
       "workload": cycle_limit = 12000;
-      "mbist": cycle_limit = 40000;
+      "mbist": cycle_limit = 60000;
       "mbist_faults": cycle_limit = 160000;
       "completions": cycle_limit = 20000;
+      "apb": cycle_limit = 90000;
       default: cycle_limit = 20000;
     endcase
     $display("run %s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
