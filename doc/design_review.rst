@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it by hand and reported the faults they could show. Nothing was simulated at that point. A second reading later added the cases D1 to D4. A review of the first signed-off pass (top T12, slice B6) read the README, the run records, the constraints, the floorplan documents and both layout pictures, ran nothing, and added the cases F1 to F4. Each case is covered by a bench run, a model, a script or a layout run, named in the last column. The bench runs are described in :doc:`verification`.
+The plan was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it by hand and reported the faults they could show. Nothing was simulated at that point. A second reading later added the cases D1 to D4. A review of the first signed-off pass (top T12, slice B6) read the README, the run records, the constraints, the floorplan documents and both layout pictures, ran nothing, and added the cases F1 to F4. A review of release 1.0 read its README, records, integration notes and layout pictures and added G1 to G4, and a review of the forward-progress change read the requirements, the plan's section on it and the parts of the specification and RTL that it changes, worked cases by hand, simulated nothing, and added E1 to E3. Each case is covered by a bench run, a model, a script or a layout run, named in the last column. The bench runs are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +98,10 @@ The plan was read by reviewers who had no part in it and were given only the req
      - The top stretches the synchronized core reset to at least eight cycles and drives the slices' reset from it.
      - bench ``test=core_reset`` (reset of minimum width)
    * - F1
-     - A waiter woken by a completion can be held back for as long as the source offers a non-conflicting arrival in every cycle to banks that no completion touches, because every merge slot and ``iss_`` slot of its slice then goes to a fast tag. The bench's workload offers an arrival in every cycle, but its uniform addresses bring conflicts and bank stalls, and no run fills every cycle with non-conflicting arrivals while wakes are pending.
+     - A waiter woken by a completion can be held back for as long as the source offers a non-conflicting arrival in every cycle to banks that no completion touches, because every merge slot and ``iss_`` slot of its slice then goes to a fast tag. The bench's workload offers an arrival in every cycle, but its uniform addresses bring conflicts and bank stalls, and no run filled every cycle with non-conflicting arrivals while wakes were pending.
      - serious
-     - Open. Planned for the first release after 1.0 as a functional ECO of the top, with the slices unchanged: after a set number of consecutive accepted arrivals, or while a woken tag has waited in the merge past a set age, ``rx_ready`` is held low for one cycle, and that bubble reaches the ``iss_`` bus and the merge of every slice as a free slot. The bound on the wait is to be derived in the specification.
-     - planned: a bench run offering an arrival in every cycle with wakes pending, asserting the bound, and failing with the guard disabled
+     - Closed in release 1.1 by a functional ECO of the routed top, with the slices unchanged: after ``PROGRESS_RUN`` = 20 admissions in a row, ``rx_ready`` is held low for one cycle, and that gap reaches every slice's ``iss_`` bus and the merge as a free slot. The specification derives the bound on the wait, 5,074 cycles with ``host_ready`` high.
+     - bench ``test=hot``, progress case of the 1.1 bench (``woken_wait_max_cycles``, held to the bound by ``signoff/aou_eco.toml``), which fails with the guard disabled (the configuration's ``[[fault]]``) and on the 1.0 RTL
    * - F2
      - The pending list held a row calling the cell ceilings looser than the specification, so a release run could not pass, though no requirement was missed: the cell figures were estimates and ``WAIT_DEPTH`` is at the top of its range.
      - minor
@@ -117,3 +117,38 @@ The plan was read by reviewers who had no part in it and were given only the req
      - minor
      - :doc:`integration`, and :doc:`pin_map` generated from the routed layouts by ``scripts/pin_map.tcl``, which fails on a missing pin or a pin off its interface's edge.
      - ``make -f scripts/checks.mk pin-map`` on the routed databases of M3, checked against the floorplan check's edge rule (no pin off its edge at either level); ``tests/cases/pin_map_bad.sh``
+   * - G1
+     - The integration notes listed bench gaps: ``DROP_COUNT`` saturation, ``STATUS.UNDERFLOW`` at the top, the order of fast tags of different slices after a host stall, and ``mbist_mode`` falling during a BIST run were checked by no test, so a fault in any of them would ship unseen.
+     - minor
+     - Bench cases for each, written from the specification and the interface, as further phases of ``apb``, ``backpressure`` and ``mbist``. The behaviour of an abandoned BIST run is now specified (Memory BIST). None found a fault in 1.0. ``UNDERFLOW`` cannot be set from the top's ports, so only its clears are checked there.
+     - bench ``test=apb``, ``test=backpressure``, ``test=mbist``; each seen to fail on its deliberate fault in ``tests/faults/g1_*.patch`` (``tests/cases/bench_faults.sh``)
+   * - G2
+     - The top's GDS and LEF reached 0.023 um past the north edge, and the read-back compared sizes only, so it passed.
+     - minor
+     - The read-back now fails on any shape or obstruction outside the outline. The ECO cuts the M9 strap ends at the die edge. The followpin rail on the north row boundary, its via stacks to the M5 straps, the M5 ends that enclose them and the top-row cells' own layout still reach past the edge, because the grid centres that rail on the edge and the frozen placement keeps cells in the top row. Open: it needs a floorplan whose top row ends half a rail inside the die.
+     - ``tests/cases/views_readback_bad.sh`` (fails on the 1.0 views); read-back of the 1.1 views (``runs/views_readback_1v1.rst``), which still fails on the shapes above
+   * - G3
+     - The integration notes' port-slack, IR-per-rail and power tables came from T12, B5 and B6, not from the release build.
+     - minor
+     - The tables are generated from the release run's sign-off folders by ``scripts/integration_figures.py`` into ``doc/integration_figures.rst``, each naming its run.
+     - the release 1.1 run N1 (``runs/release_1v1.rst``); ``tests/cases/integration_figures_bad.sh``
+   * - G4
+     - The clock and flat-timing checks and the read-back counted a net as annotated by its pins, so a net that drives only an output port and has no parasitics passed them.
+     - minor
+     - Each counts annotation by net: every net with a driver and a load must have a ``*D_NET`` in its level's SPEF.
+     - ``tests/cases/clock_latency_bad.sh``, ``flat_timing_bad.sh`` and ``views_readback_bad.sh``, each failing on a SPEF without one output-only net
+   * - E1
+     - ``host_ready`` low for 30 cycles while non-conflicting arrivals come in every cycle fills the top's fast merge queues (up to 8 a slice). When ``host_ready`` rises each forced gap is taken by a queued fast entry, so a woken tag waits about 24 to 32 more gaps beyond a bound that counts only the issue-queue and slow-queue depths and the round robin.
+     - serious
+     - The bound counts the fast entries queued at the merge (at most 32), one gap each (specification, Bound on the wait of a woken waiter).
+     - bench ``test=hot``, progress case: the fast queues are filled with ``host_ready`` low before the stream starts, and every woken waiter's bound is asserted in every cycle
+   * - E2
+     - With ``PROGRESS_RUN`` = 11 the guard, not the tag pool, limits the loaded workload to 11 of 12 cycles, and about 487 to 490 operations stay outstanding against the run's bar of 490.
+     - minor
+     - ``PROGRESS_RUN`` derived from the rate and the outstanding bar, then measured: 14 missed the bar (489.6), and 20 was chosen (specification, Forward progress; ``runs/progress_run.rst``).
+     - bench ``test=workload`` of the 1.1 bench, seeds 1 to 5 (``runs/progress_run.rst``) and in the release run
+   * - E3
+     - A force gate after ``tail_next`` would sit on the path from ``rx_valid`` through the take, whose slack 1.0 did not report, and the ECO may not move or resize the cells on it.
+     - minor
+     - The force joins the registered ``stop`` term ahead of the existing gate at the ``rx_ready`` register's input, and the ECO adds no hold buffer at that register's D input.
+     - the ECO's sign-off timing and ``make receive-paths``, which reads the slack of the path from ``rx_valid`` to ``rx_ready`` before and after (``runs/eco.rst``)

@@ -3,7 +3,20 @@ Integration notes
 
 ``aou`` is delivered as one hard block for the NIC floorplan. It holds the top's logic, its three SRAM macros and four placed copies of the hardened partition ``aou_slice``, and it closes at 0.909 ns in the ASAP7 PDK. The receive pipeline lies to its west and the host interface to its east, and the APB, test, clock and reset signals enter from the south. Function, ports and registers are specified in :doc:`specification` and :doc:`interface`, and the position of every pin, chain and macro is listed in :doc:`pin_map`.
 
-Release 1.0 was built in run M3, one ``make signoff`` of commit d0ac70a from an empty build folder (``runs/clean_rebuild.rst``), which signed off both levels. Every figure below names the run that made it. The clock and flat-timing tables come from M3. The port slack, IR and power tables come from the earlier signed-off build (top T12, slice B5 and B6) and were not read again on M3, where the sign-off figures moved by less than 0.01 points of drop and 0.05 mW (``runs/clean_rebuild.rst``). Every figure that involves an SRAM macro rests on typical-only Liberty views and is an estimate.
+Release 1.0 was built in run M3, one ``make signoff`` of commit d0ac70a from an empty build folder (``runs/clean_rebuild.rst``), which signed off both levels. Release 1.1 adds a forward-progress guard to the top's receive stage as a functional ECO of the routed 1.0 top (``flow/aou/eco_progress.tcl``, signed off by ``signoff/aou_eco.toml``). The slices are the slices of release 1.0. Every figure that involves an SRAM macro rests on typical-only Liberty views and is an estimate.
+
+The tables of run figures below are generated into ``doc/integration_figures.rst`` from the sign-off folders of both levels and the project's own check outputs, and each caption names the run that made its figures:
+
+.. code-block:: sh
+
+   scripts/integration_figures.py --slice build/signoff/aou_slice --top build/signoff/aou_eco \
+     --checks build/checks_eco --run RUN --commit COMMIT
+
+The script stops with a message, and writes nothing, when a file, a report section or a value is missing or cannot be read (``tests/cases/integration_figures_bad.sh``). The figures in this version come from X2, a sign-off run of a development build of the ECO top from the working tree of commit 461578f, together with the slice's sign-off and the own checks of M3. The own checks of M3 were made on the 1.0 top, before the ECO, so none of these are the figures of a release build of 1.1.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin sources
+   :end-before: .. end sources
 
 The block
 ---------
@@ -36,7 +49,9 @@ Layers and keep-outs
 
 The slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the supply grid, and the bumps connect to its M9 straps. The LEF abstract obstructs every layer from M1 to M9 over the whole outline, so no chip-level wire may cross the block. Only V9 and the pad layer above M9 are left, for the bump connections.
 
-In the views written after T12, supply straps and vias of the GDS reach 0.023 um beyond the north edge (to y = 162.023 um), and the abstract's obstructions follow them. The west, east and south edges are clean. A neighbour that abuts the north edge must allow for this. The block's own runs assumed nothing outside the outline, and no DRC across an abutment has been run.
+The west, east and south edges are clean, but the layout still reaches past the north edge. In release 1.0 the GDS reached up to 0.023 um beyond it (to y = 162.023 um) with supply straps, vias and the top-row cells, and the abstract's obstructions followed them. In release 1.1 the ECO cuts the M9 strap ends back to the die edge. The followpin rail on the north row boundary with its via stacks to the M5 straps, the M5 ends that enclose those vias, and the top-row cells' own layout (up to 0.022 um on the base layers and 0.009 um on M1) still reach past the edge, because the grid centres that rail on the edge and the frozen placement keeps two logic cells and seven tap cells in the top row. The read-back of the views (``make views-readback``) fails on these shapes.
+
+A neighbour on the north edge must therefore either abut with a ``VSS`` rail of its own on the shared edge, so that the overhanging rail lands on a rail of the same net, or keep 0.023 um clear of the edge. No DRC across an abutment has been run.
 
 Neighbours
 ~~~~~~~~~~
@@ -51,7 +66,7 @@ Neighbours
    * - Receive pipeline
      - west
      - ``rx_valid``, ``rx_ready``, ``rx_desc``
-     - Offers arrivals and honours ``rx_ready`` in every cycle. ``rx_ready`` can fall at any time (tags, credits, ``CTRL.STOP``, resets).
+     - Offers arrivals and honours ``rx_ready`` in every cycle. ``rx_ready`` can fall at any time (tags, credits, ``CTRL.STOP``, resets, and from release 1.1 the forward-progress gap).
    * - Host interface
      - east
      - ``host_*``, ``cpl_*``
@@ -68,6 +83,17 @@ Neighbours
      - south
      - ``clk``, ``pclk``, ``rst_n``, ``presetn``
      - Brings ``clk`` to the block's pin so that the neighbours' registers stand at the port reference (see Clocks).
+
+Receive port in release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The receive neighbour sees at most 20 transfers in a row (``PROGRESS_RUN``). After 20 transfers in consecutive cycles, ``rx_ready`` is low for one cycle. The count runs on the block's admissions, so a run of transfers that begins while the receive stage still holds an arrival ends sooner. Every cycle in which the receive stage admits nothing clears the count, so the gap appears only in an unbroken run. The arrival that the neighbour holds during the gap is taken in the next cycle, and its latency after the handshake is unchanged (10 cycles without conflict). Release 1.0 does not lower ``rx_ready`` for this.
+
+The gap frees a slot for the woken waiters, so with ``host_ready`` high a woken waiter reaches the host within 5,074 cycles of the completion that wakes it (:doc:`specification`, Bound on the wait of a woken waiter). The progress case of the ``hot`` run checks each waiter against its own bound under a stream that offers an arrival in every cycle, and the sign-off configuration of the ECO holds the largest wait, ``woken_wait_max_cycles``, to 5,074 cycles.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin progress
+   :end-before: .. end progress
 
 Pins and budgets
 ----------------
@@ -191,43 +217,17 @@ Each delay counts from the port reference, which is the mean clock arrival at th
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
 
-Every input of both levels was timed as driven by ``BUFx4_ASAP7_75t_R`` at the pin, and every output as driving 4 fF. The neighbour must drive each input at least that strongly, with little wire before the pin. In T12 the worst input slew inside the block was 303.5 ps at the input buffer of ``rx_desc[103]`` against a limit of 320 ps at the slow corner, so a weaker driver on the receive inputs would break the slew limit. A load above 4 fF slows an output, and the difference must come out of the output slack below.
+Every input of both levels was timed as driven by ``BUFx4_ASAP7_75t_R`` at the pin, and every output as driving 4 fF. The neighbour must drive each input at least that strongly, with little wire before the pin. The slew limit is 320 ps. In T12, M3 and X2 the worst slew inside the block stood at the input buffer of an ``rx_desc`` bit at the slow corner, so a weaker driver on the receive inputs would break the slew limit. A load above 4 fF slows an output, and the difference must come out of the output slack below.
 
-The table gives what the block has left against each budget in the sign-off run of T12, setup at the slow corner and hold at the fast corner, in ``func`` mode and for scan in ``shift`` mode. The slack belongs to the block and is no allowance for the neighbour.
+.. include:: integration_figures.rst
+   :start-after: .. begin slew
+   :end-before: .. end slew
 
-.. list-table:: Port slack, T12 (ps)
-   :header-rows: 1
+The next table gives what the block has left against each budget, setup at the slow corner and hold at the fast corner, in ``func`` and in ``shift``. It is read from sign-off's endpoint tables (``timing/<mode>/<corner>/sta.tsv``). The slack of an input is the worst over the endpoints whose worst path starts at that input, and the slack of an output is that of its port. A dash marks inputs that the mode holds constant (``scan_in`` outside shift). The slack belongs to the block and is no allowance for the neighbour.
 
-   * - Interface
-     - Input setup
-     - Input hold
-     - Output setup
-     - Output hold
-   * - Receive
-     - +49.5 (``rx_valid``)
-     - +14.6
-     - +298.7 (``rx_ready``)
-     - +90.7
-   * - Host issue
-     - +14.0 (``host_ready``)
-     - +22.6
-     - +107.1 (``host_desc[98]``)
-     - +75.0
-   * - Completion
-     - +156.9 (``cpl_valid``)
-     - +15.3
-     - +163.7 (``cpl_ready``)
-     - +107.3
-   * - APB and BIST
-     - +5,470.9
-     - +19.0
-     - +5,824.0
-     - +41.0
-   * - Scan, ``shift``
-     - +646.2
-     - +10.0
-     - +602.7
-     - +42.6
+.. include:: integration_figures.rst
+   :start-after: .. begin port_slack
+   :end-before: .. end port_slack
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -265,70 +265,26 @@ Both ends of every core-clock net between the top and a slice are registers, and
      - 759
      - 4,600 (509 on ``scan_out`` outside shift)
 
-Flat timing of both levels together, on sign-off's netlists and parasitics (``make -f scripts/checks.mk flat-timing``), confirms the split. The table gives the worst slack of each class over the four modes.
+Flat timing of both levels together, on sign-off's netlists and parasitics (``make -f scripts/checks.mk flat-timing``), confirms the split. The table gives the worst slack of each class over the four modes, with the modes that reach it in parentheses where not all four do.
 
-.. list-table:: Flat timing, M3 (ps)
-   :header-rows: 1
-
-   * - Class
-     - Setup, slow corner
-     - Hold, fast corner
-   * - top to slice
-     - +421.6
-     - +11.7 (``shift``)
-   * - slice to top
-     - +527.3
-     - +23.9 (``shift``)
-   * - inside a slice
-     - +4.2
-     - +10.8
-   * - inside the top
-     - +18.0
-     - +6.3 (``shift``)
+.. include:: integration_figures.rst
+   :start-after: .. begin flat_timing
+   :end-before: .. end flat_timing
 
 Clocks
 ------
 
 ``clk`` is the core clock, 909 ps in ``func``, ``capture`` and ``bist``. ``pclk`` is the APB clock, 10 ns and asynchronous to ``clk``. There is no separate shift clock pin. In ``shift`` the tester drives both ``clk`` and ``pclk`` at 5 ns, chains 0 to 29 shift on ``clk`` and chain 30 on ``pclk``, and no chain crosses between them. Both clocks enter on the south edge below the column. The ``clk`` tree runs up the column to the four slice clock pins, and the top's own registers and macros are balanced to the slices' registers. ``pclk`` clocks only the APB block.
 
-The figures below were measured across both levels by ``make -f scripts/checks.mk clock-latency`` (every flop and macro clock pin, late rising arrival with the 5% derate) and by the ``clocks`` check of sign-off, whose port reference is the mean register arrival midway between early and late. Insertion and skew are within the limits of 600 ps and 100 ps at both corners.
+The first table was measured across both levels by ``make -f scripts/checks.mk clock-latency`` (every flop and macro clock pin, late rising arrival with the 5% derate). The second comes from the ``clocks`` check of sign-off, whose port reference is the mean register arrival midway between early and late. The limits are 600 ps for insertion and 100 ps for skew across both levels.
 
-.. list-table:: Clock figures, M3 (ps, from the pin)
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. begin clocks
+   :end-before: .. end clocks
 
-   * - Figure
-     - Slow corner
-     - Fast corner
-   * - ``clk`` insertion, latest sink of both levels
-     - 362.7
-     - 218.1
-   * - ``clk`` earliest sink
-     - 288.7
-     - 171.7
-   * - ``clk`` skew across both levels
-     - 74.0
-     - 46.4
-   * - ``clk`` mean arrival at the top's flops
-     - 315.4
-     - 181.3
-   * - ``clk`` mean arrival at a slice's flops (four slices)
-     - 326.7 to 344.2
-     - 193.0 to 205.9
-   * - ``clk`` at the slices' clock inputs
-     - 129.6 to 142.3
-     - 76.8 to 87.0
-   * - ``clk`` port reference (sign-off)
-     - 295.8
-     - 170.4
-   * - Largest offset of a ``clk`` port register from the reference (limit 45.45)
-     - 25.7
-     - 22.3
-   * - ``pclk`` insertion
-     - 89.9
-     - 52.0
-   * - ``pclk`` skew
-     - 2.6
-     - 2.9
+.. include:: integration_figures.rst
+   :start-after: .. begin reference
+   :end-before: .. end reference
 
 A neighbour is balanced to the block when its port registers are clocked at the same time as the block's port reference, which follows the edge at the block's ``clk`` pin by the reference figure above. A neighbour clocked earlier or later moves the edge against which the budgets count, and the difference comes out of its own share.
 
@@ -469,48 +425,15 @@ IR drop and power
 
 The static drop limit is 3% a rail, shared as 1% inside a slice and 2% at the top. Sign-off solves each level on its own at 0.70 V with the power of the workload run. At the top each slice is one load drawn at the middle of every M6 supply pin, and the drop read there is the top's share. The slice's own drop, solved from its M6 pins, is then added by reasoning. The two levels were never solved as one grid.
 
-.. list-table:: Static IR drop
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. begin ir_drop
+   :end-before: .. end ir_drop
 
-   * - Rail
-     - Top, worst point (T12)
-     - Top, at the worst slice's pins (T12)
-     - Inside a slice (B5, B6)
-     - Worst point inside a slice, summed
-   * - ``VDD``
-     - 1.82%, 12.8 mV at ``u_tag_map``
-     - 1.41%, 9.8 mV at ``u_slice_1``
-     - 0.41%, 2.87 mV
-     - 1.82%
-   * - ``VSS``
-     - 1.57%, 11.0 mV at ``u_tag_map``
-     - 1.33%, 9.3 mV at ``u_slice_3``
-     - 0.43%, 2.99 mV
-     - 1.76%
+The worst points come from the ``ir`` check of each level's report, and the drop at the slices' pins from the voltage files of the top's sign-off (``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``). The power is sign-off's, from the activity of the ``workload`` run of the testbench at the typical corner in ``func`` mode, and the top counts each slice with the power of the slice's own sign-off. The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM figures are what their typical Liberty views and the macro powers of the specification (1.2 mW a 128x64 and 2.5 mW a 256x128 macro) state, so the power and the drop are estimates. The SRAM column of the top is sign-off's macro power less the four slices.
 
-The drop at the slices' pins comes from sign-off's voltage file of T12 (``build/signoff/aou/ir``), and the worst points from its report. The power is sign-off's, from the activity of the ``workload`` run of the testbench at the typical corner in ``func`` mode. The activity comes from a simulation without cell delays, so glitch power is left out. The SRAM figures are what their typical Liberty views and the macro powers of the specification (1.2 mW a 128x64 and 2.5 mW a 256x128 macro) state, so the power and the drop are estimates.
-
-.. list-table:: Power, ``workload`` run (mW)
-   :header-rows: 1
-
-   * - Level
-     - Run
-     - Total
-     - Slices
-     - SRAM macros
-     - Own standard cells
-   * - ``aou_slice``
-     - B5
-     - 19.86
-     - \-
-     - 7.99
-     - 11.87
-   * - ``aou``
-     - T12
-     - 106.32
-     - 79.42 (four slices of B5)
-     - 16.30
-     - 10.61
+.. include:: integration_figures.rst
+   :start-after: .. begin power
+   :end-before: .. end power
 
 Test
 ----
@@ -564,38 +487,15 @@ Scan
 
 Every flop of both levels, the BIST collars included, is a scan flop on one of 31 chains, built per clock domain and stitched by location. ``scan_en`` selects shift and drives the test enable of every clock gate, so the gates are open in shift and capture uses the functional enables. ``test_mode`` keeps ``mbist_mode`` low inside the block. Every flop takes its reset synchronously, so the chains need no reset bypass.
 
-.. list-table:: Chains, stitcher reports of the T12 and B5 builds
-   :header-rows: 1
+.. include:: integration_figures.rst
+   :start-after: .. begin scan
+   :end-before: .. end scan
 
-   * - Top pins
-     - Chains
-     - Clock
-     - Flops a chain
-     - At ``scan_out``
-   * - ``[6s+5:6s]``
-     - the six chains of slice *s*
-     - ``clk``
-     - 663
-     - inverted
-   * - ``[24]``, ``[26]``, ``[28]``
-     - top
-     - ``clk``
-     - 457
-     - inverted
-   * - ``[25]``, ``[27]``, ``[29]``
-     - top
-     - ``clk``
-     - 458
-     - as shifted in
-   * - ``[30]``
-     - top
-     - ``pclk``
-     - 136
-     - as shifted in
+Chains 0 to 29 shift on ``clk`` and chain 30 on ``pclk``. A bit enters at ``scan_in`` on a rising edge of the chain's clock and reaches ``scan_out`` as many edges later as the chain has flops. Every stage inverts, because the ASAP7 scan flop (``SDFH``) has only a ``QN`` output, so a chain of odd length returns the complement of what was shifted in. The wiring between the south pins and the slices adds no inversion. The first and last flop of each chain are named in the stitcher's report ``scan_chains.rpt`` of each level's build, and the chains are listed in :doc:`pin_map`.
 
-A bit enters at ``scan_in`` on a rising edge of the chain's clock and reaches ``scan_out`` as many edges later as the chain has flops. Every stage inverts, because the ASAP7 scan flop (``SDFH``) has only a ``QN`` output, so a chain of odd length returns the complement of what was shifted in. The wiring between the south pins and the slices adds no inversion. The first and last flop of each chain are named in the stitcher's report ``scan_chains.rpt`` of each level's build, and the chains are listed in :doc:`pin_map`.
+The lengths are those that ``make -f scripts/checks.mk scan-flush-aou_slice scan-flush-aou`` found when it shifted a random sequence through every chain of the routed netlists, and the script requires each at its reported length with no error. That simulation has no cell delays and held both resets inactive. No ATPG was run, so the fault coverage of the chains is not known.
 
-``make -f scripts/checks.mk scan-flush-aou_slice scan-flush-aou`` shifted a random sequence through every chain of the routed netlists of T12 and B5 and found each at its reported length and polarity. That simulation has no cell delays and held both resets inactive. No ATPG was run, so the fault coverage of the chains is not known.
+The ECO of release 1.1 puts the guard's six flops (``u_receive.run_count`` and ``u_receive.run_hold``) ahead of the ``rx_ready`` register on that register's chain and writes the stitcher's report again with the new length. In the database that X2 signed off, that report gives chain 24 463 flops against 457 in release 1.0, so the chain stays inverted. The flush of M3 in the table was run on the 1.0 top, not on the ECO top.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -609,7 +509,13 @@ One March controller at the top tests all 19 macros in parallel at the core cloc
 #. Read ``MBIST_FAIL``. ``MBIST_STATUS.FAIL`` and ``mbist_fail`` give the OR of its bits.
 #. Drive ``mbist_mode`` low. The slices clear their counters again, and the ports open when ``STATUS.READY`` reads 1.
 
-In the ``mbist`` run of the testbench in T12, 3,373 core cycles passed from the completion of the ``START`` write to the rise of ``mbist_done``, both synchronizers included. The limit is 10,000. The RTL keeps ``DONE`` and the fail bits until the next start or a core reset. What a run does when ``mbist_mode`` falls before ``DONE`` is neither specified nor tested.
+The bench figure ``mbist_cycles`` counts the core cycles from the completion of the ``START`` write to the rise of ``mbist_done``, both synchronizers included. The limit is 10,000.
+
+.. include:: integration_figures.rst
+   :start-after: .. begin mbist
+   :end-before: .. end mbist
+
+The RTL keeps ``DONE`` and the fail bits until the next start or a core reset. A run that loses ``mbist_mode`` before ``DONE`` is abandoned (:doc:`specification`, Memory BIST). The controller returns to idle within four cycles of the fall, ``BUSY`` falls and ``DONE`` stays 0. The fail bits keep what the run had found by then, and the macros' contents are undefined. The ports open after the counter clear as after any BIST exit, and a new run needs ``mbist_mode`` high again and a new start. The ``mbist`` run of the testbench checks this with a fault injected in one bank (:doc:`verification`, Cases added after release 1.0).
 
 .. list-table:: Fail bits of ``MBIST_FAIL``
    :header-rows: 1
@@ -709,9 +615,9 @@ Known weaknesses
    * - Weakness
      - Cause
      - Effect on integration
-   * - A woken waiter can be held back for as long as the source offers a non-conflicting arrival in every cycle (review case F1 in :doc:`design_review`).
-     - The fast path has fixed priority on a slice's ``iss_`` bus and in the top's merge, so every slot goes to a fast tag while arrivals to untouched banks come in every cycle.
-     - No bound holds on the wait. Uniform traffic at the ports' rate leaves free slots, so the stated rate and latency hold, but a burst from an upstream buffer can stall a waiter for the length of the burst. An idle receive cycle now and then frees a slot, though no bound has been derived for it. The fix is planned for the first release after 1.0 as a functional ECO of the top with the slices unchanged. After a set number of consecutive accepted arrivals, or while a woken tag has waited in the merge past a set age, ``rx_ready`` is held low for one cycle, and that bubble reaches every slice's ``iss_`` bus and the merge as a free slot. The receive neighbour sees only an occasional extra cycle of ``rx_ready`` low.
+   * - A woken waiter can wait up to 5,074 cycles while the source offers a non-conflicting arrival in every cycle (review case F1 in :doc:`design_review`).
+     - The fast path has fixed priority on a slice's ``iss_`` bus and in the top's merge. From release 1.1 the receive stage forces a cycle without admission after 20 in a row, and each such cycle gives the woken waiters a free slot (:doc:`specification`, Forward progress).
+     - With ``host_ready`` high the wait is bounded by 5,074 cycles (``woken_wait_max_cycles``). The progress case of the ``hot`` run of the 1.1 testbench checks every waiter against its own bound, and sign-off holds the largest wait to the bound (see Receive port in release 1.1). With ``host_ready`` low no bound holds, and only order and loss are guaranteed. Release 1.0 has no bound.
    * - Top mutant 30 (a slice's registered run state stuck at 1) survives.
      - The slices share the top's stretched core reset, so the top sends nothing to a slice whose run state is low, and no legal input at the ports of ``aou`` can show the fault. Sign-off's equivalence proof of the mutant stopped at its CPU limit.
      - None expected, but no test at the block's ports can tell a faulty run gate of a slice from a good one (:doc:`verification`).
@@ -725,14 +631,17 @@ Known weaknesses
      - The solver draws the tag map's current at one point, and the worst drop of ``VDD`` stands there. The slices' share is added by reasoning, not solved together, and the SRAM powers are estimates.
      - A different bump pattern, supply voltage or macro power must be checked again before it is accepted.
    * - Small timing margins (see Port slack and Flat timing).
-     - The slices close with a few ps of setup and hold, and ``host_ready`` leaves little slack against its 450 ps budget. Paths through the SRAMs rest on typical-only views.
-     - The host interface must meet its budget for ``host_ready`` exactly.
+     - The slices close with a few ps of setup and hold, and ``rx_valid`` and ``host_ready`` leave little setup slack against their budgets of 360 and 450 ps. Paths through the SRAMs rest on typical-only views.
+     - The receive and host neighbours must meet their input budgets exactly.
    * - Other mutants survive in the top (90, 93, 97, 100) and the slice (0, 6, 96).
      - Each changes only clock activity, extra reads, the polarity of a synchronizer stage or values that no legal input reaches. Mutant 93 shortens the hold on the APB reset state from four cycles to three, which a simulation without delays cannot tell apart (:doc:`verification`).
      - None expected.
-   * - Gaps in the testbench.
-     - ``DROP_COUNT`` saturation, ``STATUS.UNDERFLOW`` at the top, the order of fast tags of different slices after a host stall and ``mbist_mode`` falling in a BIST run are not checked, and the scan pins are held at 0.
+   * - The testbench holds the scan pins at 0.
+     - The testbench checks function only. The four other gaps of release 1.0 (``DROP_COUNT`` saturation, ``STATUS.UNDERFLOW`` at the top, the order of fast tags of different slices after a host stall and ``mbist_mode`` falling in a BIST run) are closed by cases in the ``apb``, ``backpressure`` and ``mbist`` runs (:doc:`verification`, Cases added after release 1.0).
      - Scan is checked only by the flush, which has no delays.
    * - Checks that the kit cannot make.
      - ASAP7 has no antenna rules and no LVS deck, so sign-off traced metal and vias to the cells' pins without extracting devices. In T12 and B6 its DRC ran on 109 of the top's 544 windows and 36 of the slice's 96, and did not judge the rules that stock blocks also break (19 at the top, 12 in the slice). Equivalence was proved with ``scan_en`` at 0 only, so the scan outputs were not compared.
      - Antenna, device-level LVS and a full DRC are left to the chip's own decks.
+   * - The layout reaches past the north edge by up to 0.023 um (see Layers and keep-outs).
+     - The grid centres the rail of the north row boundary on the edge, and the frozen placement keeps cells in the top row.
+     - A north neighbour must abut with a ``VSS`` rail on the shared edge or keep 0.023 um clear.

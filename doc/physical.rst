@@ -474,3 +474,22 @@ Figures are at the slow corner with the scan flops in place, before any setup re
      - -615.8
 
 In the slice the eight failing ``clk`` endpoints are output ports (``iss_fast``, ``init_done``, ``mbist_fail``, ``iss_tag[8]``, ``err_underflow``). Each is driven by a flop through one inverter, and the flop is placed too far from the east edge for its 150 ps budget. The placer's routability estimate ends at a weighted congestion of 1.01 in the slice and 1.05 at the top. At the top about 21% of the estimator's tiles are over capacity during the routability passes, which global routing has yet to confirm or clear. At the top the first placement missed by 116.5 ps, every failing path starting at ``host_ready`` (450 ps input delay) and ending at ``u_host_out.host_desc[*]`` through eight cells, because ``host_ready`` selected the next value of all 137 output bits. The host output stage now computes both next values from registers and the read data, and ``host_ready`` drives only a 2:1 select in front of each flop (``aou_late_select``, kept as its own module so that synthesis cannot pull the select back into the logic cone). The worst paths are now ``rx_valid`` into the receive buffer at +26.7 ps, seven cells deep. In both levels the ``scan`` group misses because ``repair_design`` buffers ``scan_en`` as a long chain of buffers rather than a tree. ``scan_en`` is static in every mode and sign-off holds it by case analysis, but the chain must become a balanced tree before the clock tree is built.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the forward-progress guard of the receive stage (specification, Forward progress) to the routed top of release 1.0 as a functional ECO. The slices, the 1.0 RTL and the 1.0 flow are unchanged, and ``make signoff`` still builds release 1.0. ``make eco-src`` applies ``eco/progress_guard.patch`` to a copy of ``rtl/``, ``tb/`` and ``model/`` under ``build/eco/src``, ``make eco-synth`` synthesizes the patched top with the 1.0 flow settings for equivalence and gate-level simulation, and ``make eco-final`` runs the ECO stage ``flow/aou/eco_progress.tcl`` on the routed 1.0 database and writes the final database, netlist, parasitics and GDS under ``build/eco``. ``make signoff-aou_eco`` signs it off with ``signoff/aou_eco.toml``, and ``make signoff-eco`` does the whole release from an empty build folder: both 1.0 levels and their sign-off, then the ECO and its sign-off, then the project's checks on both tops.
+
+The stage works on the released database in this order:
+
+#. Every 1.0 cell is recorded and locked. Fill and decap cells within 6 um of the ``rx_ready`` register are removed to make room.
+#. Six scan flops (the 5-bit admission count and the hold flop, named as synthesis names them) and 16 gates are created beside the receive stage. The count's enable ANDs the nearest buffered copy of the admit term with the buffered functional reset, and the incrementer works on the flops' inverted outputs.
+#. The hold flop's inverted output is ANDed with the inverted ``stop`` register ahead of the existing AND3 at the ``rx_ready`` register's input (pin A), so the force stays off the path from ``rx_valid`` through the take.
+#. The new flops are clocked from the leaf that clocks the ``rx_ready`` register and take its scan enable. They are stitched ahead of the ``rx_ready`` register on its chain (chain 24, 457 to 463 flops).
+#. Detailed placement moves only the new cells, and the stage stops if a 1.0 cell has moved.
+#. Hold is mended on the new endpoints only (the new flops' D and SI inputs and the ``rx_ready`` register's SI input) with BUFx2 cells until each reads 25 ps at the fast corner on global-route estimates. The ``rx_ready`` register's D input is reported, not buffered.
+#. The wires of every net that gained or lost a pin are removed, and those nets alone are routed again. The router still checks the whole die.
+#. Supply strap ends that reach past the die are cut back to the edge, except where they meet a via outside it. The rail on the north row boundary and its via stacks to the M5 straps stay, because the grid centres that rail on the edge.
+#. The window is filled again, the chain report is rewritten with the new length, and the database is written as ``6_1_fill.odb`` of ``build/eco``, from which the stock final report and GDS merge run.
+
+``signoff/aou_eco.toml`` includes the locked limits of ``aou`` and the same modes, ports, macros and crossings (``signoff/aou_common.toml``, which ``signoff/aou.toml`` includes too). Its ``[frozen]`` table holds the ports, pin shapes and pin order, the outline, the placement and the clock tree to the 1.0 database, with the six new flops excepted as new clock sinks. The window's fill comes back with the same cells and names, so it needs no exception.

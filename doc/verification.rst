@@ -100,7 +100,7 @@ Runs
      - 20 arrivals to one line in consecutive cycles with immediate completions, then four to one line in each of the 16 slice and bank pairs. The eight lanes of one row and eight rows of one lane back to back. Two counters of one bank with arrivals and completions in every alignment. Then 1,500 cycles of arrivals and completions all on bank 0 of slice 0.
      - Every touched counter back at zero. The forced bank traffic holds the receive port for at least 300 cycles. Slice 0 has all its credits afterwards.
    * - ``backpressure``
-     - 1,500 cycles with ``host_ready`` high half the time, 30% gaps in ``rx_valid`` and 10% of offers withdrawn, then ``host_ready`` held low for 500 cycles, then toggling every cycle, then high 10% of the time. Then M8 (each arrival in a bucket of its own) and two issue-queue fills in every slice, and the full issue queue in slice 1.
+     - 1,500 cycles with ``host_ready`` high half the time, 30% gaps in ``rx_valid`` and 10% of offers withdrawn, then ``host_ready`` held low for 500 cycles, then toggling every cycle, then high 10% of the time. Then M8 (each arrival in a bucket of its own) and two issue-queue fills in every slice, and the full issue queue in slice 1. Then the stall-order case (Cases added after release 1.0).
      - While the host is held low, no operation leaves and the receive port closes within 400 cycles.
    * - ``exhaust``
      - 520 arrivals to different buckets with every tag held at the host, then one completion, then the rest in random order. A second completion of each of the 512 tags. Then the credit probe of slice 2.
@@ -109,7 +109,7 @@ Runs
      - Completions of a free tag, of the one tag held by a waiting operation (511 tags held at the host), of a completed tag, of a tag offered at the host port but not taken, and of a tag in the cycle in which the host takes it. 300 completions of free tags back to back. Then traffic with 20 idle tags thrown in.
      - Each is dropped. ``DROP_COUNT`` and ``STATUS.DROP`` follow, ``DROP`` clears by writing 1. The waiter stays until its bucket completes and then leaves with the last free tag.
    * - ``apb``
-     - Every register after reset, address bits ``[1:0]``, seven unmapped addresses, writes to read-only registers, ``MBIST_CTRL.START`` outside BIST mode, back-to-back reads under traffic, ``CTRL.STOP`` under traffic.
+     - Every register after reset, address bits ``[1:0]``, seven unmapped addresses, writes to read-only registers, ``MBIST_CTRL.START`` outside BIST mode, back-to-back reads under traffic, ``CTRL.STOP`` under traffic. Then the ``DROP_COUNT`` saturation and ``UNDERFLOW`` clear cases (Cases added after release 1.0).
      - Reset values, no wait states, ``apb_pslverr`` exactly where the interface states it, writes to read-only registers complete without error or effect, ``OUTSTANDING`` within the range the ports saw in the last 64 cycles, arrivals stop and resume with ``CTRL.STOP``, and when ``OUTSTANDING`` reads 0 under ``CTRL.STOP`` every accepted operation has completed.
    * - ``core_reset``
      - Traffic, one sticky clear, drain with ``CTRL.STOP`` until ``OUTSTANDING`` reads 0, then ``rst_n`` low for about 190 cycles with APB accesses during it. An arrival and a stale completion are offered from the first cycle after the release, and ``CTRL`` is written at once. Then traffic, a ``rst_n`` pulse of 3.2 cycles in mid-traffic with a stale completion of a tag that was at the host, more traffic and the credit probe of slice 1.
@@ -118,7 +118,7 @@ Runs
      - Traffic, then ``presetn`` low for 4 ``pclk`` cycles in mid-traffic with ``DROP`` set and one sticky clear behind it, then with ``CTRL.STOP`` set and three sticky clears behind it, then for exactly three ``pclk`` cycles (from 0.05 ns after one edge to 0.1 ns after the third) with ``DROP`` set and one sticky clear behind it. An APB read of ``ID`` starts in the first ``pclk`` cycle after each release.
      - The first access waits for the synchronized reset and then returns ``ID``. ``DROP`` and ``DROP_COUNT`` survive, ``CTRL.STOP`` returns to 0 and arrivals resume, no traffic is lost.
    * - ``mbist``
-     - ``mbist_mode`` rises in mid-traffic. BIST is started by APB, then ``rst_n`` is pulsed with one start behind it. Further runs are started by the ``mbist_start`` pin, by APB with a core reset 500 cycles into the run, by APB with an APB reset 1,000 cycles into the run, by APB before an APB reset, and by APB before an APB reset of exactly three ``pclk`` cycles timed as in ``apb_reset``. Each toggle scheme (one toggle for both starts, or one per source) sees an odd count before at least one reset of each domain. Then ``mbist_mode`` falls and traffic runs with no core reset, followed by a zero probe of 64 buckets and the credit probe of slice 3.
+     - ``mbist_mode`` rises in mid-traffic. BIST is started by APB, then ``rst_n`` is pulsed with one start behind it. Further runs are started by the ``mbist_start`` pin, by APB with a core reset 500 cycles into the run, by APB with an APB reset 1,000 cycles into the run, by APB before an APB reset, and by APB before an APB reset of exactly three ``pclk`` cycles timed as in ``apb_reset``. Each toggle scheme (one toggle for both starts, or one per source) sees an odd count before at least one reset of each domain. Then ``mbist_mode`` falls and traffic runs with no core reset, followed by a zero probe of 64 buckets and the credit probe of slice 3. Then the abandoned-BIST case (Cases added after release 1.0).
      - ``STATUS.MBIST_MODE``, ``BUSY`` then ``DONE``, no fail bit, ``mbist_done`` high and ``mbist_fail`` low. ``MBIST_CTRL.START`` gives ``apb_pslverr`` while ``rst_n`` is low. A core reset clears ``BUSY`` and ``DONE``. No run starts by itself after either reset, and the run across the APB reset is not repeated. Every operation issues after BIST.
    * - ``mbist_faults``
      - One fault at a time in each of the 19 macros: data bit stuck at 0 or 1 in all 19, and a write-mask bit that always writes in the 17 register files. Then a run with no fault.
@@ -282,6 +282,28 @@ The saturation case needs more than 65,535 cycles of drops, so it sets the lengt
      - 29.9 to 33.1
 
 Sign-off's own figure for the RTL simulation of the bench (``rtl_simulation_s``) went from 16.3 s in the release 1.0 sign-off to 24.9 s in a function check (``--only lock,design,bench,coverage,mutants``) with the new cases, which gave the same coverage (100% of lines and branches) and the same mutant results (29 of 30 drawn and 16 of 20 control mutants caught) as release 1.0.
+
+Release 1.1 bench
+~~~~~~~~~~~~~~~~~
+
+The bench of release 1.1 is the bench above with the patch ``eco/progress_guard.patch``, which ``make eco-src`` applies to a copy under ``build/eco/src``. It adds one rule checked in every cycle and a directed case, and changes no run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rule
+     - Check
+   * - Receive run
+     - After ``PROGRESS_RUN`` = 20 transfers in consecutive cycles, ``rx_ready`` is low in the next cycle. The first break of a run is reported with its cycle, and later ones are counted.
+   * - Woken waiters
+     - At each wake in the progress case the model sets the waiter's bound, and in every cycle a woken waiter older than its bound must have reached the host.
+
+The progress case is the last phase of ``hot``. Every slice has a holder at the host and three waiters behind it in one bucket. With ``host_ready`` low, 11 to 14 arrivals to idle buckets of each slice fill its fast merge queue and leave the rest in its slow merge queue and issue queue. ``host_ready`` then rises and stays high, and a new line of slice 0 is offered in every cycle. The merge serves slice 0 first, so these arrivals keep their fast credits and the stream has no cycle without a transfer except those that the receive stage forces. The holders complete 40 to 60 cycles later, and each woken waiter is completed once it is at the host, which wakes the next. A tag is completed only when the arrival that could meet its completion in S2 is in another slice or bank, so that no completion makes a bank stall that would free a slot.
+
+The bound of each waiter is 13 + 21 x (*F* + 4 x (*A* + 1) + 1) cycles (specification, Bound on the wait of a woken waiter). *F* counts the operations of each slice that found their bucket idle and have not reached the host, at most 8 a slice. *A* counts the other buckets of the waiter's slice whose oldest unissued operation has no operation of its bucket at the host. Both are upper bounds of the specification's *F* and *A*, so the check is looser than the bound itself. The case fails on a late waiter, on fewer than 12 wakes, on a cycle without a transfer that does not follow a run of exactly 20, and on an arrival of the stream that met a bank stall. ``FIGURE woken_wait_max_cycles`` gives the largest wait, which the sign-off configuration ``signoff/aou_eco.toml`` holds to the specification's 5,074 cycles.
+
+In RTL simulation of release 1.1 with the default seed the twelve waiters reached the host after 72 to 922 cycles, against their own bounds of 286 to 2,050. Seeds 1 to 8 of ``hot`` gave 757 to 1,009 cycles. A copy of the RTL whose admission count stays at zero (``tests/faults/eco_guard_off.patch``, a ``[[fault]]`` of ``signoff/aou_eco.toml``) fails the case: its stream has no gap for 2,219 cycles, and the first waiter of every slice passes its bound and reaches the host only after the stream stops. The receive-run rule then fails in 11 of the 12 runs. Release 1.0's RTL behaves the same. The case is directed, and its seeds move the timing of the wakes and the number of arrivals a slice, not its structure. A guard at a much longer run might still pass it.
 
 Figures
 -------
@@ -485,11 +507,9 @@ The slice's check, ``make function-aou_slice THREADS=4`` (``signoff run signoff/
 Limits of the bench
 -------------------
 
-* ``DROP_COUNT`` saturation at 65,535 is not reached, because it needs about 65,000 cycles of drops.
-* ``STATUS.UNDERFLOW`` is only checked to stay clear. No legal input sequence sets it. The slice bench checks the slice's ``err_underflow`` pulses.
+* ``STATUS.UNDERFLOW`` is only checked to stay clear and to clear as the register map states. No legal input sequence at the top's ports sets it (see Cases added after release 1.0). The slice bench checks the slice's ``err_underflow`` pulses.
 * A false sticky clear when the core leaves reset cannot be seen, because the core reset itself clears ``DROP``.
-* The order between fast tags of different slices after a host stall (lower slice first) is not checked. The model treats different buckets as unordered.
-* What a BIST run does when ``mbist_mode`` falls in the middle of it is not specified and is not tested.
+* The stall-order case checks fast tags alone. The order of fast against slow tags after a stall is left to the model, which treats different buckets as unordered.
 * The latency rule trusts the specification's receive and completion pipelines. An arrival that the design delays for a reason outside the list above is reported as a latency miss.
 * ``ops_per_kcycle`` is bounded by the host round trip that the bench chooses, as explained under Figures.
 * The scan pins are held at 0, so scan shift is outside this bench.

@@ -64,7 +64,7 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.gds ;
 
 .PHONY: eco-stage eco-final
 eco-stage: $(ECO_RESULTS)/6_1_fill.odb
-eco-final: $(ECO_RESULTS)/6_final.gds
+eco-final: $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.gds
 
 # sign-off of release 1.1 and the project's checks on the eco database
 ECO_CHECKS := CHECKS_BUILD=$(ECO_ROOT)/build/checks_eco \
@@ -77,7 +77,8 @@ ECO_CHECKS := CHECKS_BUILD=$(ECO_ROOT)/build/checks_eco \
 bench-eco: eco-src
 	$(SIGNOFF) run signoff/aou_eco.toml --only lock,design,bench -j $(THREADS) --out build/signoff/aou_eco.bench
 
-signoff-aou_eco: eco-src eco-synth eco-final
+signoff-aou_eco: eco-src
+	$(MAKE) FLOW_SLICE_STAGE=6_final eco-final
 	$(SIGNOFF) run signoff/aou_eco.toml -j $(THREADS)
 
 xcheck-eco: eco-src
@@ -94,9 +95,9 @@ checks-eco:
 # to its routed top and signed off beside it
 signoff-eco:
 	$(MAKE) layout
-	$(MAKE) -j2 signoff-aou_slice eco-final
-	$(MAKE) -j2 signoff-aou signoff-aou_eco THREADS=7
-	$(MAKE) -j2 checks-1v0 checks-eco
+	$(MAKE) -j2 FLOW_SLICE_STAGE=6_final signoff-aou_slice eco-final
+	$(MAKE) -j2 FLOW_SLICE_STAGE=6_final signoff-aou signoff-aou_eco THREADS=7
+	$(MAKE) -j2 checks-1v0 checks-eco CHECKS_THREADS=4
 
 .PHONY: checks-1v0
 checks-1v0:
@@ -120,3 +121,15 @@ views-eco: $(ECO_ABSTRACT)/aou.lef
 	python3 scripts/views_manifest.py --views $(ECO_VIEWS) --out runs/views_manifest_1v1.rst --made-by "make views-eco"
 	$(PYTHON_EXE) scripts/views_readback.py --views $(ECO_VIEWS) --out runs/views_readback_1v1.rst \
 	  --logs build/views_readback_eco --threads 4 --made-by "make views-eco"
+
+# slack of the receive stage's paths before and after the eco, at the slow
+# corner in func mode, on sign-off's netlists, parasitics and resolved sdc
+.PHONY: receive-paths
+receive-paths:
+	mkdir -p build/checks_eco
+	for pair in 1v0:aou 1v1:aou_eco; do release=$${pair%%:*}; name=$${pair##*:}; \
+	  RECEIVE_NETLIST=build/signoff/$$name/layout/final.v RECEIVE_SPEF=build/signoff/$$name/parasitics/SS.spef \
+	  RECEIVE_SDC=build/signoff/$$name/timing/func/SS/effective.sdc RECEIVE_SLICE_LIB=build/aou_slice/abstract/aou_slice_slow.lib \
+	    sta -no_init -no_splash -exit scripts/receive_paths.tcl > build/checks_eco/receive_paths_$$release.rpt 2>&1 || exit 1; \
+	  echo "receive paths, release $$release:"; grep -E "^(rx_valid|worst|stop|run_hold|into|FAIL)" build/checks_eco/receive_paths_$$release.rpt; \
+	done

@@ -172,8 +172,11 @@ if { $step == "netlist" } {
   read_spef $::env(READBACK_SPEF)
 
   # the resolved sdc of the corner, clocks propagated
+  # sign-off writes it in ns, and the kit's Liberty sets ps
   set ::clock_tree_built 1
+  set_cmd_units -time ns
   read_sdc $::env(READBACK_SDC)
+  set_cmd_units -time ps
 
   # parasitics by net, a port counting as a driver or a load
   set names [dict create]

@@ -10,8 +10,8 @@ gds = "build/eco/results/asap7/aou/base/6_final.gds"
 [frozen]
 start = "build/aou/results/asap7/aou/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_receive.run_count*", "u_receive.run_hold*", "u_receive.eco_*", "FILLER_*"]
-reason = "the forward-progress guard adds six flops, on a leaf of the rx_ready register's clock, and its gates beside the receive stage; fill and decap cells in a 12 um window around them are removed to make room and the window is filled again"
+except = ["u_receive.run_count*", "u_receive.run_hold*"]
+reason = "the forward-progress guard adds six flops to the clock tree, on the leaf that clocks the rx_ready register"
 
 [[fault]]
 patch = "tests/faults/eco_guard_off.patch"

@@ -36,6 +36,8 @@ foreach inst [$block getInsts] {
 # free-tail term and the core-ready term. the admit term is the AOI221 that
 # feeds the tail's next state and the tag map's write enable; its buffered
 # copies are taken as well, so that the nearest one can drive the counter.
+# the names are those of the frozen 1.0 database, and sign-off's
+# equivalence check against the patched rtl confirms the choice.
 set ready_flop [$block findInst {u_receive.rx_ready$_SDFF_PP0_}]
 set ready_gate [[eco_driver [[$ready_flop findITerm D] getNet]] getInst]
 set stop_term [$ready_gate findITerm A]
@@ -128,10 +130,12 @@ proc eco_connect { inst pin net } {
 
 global_route -start_incremental
 
+# flop names as synthesis gives them, with the brackets escaped as in the
+# rest of the database, so that the netlist and spef writers name them alike
 set flop_master SDFHx1_ASAP7_75t_L
 set flops {}
 for { set bit 0 } { $bit < 5 } { incr bit } {
-  lappend flops [eco_cell "u_receive.run_count\[$bit\]\$_SDFF_PP0_" $flop_master]
+  lappend flops [eco_cell "u_receive.run_count\\\[$bit\\\]\$_SDFF_PP0_" $flop_master]
 }
 lappend flops [eco_cell {u_receive.run_hold$_SDFF_PP0_} $flop_master]
 set count_n {}
