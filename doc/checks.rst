@@ -29,6 +29,8 @@ The sign-off command judges each level on its own. Four checks of the project co
 
 ``make checks`` runs all six targets and fails if any fails. Every target takes the latest database of each level, in the order ``6_final``, ``5_3_fillcell``, ``5_2_route``, ``5_1_grt``, ``4_cts``, ``3_4_place_resized``, unless ``CHECKS_ODB_aou_slice`` or ``CHECKS_ODB_aou`` names one. OpenROAD and OpenSTA sessions use at most ``CHECKS_THREADS`` threads (default 3).
 
+The same targets judge the top of release 1.1. ``make checks-eco`` runs the scan flush, clock, flat-timing, utilization and pin-map targets with the ECO's database, chain report, and sign-off netlist and parasitics (``build/signoff/aou_eco``) in place of the 1.0 top's, and writes to ``build/checks_eco``. ``make xcheck-eco`` runs the four-state reset simulation on the patched sources under ``build/eco/src``.
+
 Scan shift
 ----------
 

@@ -85,7 +85,7 @@ xcheck-eco: eco-src
 	XCHECK_SOURCES=$(ECO_SRC) XCHECK_OUT=$(ECO_BUILD)/xcheck scripts/xcheck.sh
 
 checks-eco:
-	status=0; for target in scan-flush-aou clock-latency flat-timing util-slvt-aou; do \
+	status=0; for target in scan-flush-aou clock-latency flat-timing util-slvt-aou pin-map; do \
 	  $(MAKE) --no-print-directory -f $(ECO_ROOT)/scripts/checks.mk $(ECO_CHECKS) $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory xcheck-eco || status=1; exit $$status

@@ -23,6 +23,31 @@ aou,setup_slack_ns,0.017986
 aou,synth_cells,17991
 aou,timed_endpoints,26377
 aou,wire_length_um,174297
+aou_eco,bench_bank_blocked_cycles,700
+aou_eco,bench_cycles,6780
+aou_eco,bench_drops,837
+aou_eco,bench_false_conflict_pct,3.13
+aou_eco,bench_latency_cycles,10
+aou_eco,bench_latency_samples,1396
+aou_eco,bench_mbist_cycles,3373
+aou_eco,bench_ops_per_kcycle,929.6
+aou_eco,bench_outstanding_mean,497.04
+aou_eco,bench_wake_latency_cycles,10
+aou_eco,bench_wake_latency_samples,1489
+aou_eco,bench_woken_wait_max_cycles,922
+aou_eco,cell_area_um2,2675.88
+aou_eco,core_area_um2,50918
+aou_eco,die_area_um2,51088.3
+aou_eco,excepted_endpoints,464
+aou_eco,exceptions,47
+aou_eco,hold_slack_ns,0.006259
+aou_eco,max_delays_ns,0.909
+aou_eco,period_ns,0.909
+aou_eco,power_mw,106.207
+aou_eco,setup_slack_ns,0.017327
+aou_eco,synth_cells,18116
+aou_eco,timed_endpoints,26425
+aou_eco,wire_length_um,174467
 aou_slice,bench_bank_blocked_cycles,699
 aou_slice,bench_cycles,6791
 aou_slice,bench_drops,837

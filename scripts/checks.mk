@@ -104,8 +104,8 @@ util-slvt-aou_slice util-slvt-aou: util-slvt-%:
 # bist and scan pin map of both levels, from the routed databases into the documents
 pin-map:
 	mkdir -p $(CHECKS_BUILD)/pin_map
-	status=0; PIN_MAP_TOP_ODB=$(call checks_results,aou)/6_final.odb PIN_MAP_SLICE_ODB=$(call checks_results,aou_slice)/6_final.odb \
-	  PIN_MAP_TOP_CHAINS=$(call checks_chains,aou) PIN_MAP_SLICE_CHAINS=$(call checks_chains,aou_slice) \
+	status=0; PIN_MAP_TOP_ODB=$(CHECKS_ODB_aou) PIN_MAP_SLICE_ODB=$(CHECKS_ODB_aou_slice) \
+	  PIN_MAP_TOP_CHAINS=$(CHECKS_CHAINS_aou) PIN_MAP_SLICE_CHAINS=$(CHECKS_CHAINS_aou_slice) \
 	  PIN_MAP_RST=$(CHECKS_ROOT)/doc/pin_map.rst openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/pin_map.tcl \
 	  > $(CHECKS_BUILD)/pin_map/pin_map.log 2>&1 || status=1; \
 	grep -E '^(FAIL|Error|edges|chains|fail bits|pin_map)' $(CHECKS_BUILD)/pin_map/pin_map.log || status=1; exit $$status
