@@ -6,6 +6,12 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 LEVELS := aou_slice aou
 
+# the eco works on the routed 1.0 levels, so its goals read the slice's views
+# from its routed database, as layout does
+ifneq ($(filter eco-% signoff-eco signoff-aou_eco views-eco checks-eco receive-paths,$(MAKECMDGOALS)),)
+FLOW_SLICE_STAGE ?= 6_final
+endif
+
 include flow/flow.mk
 include eco/eco.mk
 -include model/model.mk
