@@ -8,7 +8,7 @@ LEVELS := aou_slice aou
 
 # the eco works on the routed 1.0 levels, so its goals read the slice's views
 # from its routed database, as layout does
-ifneq ($(filter eco-% signoff-eco signoff-aou_eco views-eco checks-eco receive-paths,$(MAKECMDGOALS)),)
+ifneq ($(filter eco-% signoff-eco signoff-aou_eco views-eco checks-eco receive-paths picture-eco,$(MAKECMDGOALS)),)
 FLOW_SLICE_STAGE ?= 6_final
 endif
 

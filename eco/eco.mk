@@ -133,3 +133,12 @@ receive-paths:
 	    sta -no_init -no_splash -exit scripts/receive_paths.tcl > build/checks_eco/receive_paths_$$release.rpt 2>&1 || exit 1; \
 	  echo "receive paths, release $$release:"; grep -E "^(rx_valid|worst|stop|run_hold|into|FAIL)" build/checks_eco/receive_paths_$$release.rpt; \
 	done
+
+# layout picture of the receive stage after the eco, new cells in red
+.PHONY: picture-eco
+picture-eco:
+	mkdir -p build/picture
+	PICTURE_ODB=$(ECO_RESULTS)/6_final.odb PICTURE_BOXES=build/picture/aou_eco_boxes.txt \
+	  openroad -no_init -no_splash -exit scripts/layout_picture.tcl
+	PICTURE_BOXES=build/picture/aou_eco_boxes.txt PICTURE_PNG=runs/aou_eco_receive.png PICTURE_WIDTH=600 \
+	  PICTURE_WINDOW="100.8 70.0 124.8 86.0" PICTURE_MARK="u_receive.run_ u_receive.eco_" python3 scripts/layout_picture.py

@@ -316,3 +316,33 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - slice 3,341, top 2,672
      - :doc:`release`
+   * - X1
+     - ``aou`` (ECO)
+     - the ECO stage on the M3 top; ``signoff run`` without DRC and the new bench case (fails ``parasitics`` on 16 nets of the new flops, and ``frozen`` on two unused exceptions)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - :doc:`eco`
+   * - X2
+     - ``aou`` (ECO)
+     - the ECO stage again, whole ``signoff run`` of ``aou_eco`` (every check passes but ``record``, which had no row)
+     - +17.33
+     - 0
+     - +6.26
+     - 0
+     - 0
+     - 2,676
+     - :doc:`eco`
+   * - X3
+     - ``aou`` (ECO)
+     - ``signoff run --record`` of ``aou_eco`` on the X2 database (SIGNOFF PASS)
+     - +17.33
+     - 0
+     - +6.26
+     - 0
+     - 0
+     - 2,676
+     - :doc:`eco`

@@ -11,11 +11,17 @@ colours = {
     "macro": (217, 130, 43),
     "register": (47, 107, 47),
     "logic": (156, 199, 156),
+    "marked": (214, 39, 40),
 }
 
 with open(boxes) as lines:
     die = [int(value) for value in lines.readline().split()[1:]]
-    instances = [line.split() for line in lines]
+    instances = [line.split(maxsplit=6) for line in lines]
+
+# a window of the die, in um, and instances drawn in red
+if "PICTURE_WINDOW" in os.environ:
+    die = [int(float(value) * 1000) for value in os.environ["PICTURE_WINDOW"].split()]
+marked = os.environ.get("PICTURE_MARK", "").split()
 
 scale = width / (die[2] - die[0])
 height = int((die[3] - die[1]) * scale)
@@ -37,16 +43,21 @@ def kind_of(master, kind):
 # blocks first, so that cells and memories are drawn over them
 order = {"block": 0, "logic": 1, "register": 2, "macro": 3}
 drawn = []
-for master, kind, *corners in instances:
+order["marked"] = 4
+for master, kind, *corners, name in instances:
     category = kind_of(master, kind)
+    if category and any(name.strip().startswith(prefix) for prefix in marked):
+        category = "marked"
     if category:
         drawn.append((order[category], category, [int(value) for value in corners]))
 drawn.sort(key=lambda item: item[0])
 
 for _, category, (x0, y0, x1, y1) in drawn:
     colour = bytes(colours[category])
-    left = int((x0 - die[0]) * scale)
-    right = max(left + 1, int((x1 - die[0]) * scale))
+    if x1 < die[0] or x0 > die[2] or y1 < die[1] or y0 > die[3]:
+        continue
+    left = max(0, int((x0 - die[0]) * scale))
+    right = min(width, max(left + 1, int((x1 - die[0]) * scale)))
     top = height - max(1, int((y1 - die[1]) * scale))
     bottom = height - int((y0 - die[1]) * scale)
     for row in range(max(top, 0), min(bottom, height)):

@@ -8,6 +8,6 @@ puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set box [$inst getBBox]
-  puts $out "[$master getName] [$master getType] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  puts $out "[$master getName] [$master getType] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]"
 }
 close $out

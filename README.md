@@ -4,55 +4,62 @@ Keelson-AOU is the address-hazard ordering unit of an HPC NIC. It sits behind th
 
 ![Top level after detailed routing: four slices as blocks (blue), the central column with the descriptor macros and the tag map (orange), registers (dark green) and logic (light green)](runs/aou_6_final.png)
 
-The picture is the routed top of the release build M3, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` (`make picture-<level>`). The slices appear as their abstracts, and `runs/aou_slice_6_final.png` shows the routed slice.
+The picture is the routed top of the release build M3, drawn by `scripts/layout_picture.tcl` and `scripts/layout_picture.py` (`make picture-<level>`). The slices appear as their abstracts, and `runs/aou_slice_6_final.png` shows the routed slice. Release 1.1 changes only the receive stage, which lies in the channel above the south-west slice, next to the central column:
+
+![Receive stage of the 1.1 top, 24 x 16 um: the 28 cells that the ECO added in red, among the 1.0 registers (dark green) and logic (light green), with a slice (blue) and the central column (orange)](runs/aou_eco_receive.png)
 
 ## Status
 
-Release 1.0 is built from commit d0ac70a. One `make signoff` of that commit from an empty build folder (run M3, `runs/clean_rebuild.rst`) built both levels to GDS and gave SIGNOFF PASS at both, with an empty pending list, and every project check passed. `signoff run --release` then passed at both levels on that build (`runs/release.rst`). The integration notes for placing the block are in `doc/integration.rst`, and the pin, scan and BIST map in `doc/pin_map.rst`.
+Release 1.1 is built from commit 8890f37. It adds a forward-progress guard to the top's receive stage as a functional ECO of the routed 1.0 top, so that a woken waiter reaches the host within 5,074 cycles (review case F1). The slices are those of release 1.0. One `make signoff-eco` of that commit from an empty build folder (run N1, `runs/release_1v1.rst`) built and signed off release 1.0 as `make signoff` does, then applied the ECO (`flow/aou/eco_progress.tcl`, `runs/eco.rst`) and signed off the 1.1 top with `signoff/aou_eco.toml`. It gave SIGNOFF PASS for both 1.0 levels and for the ECO's top, with an empty pending list, and every project check passed on both tops. `signoff run --record` and `--release` then passed for the slice and the ECO's top on that build. The integration notes are in `doc/integration.rst`, and the pin, scan and BIST map in `doc/pin_map.rst`.
 
-Closed: function, coverage and mutants at both levels; setup and hold in every mode at SS and FF; slew, capacitance and fanout; port budgets and port skew; DRC, LVS and equivalence; static IR drop with the bump feed points; clock-domain crossings; the goals, the outline among them; clock insertion and skew across both levels; flat timing of both levels together; utilization, SLVT share, the scan flush and the four-state reset simulation. `runs/closure.rst` follows each class from the first routed pass to the release build.
+Closed: function, coverage and mutants at both levels; setup and hold in every mode at SS and FF; slew, capacitance and fanout; port budgets and port skew; DRC, LVS and equivalence; static IR drop with the bump feed points; clock-domain crossings; the goals, the outline and the bound on the woken wait among them; the frozen table of the ECO against the 1.0 database; clock insertion and skew across both levels; flat timing of both levels together; utilization, SLVT share, the scan flush and the four-state reset simulation. In 1.1 the bench also covers `DROP_COUNT` saturation, the `STATUS.UNDERFLOW` clears, the order of fast tags after a host stall and an abandoned BIST run (review case G1), the project's checks count parasitics by net (G4), and the integration notes' figures are generated from the release run (G3).
 
-Open: woken waiters can be held back without bound by a source that offers a non-conflicting arrival in every cycle (review case F1). The fix is planned as a functional ECO of the top for the first release after 1.0.
+Open: the top's GDS and abstract still reach past the north edge, at the rail on the north row boundary, its via stacks and the top-row cells, and the views' read-back fails on them (G2, see Known weaknesses).
 
 ## Targets and results
 
+Release 1.1. The top's figures are those of the ECO's top (`aou_eco`), and the slice's are the slice's own sign-off in the same run.
+
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate, uniform addresses | at least 910 ops per 1,000 cycles | 942.0 | bench `test=workload` in `signoff run` | d0ac70a |
-| Receive to host, no conflict, no bank stall | at most 13 cycles | 10, also with wakes in every cycle | bench `test=workload`, `test=hot` | d0ac70a |
-| False conflicts, 512 outstanding | under 4% | 3.44% | bench `test=workload` | d0ac70a |
-| Memory BIST, 19 macros | at most 10,000 cycles | 3,373 | bench `test=mbist` | d0ac70a |
-| Coverage, mutants | 90% lines and branches; 85% of drawn and 70% of control mutants | 100% lines and branches at both levels; top 29 of 30 and 16 of 20; slice 28 of 30 and 19 of 20 (27 of 30 in the release run, which leaves out the slice bench) | `signoff run`, M3 | d0ac70a |
-| Core clock, slice | 0.909 ns at SS, 0.63 V, 100 C | setup +4.34 ps; hold +2.59 ps | `signoff run`, M3 | d0ac70a |
-| Core clock, top | 0.909 ns | setup +17.99 ps; hold +6.26 ps (slice views); flat: setup +4.2 ps (inside a slice), hold +6.3 ps (top, shift, fast); top to slice +421.6 ps setup and +11.7 ps hold | `signoff run`, M3; `make -f scripts/checks.mk flat-timing` | d0ac70a |
-| Clock insertion, top pin to every sink | at most 600 ps | 362.7 ps (slow), 218.1 ps (fast) | `make -f scripts/checks.mk clock-latency`, M3 | d0ac70a |
-| Clock skew across both levels | at most 100 ps | 74.0 ps (slow), 46.4 ps (fast) | `make -f scripts/checks.mk clock-latency`, M3 | d0ac70a |
-| Static IR drop | 1% slice, 2% top | slice 0.43% (VSS); top 1.82% (VDD at the tag map) | `signoff run`, M3 | d0ac70a |
-| Power, workload | none set | slice 19.85 mW, top with four slices 106.34 mW | `signoff run`, M3 | d0ac70a |
-| Partition utilization | 54% | routed: slice 53.4%, column 54.2% | `make -f scripts/checks.mk util-slvt-<level>`, M3 | d0ac70a |
-| Scan chains | at most 800 flops | slice 663, top 457 or 458 (`clk`) and 136 (`pclk`); flush passes on both routed levels | `make -f scripts/checks.mk scan-flush-<level>`, M3 | d0ac70a |
-| SLVT share | at most 35% of cells | 0% at both levels | `make -f scripts/checks.mk util-slvt-<level>`, M3 | d0ac70a |
-| Cells | planned about 98,800 (specification, Size) | 98,767 synthesized (4 x 20,194 + 17,991) | `signoff run`, M3 | d0ac70a |
-| Outline | about 2:1; goals 8,622 to 8,623 and 51,088 to 51,089 um2 | die 315.36 x 162.0 um, 51,088.32 um2 (1.95:1); slice 114.048 x 75.6 um, 8,622.03 um2 | `signoff run`, M3 | d0ac70a |
+| Sustained rate, uniform addresses | at least 910 ops per 1,000 cycles | 929.6 (942.0 in 1.0) | bench `test=workload` in `signoff run`, N1 | 8890f37 |
+| Outstanding in the loaded window | at least 490 on average | 497.04 (502.31 in 1.0) | bench `test=workload`, N1 | 8890f37 |
+| Receive to host, no conflict, no bank stall | at most 13 cycles | 10, also with wakes in every cycle | bench `test=workload`, `test=hot`, N1 | 8890f37 |
+| Woken waiter to host, `host_ready` high | at most 5,074 cycles (specification) | 922 in the progress case; every waiter within its own bound; fails with the guard disabled | bench `test=hot`, goal `bench_woken_wait_max_cycles` and fault `eco_guard_off` of `signoff/aou_eco.toml`, N1 | 8890f37 |
+| False conflicts, 512 outstanding | under 4% | 3.13% | bench `test=workload`, N1 | 8890f37 |
+| Memory BIST, 19 macros | at most 10,000 cycles | 3,373 | bench `test=mbist`, N1 | 8890f37 |
+| Coverage, mutants | 90% lines and branches; 85% of drawn and 70% of control mutants | 100% lines and branches at both levels; top 29 of 30 and 16 of 20; slice 28 of 30 and 19 of 20 | `signoff run`, N1 | 8890f37 |
+| Core clock, slice | 0.909 ns at SS, 0.63 V, 100 C | setup +4.34 ps; hold +2.59 ps | `signoff run`, N1 | 8890f37 |
+| Core clock, top | 0.909 ns | setup +17.33 ps; hold +6.26 ps (slice views); flat: see `doc/integration.rst` | `signoff run`, N1; `make checks-eco` | 8890f37 |
+| Clock insertion, top pin to every sink | at most 600 ps | 362.1 ps (slow), 217.8 ps (fast) | `make checks-eco`, N1 | 8890f37 |
+| Clock skew across both levels | at most 100 ps | 74.0 ps (slow), 46.4 ps (fast) | `make checks-eco`, N1 | 8890f37 |
+| Static IR drop | 1% slice, 2% top | slice 0.43% (VSS); top 1.81% (VDD at the tag map) | `signoff run`, N1 | 8890f37 |
+| Power, workload | none set | slice 19.85 mW, top with four slices 106.21 mW | `signoff run`, N1 | 8890f37 |
+| Partition utilization | 54% | routed: slice 53.4%, column 54.2% | `make checks-eco`, `make -f scripts/checks.mk util-slvt-aou_slice`, N1 | 8890f37 |
+| Scan chains | at most 800 flops | slice 663, top 457 to 463 (`clk`, chain 24 holds the six new flops) and 136 (`pclk`); flush passes on both routed levels | `make checks-eco`, N1 | 8890f37 |
+| SLVT share | at most 35% of cells | 0% at both levels | `make checks-eco`, N1 | 8890f37 |
+| Cells | planned about 98,800 (specification, Size) | 98,892 synthesized (4 x 20,194 + 18,116) | `signoff run`, N1 | 8890f37 |
+| Outline | about 2:1; goals 8,622 to 8,623 and 51,088 to 51,089 um2 | die 315.36 x 162.0 um, 51,088.32 um2 (1.95:1); slice 114.048 x 75.6 um, 8,622.03 um2 | `signoff run`, N1 | 8890f37 |
 
-Figures that involve the SRAM macros rest on their typical-only Liberty views and are estimates. `runs/signoff.csv` holds the figures that `signoff run --record` wrote on the M3 build.
+Figures that involve the SRAM macros rest on their typical-only Liberty views and are estimates. `runs/signoff.csv` holds the figures that `signoff run --record` wrote. The figures of release 1.0 are in `runs/clean_rebuild.rst` (M3).
 
 ## Known weaknesses
 
 Each is described with its cause in `doc/integration.rst` (Known weaknesses):
 
-- Woken waiters have no bound on their wait while a source offers a non-conflicting arrival in every cycle (F1, planned fix after 1.0).
+- The top's GDS and abstract reach up to 0.023 um beyond the north edge: the ECO cut the M9 strap ends, but the rail on the north row boundary, its via stacks to the M5 straps, the M5 ends around them and the top-row cells' own layout remain, because the grid centres that rail on the edge and the frozen placement keeps cells in the top row. The views' read-back fails on them. A north neighbour must abut with a `VSS` rail on the shared edge or keep 0.023 um clear.
+- The bound on a woken waiter's wait holds with `host_ready` high. Under host back-pressure only order and loss are guaranteed.
 - Top mutant 30, a slice's registered run state stuck at 1, cannot be shown at the top's ports. Slice mutant 13 is caught only by the slice's own bench, which a release run does not count.
 - The slice's bench and the top bench's seeds 2 to 8 run in RTL simulation only.
 - The IR margin at the top is small, and the slices' drop under the top is added by reasoning, not solved as one grid.
-- The top's GDS and abstract reach 0.023 um beyond the north edge (rails and strap ends of the top row).
 - The kit's SRAM macros have no layout and typical-only timing views, and the kit has no antenna rules and no device-level LVS.
 
 ## Releases
 
 | Release | Commit of the build | Build run | Verdicts | Notes |
 |---|---|---|---|---|
-| 1.0 | d0ac70a | M3 (`make signoff` from an empty build folder) | SIGNOFF PASS at both levels, in the whole run and with `--release` | F1 open, planned as a functional ECO of the top |
+| 1.0 | d0ac70a | M3 (`make signoff` from an empty build folder) | SIGNOFF PASS at both levels, in the whole run and with `--release` | F1 open |
+| 1.1 | 8890f37 | N1 (`make signoff-eco` from an empty build folder, 1.0 rebuilt and signed off in the same run) | SIGNOFF PASS for the slice, the 1.0 top and the ECO's top; `--record` and `--release` pass for the slice and the ECO's top | F1 closed by the forward-progress guard; G2 open |
 
 ## Tools
 
@@ -66,7 +73,7 @@ The test command, which continuous integration runs through `.ci/run`:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset simulation, the flow of `aou_slice` through global placement with its checks, `signoff run --early` on the placed slice and on the top's synthesized netlist, and the floorplan check on bad inputs. It took about 17 minutes from a clean checkout.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `signoff run --only lock,design,bench` on the patched sources of release 1.1 (`signoff/aou_eco.toml`), the four-state reset simulation of both releases, the flow of `aou_slice` through global placement with its checks, `signoff run --early` on the placed slice and on the top's synthesized netlist, and the floorplan check on bad inputs. It took about 16 minutes from a clean checkout.
 
 | Target | Work |
 |---|---|
@@ -83,6 +90,10 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 | `make signoff` | both levels to GDS, the whole `signoff run` of each, and the project's own checks |
 | `make views`, `make views-<level>` | hand-off views after `make signoff`: GDS, LEF, Liberty by corner, netlist, SPEF by corner, SDC by mode, with the manifest `runs/views_manifest.rst` |
 | `make views-readback` | reads the views back in OpenROAD, OpenSTA and KLayout against each other and the outline, into `runs/views_readback.rst` |
+| `make eco-src`, `eco-synth`, `eco-final` | release 1.1: the patched copy of the sources under `build/eco/src`, its synthesis, and the ECO stage on the routed 1.0 top with the final report and GDS |
+| `make bench-eco`, `xcheck-eco`, `signoff-aou_eco`, `checks-eco` | release 1.1: bench, four-state reset simulation, the whole `signoff run` and the project's checks of the ECO's top |
+| `make signoff-eco` | release 1.1 from an empty build folder: `make signoff`'s levels and sign-off of 1.0, the ECO and its sign-off, and the checks of both tops |
+| `make views-eco`, `receive-paths`, `picture-eco` | release 1.1: hand-off views with `runs/views_manifest_1v1.rst` and `runs/views_readback_1v1.rst`, the receive stage's slack before and after the ECO, and `runs/aou_eco_receive.png` |
 
 `THREADS` (default 8) sets the thread count of `signoff run`. The flow's thread counts are pinned in `flow/flow.mk` (six for `aou_slice`, eight for `aou`), and at those counts a rebuild repeats the databases exactly (`runs/clean_rebuild.rst`). From an empty build folder, `make signoff THREADS=8 CHECKS_THREADS=8` took 92 minutes, of which the flow of both levels took 65. Everything is built under `build/`.
 
@@ -92,6 +103,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 |---|---|
 | `rtl/` | SystemVerilog of both levels, the wrappers and the project's own macro models |
 | `tb/`, `model/` | the testbenches of both levels, the reference model and the Murphi models |
+| `eco/` | the patch of release 1.1 and its make rules |
 | `flow/` | constraints by mode and level, and the flow scripts of both levels |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `scripts/`, `tests/` | the project's own checks, the pin map and view scripts, and their bad inputs |
