@@ -12,7 +12,7 @@ The tables of run figures below are generated into ``doc/integration_figures.rst
    scripts/integration_figures.py --slice build/signoff/aou_slice --top build/signoff/aou_eco \
      --checks build/checks_eco --run RUN --commit COMMIT
 
-The script stops with a message, and writes nothing, when a file, a report section or a value is missing or cannot be read (``tests/cases/integration_figures_bad.sh``). The figures in this version come from X2, a sign-off run of a development build of the ECO top from the working tree of commit 461578f, together with the slice's sign-off and the own checks of M3. The own checks of M3 were made on the 1.0 top, before the ECO, so none of these are the figures of a release build of 1.1.
+The script stops with a message, and writes nothing, when a file, a report section or a value is missing or cannot be read (``tests/cases/integration_figures_bad.sh``). The figures in this version come from N1, the release run of 1.1: one ``make signoff-eco`` of commit 8890f37 from an empty build folder, with the slice's and the ECO top's sign-off and the project's checks of that build (``runs/release_1v1.rst``).
 
 .. include:: integration_figures.rst
    :start-after: .. begin sources

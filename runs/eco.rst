@@ -69,7 +69,7 @@ Sign-off of the development build
      - the whole run with ``--record``, on the X2 database
      - wrote the ``aou_eco`` rows of ``runs/signoff.csv``
 
-The project's checks on the X2 database passed: clock insertion 362.1 ps and skew 74.0 ps at the slow corner (217.8 ps and 46.4 ps fast), flat timing in every mode at both corners, utilization of the central column 54.2%, no SLVT cell, and the scan flush of all 31 chains with chain 24 at 463 flops.
+The release run N1 rebuilt the 1.0 top from an empty build folder with the same routed DEF as M3, and its ECO stage gave the same routed DEF as X2, byte for byte. The project's checks on the X2 database passed: clock insertion 362.1 ps and skew 74.0 ps at the slow corner (217.8 ps and 46.4 ps fast), flat timing in every mode at both corners, utilization of the central column 54.2%, no SLVT cell, and the scan flush of all 31 chains with chain 24 at 463 flops.
 
 What failed on the way
 ----------------------

@@ -346,3 +346,23 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - 2,676
      - :doc:`eco`
+   * - N1
+     - ``aou_slice``, ``aou``, ``aou`` (ECO)
+     - ``make signoff-eco`` of 8890f37 from an empty build folder (SIGNOFF PASS for the slice, the 1.0 top and the ECO's top; project checks pass)
+     - slice +4.34, top +17.33
+     - 0
+     - slice +2.59, top +6.26
+     - 0
+     - 0
+     - slice 3,341, top 2,676
+     - :doc:`release_1v1`
+   * - R2
+     - ``aou_slice``, ``aou`` (ECO)
+     - ``signoff run --record`` and ``--release`` on the N1 build (SIGNOFF PASS at both levels in each)
+     - slice +4.34, top +17.33
+     - 0
+     - slice +2.59, top +6.26
+     - 0
+     - 0
+     - slice 3,341, top 2,676
+     - :doc:`release_1v1`
