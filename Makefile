@@ -6,14 +6,15 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 LEVELS := aou_slice aou
 
-# the eco works on the routed 1.0 levels, so its goals read the slice's views
+# the ecos work on the routed levels, so their goals read the slice's views
 # from its routed database, as layout does
-ifneq ($(filter eco-% signoff-eco signoff-aou_eco views-eco checks-eco receive-paths picture-eco,$(MAKECMDGOALS)),)
+ifneq ($(filter eco-% signoff-eco signoff-aou_eco views-eco checks-eco receive-paths picture-eco north-% signoff-1v2 signoff-aou_1v2 views-1v2 checks-1v2 picture-north,$(MAKECMDGOALS)),)
 FLOW_SLICE_STAGE ?= 6_final
 endif
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/north.mk
 -include model/model.mk
 include scripts/checks.mk
 
@@ -44,6 +45,7 @@ ci:
 	$(MAKE) function-aou_slice
 	$(MAKE) function-aou
 	$(MAKE) bench-eco
+	$(SIGNOFF) validate signoff/aou_1v2.toml
 	$(MAKE) xcheck
 	$(MAKE) xcheck-eco
 	$(MAKE) early-aou_slice

@@ -217,7 +217,7 @@ Before the freeze, the top's outline was derived by the same script from the sli
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The top's outline was frozen with the slice's, from the first routed pass of the top (T6 in ``runs/top_backend.rst``). There the cells and memories of the column took 5,815 um2, 57.1% of a column 63.072 um wide. At 54% they need 10,769 um2, a column 66.70 um wide over the core height, rounded up to 66.96 um. The rows start 0.54 um (two rows) above the die's south edge, because a rail on the die's edge gets no via to the straps above it, and the final report then failed on VSS in the bottom row (PSM-0069). The south slices stand on the first multiple of 0.192 um inside the core and the north slices one channel above them, which sets the die height.
+The top's outline was frozen with the slice's, from the first routed pass of the top (T6 in ``runs/top_backend.rst``). There the cells and memories of the column took 5,815 um2, 57.1% of a column 63.072 um wide. At 54% they need 10,769 um2, a column 66.70 um wide over the core height, rounded up to 66.96 um. The rows start 0.54 um (two rows) above the die's south edge, because a rail on the die's edge gets no via to the straps above it, and the final report then failed on VSS in the bottom row (PSM-0069). The south slices stand on the first multiple of 0.192 um inside the core and the north slices one channel above them, which sets the die height. In releases 1.0 and 1.1 the rows reached the die's north edge. Release 1.2 removes the top row, and the core now ends at 161.73 um (see Where the core ends, and Release 1.2 ECO).
 
 .. list-table:: Frozen top outline (``flow/aou/outline.mk``)
    :header-rows: 1
@@ -238,6 +238,29 @@ The top's outline was frozen with the slice's, from the first routed pass of the
      - 315.36 x 162.0 um, 51,088 um2, 1.95:1
 
 The slice cannot be lower than about 70 um, because its banks stand two high, so the die comes to 1.95:1 rather than exactly 2:1.
+
+Where the core ends
+~~~~~~~~~~~~~~~~~~~
+
+The rows are 0.27 um high, and the followpin rails on M1 and M2 are centred on every row boundary, 0.018 um wide. A rail on the outermost boundary of the core is therefore half outside the core, and its via stacks to the M5 straps (up to 0.023 um from the rail's centre on M5) and the cells of that row, whose own rail shapes straddle the row's edge, reach as far. Where that boundary is a die edge, they reach past the die.
+
+.. list-table:: Core edges of the top (release 1.2)
+   :header-rows: 1
+
+   * - Edge
+     - Core edge
+     - Reason
+   * - south
+     - y = 0.54 um, two rows above the die edge (since release 1.0)
+     - A rail on the die's edge gets no via to the straps above it, and the final report failed on ``VSS`` in the bottom row (PSM-0069).
+   * - north
+     - y = 161.73 um, one row below the die edge (from release 1.2; 162.0 um before)
+     - The rail on the die's edge (``VSS``), its via stacks, the M5 ends around them and the top-row cells reached up to 0.023 um past the die, and the views' read-back failed on them. The ECO of release 1.2 removed that row.
+   * - west and east
+     - the die edges, x = 0 and 315.36 um
+     - The rows run horizontally, so their rails end on these edges and do not cross them. The slices stand against both edges.
+
+A later re-implementation should set ``CORE_AREA`` in ``flow/aou/outline.mk`` with its upper edge at 161.73 um or lower (at least one row inside the die), as the slice does with 0.54 um at both ends. The outline itself need not change, and the north slices and descriptor macros may still stand against the north edge, because their own shapes stay inside their outlines.
 
 Blocks and memories
 ~~~~~~~~~~~~~~~~~~~
@@ -493,3 +516,20 @@ The stage works on the released database in this order:
 #. The window is filled again, the chain report is rewritten with the new length, and the database is written as ``6_1_fill.odb`` of ``build/eco``, from which the stock final report and GDS merge run.
 
 ``signoff/aou_eco.toml`` includes the locked limits of ``aou`` and the same modes, ports, macros and crossings (``signoff/aou_common.toml``, which ``signoff/aou.toml`` includes too). Its ``[frozen]`` table holds the ports, pin shapes and pin order, the outline, the placement and the clock tree to the 1.0 database, with the six new flops excepted as new clock sinks. The window's fill comes back with the same cells and names, so it needs no exception.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 removes the top row of the routed 1.1 top, so that the layout lies inside the outline on every edge (review cases H1 and K1 to K3). The outline, the pins, the slices and macros, the clock tree and every other cell stay where they are, and the netlist is that of 1.1 less the removed row's tap cells. ``make north-final`` runs the stage ``flow/aou/eco_north.tcl`` on the routed 1.1 database (``build/eco``), then the stock final report and the GDS merge, all under ``build/north``. ``make signoff-aou_1v2`` signs it off with ``signoff/aou_1v2.toml``, and ``make signoff-1v2`` does the whole release from an empty build folder.
+
+The stage works in this order:
+
+#. It finds by query every row whose upper edge lies on the die's north edge, and every cell inside those rows, and prints each cell with its kind (logic, tap, fill, clock, scan or tie). In 1.1 these are three row segments at y = 161.73 to 162.0 um (x = 115.128 to 123.12, 142.02 to 173.34 and 192.24 to 200.232 um), holding 7 tap cells, 47 fill and decap cells and two clock cells, the BUFx4 delay buffers behind the clock gates of the two descriptor macros.
+#. The tap and fill cells are deleted, then the rows. The stored core is set to the bounding box of the remaining rows, which ends at 161.73 um.
+#. Fill and decap cells within 6 um of each clock cell are removed, every other cell is locked, and the two clock cells, which now stand on no row, are placed by the legalizer into free sites below. The stage stops if any other cell moved. The order matters: a cell that is still legal is left where it is (case K3).
+#. The shapes centred on the north edge are deleted: the ``VSS`` rail on M1 and M2 of the removed row's upper boundary, its M1 to M2 vias, and the via stacks from M2 to M5 with their M3 pads. Every other supply wire that reaches past the die is cut back to it: the M5 straps of ``VSS`` to the top of their last via inside the core, and the M9 straps and their pin shapes to the edge. No strap is deleted, and the stage stops on a supply via that still reaches past the die. The M7 straps, which end on the edge, are left as they are (case K1). The rails of the new top row (``VSS`` at 161.46 um and ``VDD`` at 161.73 um) keep their vias.
+#. The wires of the moved cells' nets are removed and those nets alone are routed again.
+#. The die is filled again, supplies are connected, and the stage checks the tap rule in every remaining row and that every shape of the database lies inside the die (``flow/lib/north_checks.tcl``), and stops on either failure. It writes ``6_1_fill.odb``, from which the final report and the GDS merge run.
+#. In sessions of their own, ``flow/aou/north_timing.tcl`` extracts the parasitics of the 1.1 database and of the stage's result and reports the worst setup and hold slack through each pin of the moved cells. Parasitics extracted in the stage's own session made the router report violations over the whole die (run Y1 in ``runs/north.rst``).
+
+``signoff/aou_1v2.toml`` includes the locked limits of ``aou``, the shared top configuration and the same modes, reads the patched 1.1 sources, and keeps the 1.1 fault and the goal on ``bench_woken_wait_max_cycles``. Its ``[frozen]`` table holds the ports, pin shapes and pin order, the placement and the clock tree to the routed 1.1 database, with the two moved clock cells excepted by name. The deleted tap and fill cells are physical-only cells, which ``frozen`` does not compare: listed as exceptions, the seven tap cells failed the check as names that match no change (run Y3). ``outline`` (die and core) is not kept, because the stored core follows the rows. The die is held by the locked die-area goal, the frozen pins and their order, and the read-back of the views against the outline. The run and its figures are in ``runs/north.rst``.

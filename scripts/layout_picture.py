@@ -12,7 +12,10 @@ colours = {
     "register": (47, 107, 47),
     "logic": (156, 199, 156),
     "marked": (214, 39, 40),
+    "physical": (200, 200, 200),
 }
+# taps, fill and decaps are drawn in grey only when asked for
+physical = os.environ.get("PICTURE_PHYSICAL", "0") == "1"
 
 with open(boxes) as lines:
     die = [int(value) for value in lines.readline().split()[1:]]
@@ -34,14 +37,14 @@ def kind_of(master, kind):
     if kind.startswith("BLOCK"):
         return "block"
     if master.startswith(("TAP", "FILLER", "DECAP")):
-        return None
+        return "physical" if physical else None
     if master.startswith(("SDF", "DFF", "ICG")):
         return "register"
     return "logic"
 
 
 # blocks first, so that cells and memories are drawn over them
-order = {"block": 0, "logic": 1, "register": 2, "macro": 3}
+order = {"physical": 0, "block": 0, "logic": 1, "register": 2, "macro": 3}
 drawn = []
 order["marked"] = 4
 for master, kind, *corners, name in instances:
