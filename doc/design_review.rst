@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it by hand and reported the faults they could show. Nothing was simulated at that point. A second reading later added the cases D1 to D4. A review of the first signed-off pass (top T12, slice B6) read the README, the run records, the constraints, the floorplan documents and both layout pictures, ran nothing, and added the cases F1 to F4. A review of release 1.0 read its README, records, integration notes and layout pictures and added G1 to G4, and a review of the forward-progress change read the requirements, the plan's section on it and the parts of the specification and RTL that it changes, worked cases by hand, simulated nothing, and added E1 to E3. Each case is covered by a bench run, a model, a script or a layout run, named in the last column. The bench runs are described in :doc:`verification`.
+The plan was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it by hand and reported the faults they could show. Nothing was simulated at that point. A second reading later added the cases D1 to D4. A review of the first signed-off pass (top T12, slice B6) read the README, the run records, the constraints, the floorplan documents and both layout pictures, ran nothing, and added the cases F1 to F4. A review of release 1.0 read its README, records, integration notes and layout pictures and added G1 to G4, and a review of the forward-progress change read the requirements, the plan's section on it and the parts of the specification and RTL that it changes, worked cases by hand, simulated nothing, and added E1 to E3. A review of release 1.1 and of the plan's section on north edge clearance raised G2 again as H1 and added K1 to K3, by reading the plan and the 1.1 read-back; it ran nothing. Each case is covered by a bench run, a model, a script or a layout run, named in the last column. The bench runs are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -125,8 +125,8 @@ The plan was read by reviewers who had no part in it and were given only the req
    * - G2
      - The top's GDS and LEF reached 0.023 um past the north edge, and the read-back compared sizes only, so it passed.
      - minor
-     - The read-back now fails on any shape or obstruction outside the outline. The ECO cuts the M9 strap ends at the die edge. The followpin rail on the north row boundary, its via stacks to the M5 straps, the M5 ends that enclose them and the top-row cells' own layout still reach past the edge, because the grid centres that rail on the edge and the frozen placement keeps cells in the top row. Open: it needs a floorplan whose top row ends half a rail inside the die.
-     - ``tests/cases/views_readback_bad.sh`` (fails on the 1.0 views); read-back of the 1.1 views (``runs/views_readback_1v1.rst``), which still fails on the shapes above
+     - The read-back fails on any shape or obstruction outside the outline. The 1.1 ECO cut the M9 strap ends at the die edge, but the rail on the north row boundary, its via stacks and the top-row cells still reached past it. Closed in release 1.2, whose ECO removes the top row (H1).
+     - ``tests/cases/views_readback_bad.sh`` (fails on the 1.0 views); read-back of the 1.1 views (``runs/views_readback_1v1.rst``, fails at the north edge); read-back of the 1.2 views (``runs/views_readback_1v2.rst``), which passes with nothing outside the outline
    * - G3
      - The integration notes' port-slack, IR-per-rail and power tables came from T12, B5 and B6, not from the release build.
      - minor
@@ -152,3 +152,23 @@ The plan was read by reviewers who had no part in it and were given only the req
      - minor
      - The force joins the registered ``stop`` term ahead of the existing gate at the ``rx_ready`` register's input, and the ECO adds no hold buffer at that register's D input.
      - the ECO's sign-off timing and ``make receive-paths``, which reads the slack of the path from ``rx_valid`` to ``rx_ready`` before and after (``runs/eco.rst``)
+   * - H1
+     - G2 is still open in 1.1: the GDS and the abstract reach 0.023 um past the north edge on 15 and 13 layers (the ``VSS`` rail on the top row's upper boundary, its via stacks, the M5 ends and the top-row cells). A block abutted there gets shapes inside its area, and the views' read-back fails.
+     - serious for the hand-off
+     - Release 1.2 removes the top row by a physical ECO of the 1.1 top (``flow/aou/eco_north.tcl``), so that the core ends one row below the edge.
+     - read-back of the 1.2 views (``runs/views_readback_1v2.rst``); the stage's own outline check, which fails on the 1.1 database (``make north-checks``); ``[frozen]`` of ``signoff/aou_1v2.toml`` against the 1.1 database (``runs/north.rst``)
+   * - K1
+     - Deleting every supply shape past the edge would delete whole M9 straps, so the bump feed points would stand on no wire and the supply pins would leave the abstract; the M7 straps end exactly on the edge, and deleting them would cut the north slices from M8.
+     - serious
+     - The stage deletes only the shapes centred on the edge (the removed row's M1 and M2 rail, its vias and the via stacks with their M3 pads), cuts the M5 ends to their last via inside the core and the M9 straps and pin shapes to the edge, and leaves M7 as it is. It stops if a supply via still reaches past the die.
+     - read-back of the 1.2 views on every layer; sign-off's ``grid``, ``ir`` (with the bump feed points) and ``lvs`` checks of the 1.2 top; the static drop at the north row before and after (``make north-ir``, ``runs/north.rst``)
+   * - K2
+     - ``outline`` in ``[frozen]`` compares die and core, and the core's north edge moves from 162.0 to 161.73 um, so keeping it with exceptions by cell name fails.
+     - serious
+     - The stored core follows the rows, and ``outline`` leaves the keep list with that reason. The die stays held by the locked die-area goal, the frozen pins and their order, and the read-back.
+     - ``frozen`` of the 1.2 sign-off run; a run with ``outline`` kept failed on the core alone (Y5 in ``runs/north.rst``)
+   * - K3
+     - Legalizing the top row's cells before the row is deleted leaves them where they are, since they are legal, and deleting the row and its rail then leaves them on no row and without ``VSS``.
+     - minor
+     - The stage deletes the row's taps and fill and then the row, and only then unlocks the two cells and legalizes them.
+     - the stage's placement check and its stop on any other moved cell; ``frozen`` with both exceptions used (``runs/north.rst``)

@@ -23,6 +23,31 @@ aou,setup_slack_ns,0.017986
 aou,synth_cells,17991
 aou,timed_endpoints,26377
 aou,wire_length_um,174297
+aou_1v2,bench_bank_blocked_cycles,700
+aou_1v2,bench_cycles,6780
+aou_1v2,bench_drops,837
+aou_1v2,bench_false_conflict_pct,3.13
+aou_1v2,bench_latency_cycles,10
+aou_1v2,bench_latency_samples,1396
+aou_1v2,bench_mbist_cycles,3373
+aou_1v2,bench_ops_per_kcycle,929.6
+aou_1v2,bench_outstanding_mean,497.04
+aou_1v2,bench_wake_latency_cycles,10
+aou_1v2,bench_wake_latency_samples,1489
+aou_1v2,bench_woken_wait_max_cycles,922
+aou_1v2,cell_area_um2,2675.88
+aou_1v2,core_area_um2,50832.9
+aou_1v2,die_area_um2,51088.3
+aou_1v2,excepted_endpoints,464
+aou_1v2,exceptions,47
+aou_1v2,hold_slack_ns,0.005474
+aou_1v2,max_delays_ns,0.909
+aou_1v2,period_ns,0.909
+aou_1v2,power_mw,106.207
+aou_1v2,setup_slack_ns,0.017406
+aou_1v2,synth_cells,18116
+aou_1v2,timed_endpoints,26425
+aou_1v2,wire_length_um,174465
 aou_eco,bench_bank_blocked_cycles,700
 aou_eco,bench_cycles,6780
 aou_eco,bench_drops,837
