@@ -26,10 +26,16 @@ The sign-off command judges each level on its own. Four checks of the project co
      - ``scripts/util_slvt.tcl``
      - 54% within 3 points, at most 35% SLVT cells
      - ``tests/cases/util_slvt_bad.sh``
+   * - ``north-checks`` (release 1.2)
+     - ``scripts/north_checks.tcl``, ``flow/lib/north_checks.tcl``
+     - no shape outside the die; in every row, each site within 25 um of a tap of that row
+     - the 1.1 database, and the 1.2 database with a tap deleted (``tests/cases/north_checks.sh``)
 
 ``make checks`` runs all six targets and fails if any fails. Every target takes the latest database of each level, in the order ``6_final``, ``5_3_fillcell``, ``5_2_route``, ``5_1_grt``, ``4_cts``, ``3_4_place_resized``, unless ``CHECKS_ODB_aou_slice`` or ``CHECKS_ODB_aou`` names one. OpenROAD and OpenSTA sessions use at most ``CHECKS_THREADS`` threads (default 3).
 
 The same targets judge the top of release 1.1. ``make checks-eco`` runs the scan flush, clock, flat-timing, utilization and pin-map targets with the ECO's database, chain report, and sign-off netlist and parasitics (``build/signoff/aou_eco``) in place of the 1.0 top's, and writes to ``build/checks_eco``. ``make xcheck-eco`` runs the four-state reset simulation on the patched sources under ``build/eco/src``.
+
+The top of release 1.2 is judged the same way: ``make checks-1v2`` runs the scan flush, clock, flat-timing and utilization targets on the 1.2 database with its chain report and the netlist and parasitics of its sign-off (``build/signoff/aou_1v2``), writes to ``build/checks_1v2``, and adds the four-state reset simulation of the 1.1 sources, ``make north-checks`` and ``make north-ir``.
 
 Scan shift
 ----------
@@ -125,6 +131,18 @@ Views read-back
 Every shape of both views must lie inside the outline, and there is no tolerance. In the GDS every layer of the top cell, with its children, is held to the die area (layer 235/0). KLayout's bounding box per layer takes in every child instance, so it is the extent of the flattened layout on that layer. In the LEF every pin shape and obstruction is held to the box given by ``SIZE``. A shape on the edge is inside. Each layer that reaches past the outline is listed in the report with its worst overhang and the edge it crosses.
 
 ``tests/cases/views_readback_bad.sh`` builds a view set with the slice's fast Liberty over its slow one, a slice LEF made wider than the outline, a top GDS whose slice cell is empty, a slice SPEF without a net whose only load is an output port and a missing top SPEF. The top's LEF is the released one, and the GDS copy keeps the top's own shapes, so both must fail at the north edge. The script expects the read-back to fail on each of these, and requires the slice's GDS and the shapes of its wider LEF to pass the outline check.
+
+North-edge checks
+-----------------
+
+The ECO stage of release 1.2 ends with two checks of its own, in ``flow/lib/north_checks.tcl``, and stops on either failure. ``scripts/north_checks.tcl`` runs the same procedures on any database, and ``make north-checks`` runs it through ``tests/cases/north_checks.sh``.
+
+* Outline: every shape of the database is held to the die. A cell's shapes are its master's pin and obstruction shapes on each layer, mirrored by the cell's orientation and placed at its corner, so the rail shapes that a cell draws half outside its row count. Supply wires and each layer of every supply via, port pin shapes, obstructions, fill, rows and the block's bounding box, which odb takes over every net's wires, are compared too. A shape on the edge is inside. Each layer and edge with a shape outside is printed with its worst overhang.
+* Taps: the platform's tap step places a tap at both ends of every row and at 50 um along it, staggered from row to row, so every site lies within 25 um of a tap of its own row. The check finds the farthest site from a tap in every row and fails above 25 um, or on a row without a tap.
+
+``tests/cases/north_checks.sh`` requires both checks to pass on the 1.2 database, the outline check to fail on the 1.1 database (13 layers past the north edge, up to 0.023 um) and the tap check to fail on the 1.2 database with one tap deleted, the one whose neighbours in its row are farthest apart (99.8 um, leaving a site 49.9 um from a tap). Both bad inputs failed as expected on the development build of release 1.2 (``runs/north.rst``).
+
+``scripts/north_ir.py`` (``make north-ir``) reads the voltage files of sign-off's ``ir`` check of the 1.1 and 1.2 tops and the stage's log, and prints the worst drop on each rail among the cell terminals on the rails of the top row of each database: the removed row in 1.1 and the row below it in 1.2. It fails when a file, a column or the rows in the log are missing, or when no terminal lies in the row.
 
 Results
 -------

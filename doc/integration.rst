@@ -3,16 +3,16 @@ Integration notes
 
 ``aou`` is delivered as one hard block for the NIC floorplan. It holds the top's logic, its three SRAM macros and four placed copies of the hardened partition ``aou_slice``, and it closes at 0.909 ns in the ASAP7 PDK. The receive pipeline lies to its west and the host interface to its east, and the APB, test, clock and reset signals enter from the south. Function, ports and registers are specified in :doc:`specification` and :doc:`interface`, and the position of every pin, chain and macro is listed in :doc:`pin_map`.
 
-Release 1.0 was built in run M3, one ``make signoff`` of commit d0ac70a from an empty build folder (``runs/clean_rebuild.rst``), which signed off both levels. Release 1.1 adds a forward-progress guard to the top's receive stage as a functional ECO of the routed 1.0 top (``flow/aou/eco_progress.tcl``, signed off by ``signoff/aou_eco.toml``). The slices are the slices of release 1.0. Every figure that involves an SRAM macro rests on typical-only Liberty views and is an estimate.
+Release 1.0 was built in run M3, one ``make signoff`` of commit d0ac70a from an empty build folder (``runs/clean_rebuild.rst``), which signed off both levels. Release 1.1 adds a forward-progress guard to the top's receive stage as a functional ECO of the routed 1.0 top (``flow/aou/eco_progress.tcl``, signed off by ``signoff/aou_eco.toml``). Release 1.2 removes the top row of the routed 1.1 top as a physical ECO (``flow/aou/eco_north.tcl``, signed off by ``signoff/aou_1v2.toml``), so that the layout lies inside the outline; its netlist and function are those of 1.1. The slices are the slices of release 1.0. Every figure that involves an SRAM macro rests on typical-only Liberty views and is an estimate.
 
 The tables of run figures below are generated into ``doc/integration_figures.rst`` from the sign-off folders of both levels and the project's own check outputs, and each caption names the run that made its figures:
 
 .. code-block:: sh
 
-   scripts/integration_figures.py --slice build/signoff/aou_slice --top build/signoff/aou_eco \
-     --checks build/checks_eco --run RUN --commit COMMIT
+   scripts/integration_figures.py --slice build/signoff/aou_slice --top build/signoff/aou_1v2 \
+     --checks build/checks_1v2 --run RUN --commit COMMIT
 
-The script stops with a message, and writes nothing, when a file, a report section or a value is missing or cannot be read (``tests/cases/integration_figures_bad.sh``). The figures in this version come from N1, the release run of 1.1: one ``make signoff-eco`` of commit 8890f37 from an empty build folder, with the slice's and the ECO top's sign-off and the project's checks of that build (``runs/release_1v1.rst``).
+The script stops with a message, and writes nothing, when a file, a report section or a value is missing or cannot be read (``tests/cases/integration_figures_bad.sh``). The figures in this version come from N2, the release run of 1.2: one ``make signoff-1v2`` of commit 7beae85 from an empty build folder, with the slice's and the 1.2 top's sign-off and the project's checks of that build (``runs/release_1v2.rst``).
 
 .. include:: integration_figures.rst
    :start-after: .. begin sources
@@ -36,7 +36,7 @@ Outline and orientation
    * - Orientation
      - R0, the only orientation built and signed off
    * - Standard-cell rows
-     - from y = 0.54 um to the north edge
+     - from y = 0.54 um to 161.73 um, one row inside the north edge (from release 1.2; to the north edge before)
    * - Slices
      - ``u_slice_0`` and ``u_slice_1`` on the west, ``u_slice_2`` and ``u_slice_3`` (MY) on the east, 114.048 x 75.6 um each
    * - Central column
@@ -49,9 +49,7 @@ Layers and keep-outs
 
 The slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the supply grid, and the bumps connect to its M9 straps. The LEF abstract obstructs every layer from M1 to M9 over the whole outline, so no chip-level wire may cross the block. Only V9 and the pad layer above M9 are left, for the bump connections.
 
-The west, east and south edges are clean, but the layout still reaches past the north edge. In release 1.0 the GDS reached up to 0.023 um beyond it (to y = 162.023 um) with supply straps, vias and the top-row cells, and the abstract's obstructions followed them. In release 1.1 the ECO cuts the M9 strap ends back to the die edge. The followpin rail on the north row boundary with its via stacks to the M5 straps, the M5 ends that enclose those vias, and the top-row cells' own layout (up to 0.022 um on the base layers and 0.009 um on M1) still reach past the edge, because the grid centres that rail on the edge and the frozen placement keeps two logic cells and seven tap cells in the top row. The read-back of the views (``make views-readback``) fails on these shapes.
-
-A neighbour on the north edge must therefore either abut with a ``VSS`` rail of its own on the shared edge, so that the overhanging rail lands on a rail of the same net, or keep 0.023 um clear of the edge. No DRC across an abutment has been run.
+The layout lies inside the outline on every edge from release 1.2. The read-back of the 1.2 views found no shape of the GDS, on any layer, and no pin shape or obstruction of the LEF outside the outline (``runs/views_readback_1v2.rst``). The core ends two rows above the south edge and one row below the north edge, so no rail of a row boundary lies on a die edge. In releases 1.0 and 1.1 the top row reached the north edge, and the rail on that edge, its via stacks, the M5 ends around them and the top-row cells reached up to 0.023 um past it. Neighbours may abut on every edge with no clearance of their own. No DRC across an abutment has been run.
 
 Neighbours
 ~~~~~~~~~~
@@ -572,6 +570,8 @@ Views
 
 ``make views`` first brings both levels up to date through GDS and writes the abstracts, then copies the views of each level into ``build/views/<level>/`` (``make views-aou_slice`` and ``make views-aou`` do one level). The parasitics and resolved constraints come from the whole ``signoff run`` of each level, so ``make signoff`` must have run on the same layout, and the collection fails otherwise. The files of each build are listed with their sizes and SHA-256 sums in the generated manifest ``runs/views_manifest.rst``, and their read-back in OpenROAD, OpenSTA and KLayout is recorded in ``runs/views_readback.rst``.
 
+The views of a later release come from its own target, with the slice's views beside them: ``make views-eco`` for 1.1 (``build/views_eco``, ``runs/views_manifest_1v1.rst`` and ``runs/views_readback_1v1.rst``) and ``make views-1v2`` for 1.2 (``build/views_1v2``, ``runs/views_manifest_1v2.rst`` and ``runs/views_readback_1v2.rst``). The views of release 1.2 are the ones to integrate.
+
 .. list-table::
    :header-rows: 1
 
@@ -642,6 +642,3 @@ Known weaknesses
    * - Checks that the kit cannot make.
      - ASAP7 has no antenna rules and no LVS deck, so sign-off traced metal and vias to the cells' pins without extracting devices. In T12 and B6 its DRC ran on 109 of the top's 544 windows and 36 of the slice's 96, and did not judge the rules that stock blocks also break (19 at the top, 12 in the slice). Equivalence was proved with ``scan_en`` at 0 only, so the scan outputs were not compared.
      - Antenna, device-level LVS and a full DRC are left to the chip's own decks.
-   * - The layout reaches past the north edge by up to 0.023 um (see Layers and keep-outs).
-     - The grid centres the rail of the north row boundary on the edge, and the frozen placement keeps cells in the top row.
-     - A north neighbour must abut with a ``VSS`` rail on the shared edge or keep 0.023 um clear.

@@ -79,7 +79,7 @@ Sign-off's ``frozen`` figures
    * - ``cells_added``, ``cells_removed``, ``cells_resized``
      - 0. The deleted tap and fill cells are physical-only cells, which ``frozen`` does not compare.
    * - ``nets_rerouted``
-     - 18 (the stage removed the wires of 4, and the router moved 14 neighbours)
+     - 18: the 4 nets that the stage removed, and parts of 14 others that the router rewired while it cleared its violations, most of them far from the north edge (y = 3.5 to 87 um): the clock roots ``clk``, ``clk_regs``, ``clknet_0_clk``, ``clknet_0_clk_regs``, ``clknet_1_1_0_clk_regs``, ``delaynet_0_clk``, ``pclk`` and ``clknet_0_pclk``, ``net3887`` and the signal nets ``_00081_``, ``_02766_``, ``_02832_``, ``_02866_`` and ``_09169_`` (a comparison of the nets of sign-off's start and final DEF). The 1.1 ECO had moved 49 such nets.
    * - ports, pins, pin order, placement, clock tree
      - 0 changes, with the two clock cells excepted. The cut M9 pin shapes did not count as a change of ``pins``, which compares the signal pins.
 
@@ -111,4 +111,6 @@ Runs
      - ``signoff run signoff/aou_1v2.toml --record``, after the slice's sign-off of this build
      - wrote the ``aou_1v2`` rows of ``runs/signoff.csv``
 
-The project's checks on Y2 (``make checks-1v2``, on Y3's netlist and parasitics) passed: scan flush of 31 chains, clock insertion 362.0 ps and skew 74.0 ps at the slow corner (217.8 ps and 46.5 ps fast), flat timing in every mode at both corners, utilization of the central column 54.3% with no SLVT cell, the four-state reset simulation and the north-edge checks. The drop at the north row is read in N2, where every top's sign-off follows the slice's.
+Sign-off's worst setup of the top went from +17.33 ps (1.1) to +17.41 ps on the same path (``rx_valid`` to ``u_receive.head_desc[54]``), and its worst hold from +6.26 ps to +5.47 ps at FF, also on the same path, the scan path from ``u_core_regs.underflow_sticky`` to ``u_merge.iss_fast_credit[3]``. Neither path goes through a moved cell. Both changes follow from the rewired pieces of the clock roots and neighbouring nets; which of them moved the hold path by 0.79 ps was not traced.
+
+The project's checks on Y2 (``make checks-1v2``, on Y3's netlist and parasitics) passed: scan flush of 31 chains, clock insertion 362.0 ps and skew 74.0 ps at the slow corner (217.8 ps and 46.5 ps fast), flat timing in every mode at both corners, utilization of the central column 54.3% with no SLVT cell, the four-state reset simulation and the north-edge checks. The drop at the north row was read in N2, where every top's sign-off follows the slice's (:doc:`release_1v2`): at the top row, the worst ``VDD`` drop went from 3.72 to 3.60 mV and the worst ``VSS`` drop from 1.94 to 2.74 mV, against the top's worst point of 12.7 mV (1.81%) at the tag map, which did not change.

@@ -366,3 +366,73 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - slice 3,341, top 2,676
      - :doc:`release_1v1`
+   * - Y1
+     - ``aou`` (1.2)
+     - the north-edge stage with the moved cells' timing extracted in its own session (stopped by hand: the router reported 242,361 violations over the die)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`north`
+   * - Y2
+     - ``aou`` (1.2)
+     - the north-edge stage, final report and GDS on the development build of 1.1 (tap rule and outline check pass, 0 router violations)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0
+     - 2,676
+     - :doc:`north`
+   * - Y3
+     - ``aou`` (1.2)
+     - whole ``signoff run`` of ``aou_1v2`` on Y2 (FAIL: ``frozen`` with the deleted taps listed, ``levels`` and ``record``)
+     - +17.41
+     - 0
+     - +5.47
+     - 0
+     - 0
+     - 2,676
+     - :doc:`north`
+   * - Y4, Y5
+     - ``aou`` (1.2)
+     - ``signoff run --only frozen``: PASS with the two moved cells excepted (Y4); FAIL on the core with ``outline`` kept (Y5)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`north`
+   * - Y6
+     - ``aou`` (1.2)
+     - ``signoff run --record`` of ``aou_1v2`` on Y2 after the slice's sign-off (SIGNOFF PASS)
+     - +17.41
+     - 0
+     - +5.47
+     - 0
+     - 0
+     - 2,676
+     - :doc:`north`
+   * - N2
+     - ``aou_slice``, ``aou``, ``aou`` (1.1), ``aou`` (1.2)
+     - ``make signoff-1v2`` of 7beae85 from an empty build folder (SIGNOFF PASS for the slice and the 1.0, 1.1 and 1.2 tops; project checks of all three tops pass)
+     - slice +4.34, top +17.41
+     - 0
+     - slice +2.59, top +5.47
+     - 0
+     - 0
+     - slice 3,341, top 2,676
+     - :doc:`release_1v2`
+   * - R3
+     - ``aou_slice``, ``aou`` (1.2)
+     - ``signoff run --record`` and ``--release`` on the N2 build
+     - slice +4.34, top +17.41
+     - 0
+     - slice +2.59, top +5.47
+     - 0
+     - 0
+     - slice 3,341, top 2,676
+     - :doc:`release_1v2`

@@ -8,51 +8,59 @@ The picture is the routed top of the release build M3, drawn by `scripts/layout_
 
 ![Receive stage of the 1.1 top, 24 x 16 um: the 28 cells that the ECO added in red, among the 1.0 registers (dark green) and logic (light green), with a slice (blue) and the central column (orange)](runs/aou_eco_receive.png)
 
+Release 1.2 removes the top row, which reached the north edge. The pictures show the north edge of the central column between the descriptor macros (orange), 38 x 2.7 um, in 1.1 and in 1.2: taps and fill in grey, the two clock delay buffers that moved in red. In 1.2 the top row is empty and the core ends 0.27 um below the edge (`make picture-north`).
+
+![North edge of the 1.1 top](runs/aou_1v1_north.png)
+
+![North edge of the 1.2 top](runs/aou_1v2_north.png)
+
 ## Status
 
-Release 1.1 is built from commit 8890f37. It adds a forward-progress guard to the top's receive stage as a functional ECO of the routed 1.0 top, so that a woken waiter reaches the host within 5,074 cycles (review case F1). The slices are those of release 1.0. One `make signoff-eco` of that commit from an empty build folder (run N1, `runs/release_1v1.rst`) built and signed off release 1.0 as `make signoff` does, then applied the ECO (`flow/aou/eco_progress.tcl`, `runs/eco.rst`) and signed off the 1.1 top with `signoff/aou_eco.toml`. It gave SIGNOFF PASS for both 1.0 levels and for the ECO's top, with an empty pending list, and every project check passed on both tops. `signoff run --record` and `--release` then passed for the slice and the ECO's top on that build. The integration notes are in `doc/integration.rst`, and the pin, scan and BIST map in `doc/pin_map.rst`.
+Release 1.2 is built from commit 7beae85. It removes the top row of the routed 1.1 top as a physical ECO (`flow/aou/eco_north.tcl`, `runs/north.rst`), so that the layout lies inside its outline on every edge (review cases G2, H1 and K1 to K3). Its netlist and function are those of 1.1, and the outline, the pins, the slices and macros, the clock tree and every other cell are unchanged: two clock delay buffers moved 0.54 um and seven tap cells and the row's fill went with the row. One `make signoff-1v2` of that commit from an empty build folder (run N2, `runs/release_1v2.rst`) built and signed off releases 1.0 and 1.1 as their targets do, applied the ECO and signed off the 1.2 top with `signoff/aou_1v2.toml`. It gave SIGNOFF PASS for the slice and the 1.0, 1.1 and 1.2 tops, with an empty pending list, and every project check passed on all three tops. `signoff run --record` and `--release` then passed for the slice and the 1.2 top on that build. The read-back of the 1.2 views passes with nothing outside the outline. The integration notes are in `doc/integration.rst`, and the pin, scan and BIST map in `doc/pin_map.rst`.
 
-Closed: function, coverage and mutants at both levels; setup and hold in every mode at SS and FF; slew, capacitance and fanout; port budgets and port skew; DRC, LVS and equivalence; static IR drop with the bump feed points; clock-domain crossings; the goals, the outline and the bound on the woken wait among them; the frozen table of the ECO against the 1.0 database; clock insertion and skew across both levels; flat timing of both levels together; utilization, SLVT share, the scan flush and the four-state reset simulation. In 1.1 the bench also covers `DROP_COUNT` saturation, the `STATUS.UNDERFLOW` clears, the order of fast tags after a host stall and an abandoned BIST run (review case G1), the project's checks count parasitics by net (G4), and the integration notes' figures are generated from the release run (G3).
+Closed: function, coverage and mutants at both levels; setup and hold in every mode at SS and FF; slew, capacitance and fanout; port budgets and port skew; DRC, LVS and equivalence; static IR drop with the bump feed points; clock-domain crossings; the goals, the outline and the bound on the woken wait among them; the frozen table of the 1.2 top against the 1.1 database; clock insertion and skew across both levels; flat timing of both levels together; utilization, SLVT share, the scan flush and the four-state reset simulation; the views' read-back, the outline check among them. Release 1.1 added the forward-progress guard (F1), the bench cases of G1, parasitics counted by net (G4) and generated integration figures (G3). Release 1.2 closes G2.
 
-Open: the top's GDS and abstract still reach past the north edge, at the rail on the north row boundary, its via stacks and the top-row cells, and the views' read-back fails on them (G2, see Known weaknesses).
+Open: nothing from the review. The known weaknesses below remain.
 
 ## Targets and results
 
-Release 1.1. The top's figures are those of the ECO's top (`aou_eco`), and the slice's are the slice's own sign-off in the same run.
+Release 1.2. The top's figures are those of the 1.2 top (`aou_1v2`), and the slice's are the slice's own sign-off in the same run. The bench figures are those of 1.1, whose netlist 1.2 keeps.
 
 | Target | Limit | Result | Run | Commit |
 |---|---|---|---|---|
-| Sustained rate, uniform addresses | at least 910 ops per 1,000 cycles | 929.6 (942.0 in 1.0) | bench `test=workload` in `signoff run`, N1 | 8890f37 |
-| Outstanding in the loaded window | at least 490 on average | 497.04 (502.31 in 1.0) | bench `test=workload`, N1 | 8890f37 |
-| Receive to host, no conflict, no bank stall | at most 13 cycles | 10, also with wakes in every cycle | bench `test=workload`, `test=hot`, N1 | 8890f37 |
-| Woken waiter to host, `host_ready` high | at most 5,074 cycles (specification) | 922 in the progress case; every waiter within its own bound; fails with the guard disabled | bench `test=hot`, goal `bench_woken_wait_max_cycles` and fault `eco_guard_off` of `signoff/aou_eco.toml`, N1 | 8890f37 |
-| False conflicts, 512 outstanding | under 4% | 3.13% | bench `test=workload`, N1 | 8890f37 |
-| Memory BIST, 19 macros | at most 10,000 cycles | 3,373 | bench `test=mbist`, N1 | 8890f37 |
-| Coverage, mutants | 90% lines and branches; 85% of drawn and 70% of control mutants | 100% lines and branches at both levels; top 29 of 30 and 16 of 20; slice 28 of 30 and 19 of 20 | `signoff run`, N1 | 8890f37 |
-| Core clock, slice | 0.909 ns at SS, 0.63 V, 100 C | setup +4.34 ps; hold +2.59 ps | `signoff run`, N1 | 8890f37 |
-| Core clock, top | 0.909 ns | setup +17.33 ps; hold +6.26 ps (slice views); flat: see `doc/integration.rst` | `signoff run`, N1; `make checks-eco` | 8890f37 |
-| Clock insertion, top pin to every sink | at most 600 ps | 362.1 ps (slow), 217.8 ps (fast) | `make checks-eco`, N1 | 8890f37 |
-| Clock skew across both levels | at most 100 ps | 74.0 ps (slow), 46.4 ps (fast) | `make checks-eco`, N1 | 8890f37 |
-| Static IR drop | 1% slice, 2% top | slice 0.43% (VSS); top 1.81% (VDD at the tag map) | `signoff run`, N1 | 8890f37 |
-| Power, workload | none set | slice 19.85 mW, top with four slices 106.21 mW | `signoff run`, N1 | 8890f37 |
-| Partition utilization | 54% | routed: slice 53.4%, column 54.2% | `make checks-eco`, `make -f scripts/checks.mk util-slvt-aou_slice`, N1 | 8890f37 |
-| Scan chains | at most 800 flops | slice 663, top 457 to 463 (`clk`, chain 24 holds the six new flops) and 136 (`pclk`); flush passes on both routed levels | `make checks-eco`, N1 | 8890f37 |
-| SLVT share | at most 35% of cells | 0% at both levels | `make checks-eco`, N1 | 8890f37 |
-| Cells | planned about 98,800 (specification, Size) | 98,892 synthesized (4 x 20,194 + 18,116) | `signoff run`, N1 | 8890f37 |
-| Outline | about 2:1; goals 8,622 to 8,623 and 51,088 to 51,089 um2 | die 315.36 x 162.0 um, 51,088.32 um2 (1.95:1); slice 114.048 x 75.6 um, 8,622.03 um2 | `signoff run`, N1 | 8890f37 |
+| Sustained rate, uniform addresses | at least 910 ops per 1,000 cycles | 929.6 (942.0 in 1.0) | bench `test=workload` in `signoff run`, N2 | 7beae85 |
+| Outstanding in the loaded window | at least 490 on average | 497.04 (502.31 in 1.0) | bench `test=workload`, N2 | 7beae85 |
+| Receive to host, no conflict, no bank stall | at most 13 cycles | 10, also with wakes in every cycle | bench `test=workload`, `test=hot`, N2 | 7beae85 |
+| Woken waiter to host, `host_ready` high | at most 5,074 cycles (specification) | 922 in the progress case; every waiter within its own bound; fails with the guard disabled | bench `test=hot`, goal `bench_woken_wait_max_cycles` and fault `eco_guard_off` of `signoff/aou_1v2.toml`, N2 | 7beae85 |
+| False conflicts, 512 outstanding | under 4% | 3.13% | bench `test=workload`, N2 | 7beae85 |
+| Memory BIST, 19 macros | at most 10,000 cycles | 3,373 | bench `test=mbist`, N2 | 7beae85 |
+| Coverage, mutants | 90% lines and branches; 85% of drawn and 70% of control mutants | 100% lines and branches at both levels; top 29 of 30 and 16 of 20; slice 28 of 30 and 19 of 20 | `signoff run`, N2 | 7beae85 |
+| Core clock, slice | 0.909 ns at SS, 0.63 V, 100 C | setup +4.34 ps; hold +2.59 ps | `signoff run`, N2 | 7beae85 |
+| Core clock, top | 0.909 ns | setup +17.41 ps; hold +5.47 ps (slice views); flat: see `doc/integration.rst` | `signoff run`, N2; `make checks-1v2` | 7beae85 |
+| Clock insertion, top pin to every sink | at most 600 ps | 362.0 ps (slow), 217.8 ps (fast) | `make checks-1v2`, N2 | 7beae85 |
+| Clock skew across both levels | at most 100 ps | 74.0 ps (slow), 46.5 ps (fast) | `make checks-1v2`, N2 | 7beae85 |
+| Static IR drop | 1% slice, 2% top | slice 0.43% (VSS); top 1.81% (VDD at the tag map); at the new top row 0.51% (VDD) and 0.39% (VSS), against 0.53% and 0.28% at the 1.1 top row | `signoff run`, `make north-ir`, N2 | 7beae85 |
+| Power, workload | none set | slice 19.85 mW, top with four slices 106.21 mW | `signoff run`, N2 | 7beae85 |
+| Partition utilization | 54% | routed: slice 53.4%, column 54.3% | `make checks-1v2`, `make -f scripts/checks.mk util-slvt-aou_slice`, N2 | 7beae85 |
+| Scan chains | at most 800 flops | slice 663, top 457 to 463 (`clk`) and 136 (`pclk`); flush passes on both routed levels | `make checks-1v2`, N2 | 7beae85 |
+| SLVT share | at most 35% of cells | 0% at both levels | `make checks-1v2`, N2 | 7beae85 |
+| Cells | planned about 98,800 (specification, Size) | 98,892 synthesized (4 x 20,194 + 18,116) | `signoff run`, N2 | 7beae85 |
+| Outline | about 2:1; goals 8,622 to 8,623 and 51,088 to 51,089 um2 | die 315.36 x 162.0 um, 51,088.32 um2 (1.95:1), core to 161.73 um; slice 114.048 x 75.6 um, 8,622.03 um2 | `signoff run`, N2 | 7beae85 |
+| Layout inside the outline | every shape of the views inside the outline (hand-off) | GDS on every layer and LEF pins and obstructions inside; the 1.1 views still fail | `make views-1v2`, `make views-eco`, N2 | 7beae85 |
 
-Figures that involve the SRAM macros rest on their typical-only Liberty views and are estimates. `runs/signoff.csv` holds the figures that `signoff run --record` wrote. The figures of release 1.0 are in `runs/clean_rebuild.rst` (M3).
+Figures that involve the SRAM macros rest on their typical-only Liberty views and are estimates. `runs/signoff.csv` holds the figures that `signoff run --record` wrote. The figures of release 1.0 are in `runs/clean_rebuild.rst` (M3) and those of release 1.1 in `runs/release_1v1.rst` (N1).
 
 ## Known weaknesses
 
 Each is described with its cause in `doc/integration.rst` (Known weaknesses):
 
-- The top's GDS and abstract reach up to 0.023 um beyond the north edge: the ECO cut the M9 strap ends, but the rail on the north row boundary, its via stacks to the M5 straps, the M5 ends around them and the top-row cells' own layout remain, because the grid centres that rail on the edge and the frozen placement keeps cells in the top row. The views' read-back fails on them. A north neighbour must abut with a `VSS` rail on the shared edge or keep 0.023 um clear.
 - The bound on a woken waiter's wait holds with `host_ready` high. Under host back-pressure only order and loss are guaranteed.
 - Top mutant 30, a slice's registered run state stuck at 1, cannot be shown at the top's ports. Slice mutant 13 is caught only by the slice's own bench, which a release run does not count.
 - The slice's bench and the top bench's seeds 2 to 8 run in RTL simulation only.
 - The IR margin at the top is small, and the slices' drop under the top is added by reasoning, not solved as one grid.
 - The kit's SRAM macros have no layout and typical-only timing views, and the kit has no antenna rules and no device-level LVS.
+- No DRC across an abutment with a neighbour has been run.
+- The 1.2 ECO's router rewired pieces of 14 nets that the stage did not touch, among them the clock roots, and the top's worst hold moved from +6.26 to +5.47 ps on a path through no moved cell; which rewired net moved it was not traced (`runs/north.rst`).
 
 ## Releases
 
@@ -60,6 +68,7 @@ Each is described with its cause in `doc/integration.rst` (Known weaknesses):
 |---|---|---|---|---|
 | 1.0 | d0ac70a | M3 (`make signoff` from an empty build folder) | SIGNOFF PASS at both levels, in the whole run and with `--release` | F1 open |
 | 1.1 | 8890f37 | N1 (`make signoff-eco` from an empty build folder, 1.0 rebuilt and signed off in the same run) | SIGNOFF PASS for the slice, the 1.0 top and the ECO's top; `--record` and `--release` pass for the slice and the ECO's top | F1 closed by the forward-progress guard; G2 open |
+| 1.2 | 7beae85 | N2 (`make signoff-1v2` from an empty build folder, 1.0 and 1.1 rebuilt and signed off in the same run) | SIGNOFF PASS for the slice and the 1.0, 1.1 and 1.2 tops; `--record` and `--release` pass for the slice and the 1.2 top | G2 closed: the layout lies inside the outline |
 
 ## Tools
 
@@ -73,7 +82,7 @@ The test command, which continuous integration runs through `.ci/run`:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `signoff run --only lock,design,bench` on the patched sources of release 1.1 (`signoff/aou_eco.toml`), the four-state reset simulation of both releases, the flow of `aou_slice` through global placement with its checks, `signoff run --early` on the placed slice and on the top's synthesized netlist, and the floorplan check on bad inputs. It took about 16 minutes from a clean checkout.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, `signoff run --only lock,design,bench` on the patched sources of release 1.1 (`signoff/aou_eco.toml`), `signoff validate` on the 1.2 configuration (`signoff/aou_1v2.toml`, whose sources and bench are those of 1.1), the four-state reset simulation of both releases, the flow of `aou_slice` through global placement with its checks, `signoff run --early` on the placed slice and on the top's synthesized netlist, and the floorplan check on bad inputs. `.ci/run` on a clean clone of 7beae85 with an empty HOME took 18 minutes, on a machine shared with the first part of N2.
 
 | Target | Work |
 |---|---|
@@ -94,6 +103,10 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 | `make bench-eco`, `xcheck-eco`, `signoff-aou_eco`, `checks-eco` | release 1.1: bench, four-state reset simulation, the whole `signoff run` and the project's checks of the ECO's top |
 | `make signoff-eco` | release 1.1 from an empty build folder: `make signoff`'s levels and sign-off of 1.0, the ECO and its sign-off, and the checks of both tops |
 | `make views-eco`, `receive-paths`, `picture-eco` | release 1.1: hand-off views with `runs/views_manifest_1v1.rst` and `runs/views_readback_1v1.rst`, the receive stage's slack before and after the ECO, and `runs/aou_eco_receive.png` |
+| `make north-stage`, `north-final` | release 1.2: the ECO stage on the routed 1.1 top (`flow/aou/eco_north.tcl`), with the moved cells' timing before and after, then the final report and GDS under `build/north` |
+| `make signoff-aou_1v2`, `checks-1v2`, `north-checks`, `north-ir` | release 1.2: the whole `signoff run`, the project's checks of the 1.2 top, the stage's own checks on its database and on two bad inputs, and the static drop at the north row before and after |
+| `make signoff-1v2` | release 1.2 from an empty build folder: 1.0 and 1.1 as their targets build them, the ECO, the sign-off of the slice and all three tops, and the checks of all three tops |
+| `make views-1v2`, `picture-north` | release 1.2: hand-off views with `runs/views_manifest_1v2.rst` and `runs/views_readback_1v2.rst`, and the pictures of the north edge before and after |
 
 `THREADS` (default 8) sets the thread count of `signoff run`. The flow's thread counts are pinned in `flow/flow.mk` (six for `aou_slice`, eight for `aou`), and at those counts a rebuild repeats the databases exactly (`runs/clean_rebuild.rst`). From an empty build folder, `make signoff THREADS=8 CHECKS_THREADS=8` took 92 minutes, of which the flow of both levels took 65. Everything is built under `build/`.
 
@@ -103,7 +116,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 |---|---|
 | `rtl/` | SystemVerilog of both levels, the wrappers and the project's own macro models |
 | `tb/`, `model/` | the testbenches of both levels, the reference model and the Murphi models |
-| `eco/` | the patch of release 1.1 and its make rules |
+| `eco/` | the patch of release 1.1 and the make rules of both ECO releases |
 | `flow/` | constraints by mode and level, and the flow scripts of both levels |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `scripts/`, `tests/` | the project's own checks, the pin map and view scripts, and their bad inputs |
