@@ -62,7 +62,7 @@ signoff-aou_1v2: eco-src
 	$(SIGNOFF) run signoff/aou_1v2.toml -j $(THREADS)
 
 checks-1v2:
-	status=0; for target in scan-flush-aou_slice scan-flush-aou clock-latency flat-timing util-slvt-aou; do \
+	status=0; for target in scan-flush-aou_slice scan-flush-aou clock-latency flat-timing util-slvt-aou pin-map; do \
 	  $(MAKE) --no-print-directory -f $(ECO_ROOT)/scripts/checks.mk $(NORTH_CHECKS) $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory xcheck-eco || status=1; \

@@ -86,7 +86,7 @@ Views
 
 ``make views-1v2 FLOW_SLICE_STAGE=6_final`` wrote the views of both levels (``runs/views_manifest_1v2.rst``). The read-back (``runs/views_readback_1v2.rst``) passed every item: no shape of the top's GDS on any layer, and no pin shape or obstruction of its LEF, lies outside the outline; the GDS top cell's box is 0, 0 to 315.36, 162.0 um. ``make views-eco`` on the same build wrote the 1.1 views again, and their read-back still fails at the north edge (``runs/views_readback_1v1.rst``), as the north-edge checks fail on the 1.1 database.
 
-After N2, ``make -f scripts/checks.mk scan-flush-aou_slice`` was run into ``build/checks_1v2`` on the N2 build, because ``scripts/integration_figures.py`` reads the slice's flush from the checks folder of the top; N2's ``checks-1v0`` had flushed the same slice database. ``make checks-1v2`` now includes it.
+After N2, ``make -f scripts/checks.mk scan-flush-aou_slice`` was run into ``build/checks_1v2`` on the N2 build, because ``scripts/integration_figures.py`` reads the slice's flush from the checks folder of the top; N2's ``checks-1v0`` had flushed the same slice database. ``make -f scripts/checks.mk pin-map`` was run on the 1.2 database of the same build: ``doc/pin_map.rst`` changed only in the names of its source databases, since no pin, chain or macro moved. ``make checks-1v2`` now includes both.
 
 What was not run
 ----------------
