@@ -22,9 +22,9 @@ Verdicts
    * - the project's checks of the three tops in N2 (``checks-1v0``, ``checks-eco``, ``checks-1v2``)
      - every check passed, the north-edge checks with their two bad inputs and the four-state reset simulation among them
    * - ``--record``, slice and 1.2 top (R3)
-     - R3_RECORD
+     - SIGNOFF PASS at both; ``runs/signoff.csv`` came out unchanged
    * - ``--release``, slice and 1.2 top (R3)
-     - R3_RELEASE
+     - SIGNOFF PASS at both, with an empty pending list
 
 The pending list was empty. The 1.2 top of N2 has the same routed DEF and netlist as the development run Y2, and its 1.1 top the same routed DEF as the development build of 1.1, byte for byte.
 
@@ -79,7 +79,7 @@ At the new top row the worst ``VSS`` drop rose by 0.8 mV, since that row's ``VSS
 Wall time
 ---------
 
-``make signoff-1v2`` took 147 minutes of wall time, from 18:14 to 20:41 (N1's ``make signoff-eco`` took 98). By the dates of the files in the build folder: the flow of both 1.0 levels took 80 minutes (61 in N1; a clean-clone run of ``.ci/run`` shared the machine for the first 18 of them), the 1.1 ECO 16 minutes beside the slice's sign-off, the north-edge stage with its timing reads, final report and GDS 16 minutes beside the 1.1 top's sign-off (21 minutes), the sign-off of the 1.0 and 1.2 tops 19 minutes side by side, and the checks of the three tops 11 minutes. The ``--record`` and ``--release`` runs of the 1.2 top started beside the last checks.
+``make signoff-1v2`` took 147 minutes of wall time, from 18:14 to 20:41 (N1's ``make signoff-eco`` took 98). By the dates of the files in the build folder: the flow of both 1.0 levels took 80 minutes (61 in N1; a clean-clone run of ``.ci/run`` shared the machine for the first 18 of them), the 1.1 ECO 16 minutes beside the slice's sign-off, the north-edge stage with its timing reads, final report and GDS 16 minutes beside the 1.1 top's sign-off (21 minutes), the sign-off of the 1.0 and 1.2 tops 19 minutes side by side, and the checks of the three tops 11 minutes. The ``--record`` and ``--release`` runs of the 1.2 top started beside the last checks and took 30 minutes side by side; those of the slice followed, 35 minutes in all, beside ``make views-1v2`` and ``make views-eco``.
 
 Views
 -----
