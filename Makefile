@@ -8,13 +8,14 @@ LEVELS := aou_slice aou
 
 # the ecos work on the routed levels, so their goals read the slice's views
 # from its routed database, as layout does
-ifneq ($(filter eco-% signoff-eco signoff-aou_eco views-eco checks-eco receive-paths picture-eco north-% signoff-1v2 signoff-aou_1v2 views-1v2 checks-1v2 picture-north,$(MAKECMDGOALS)),)
+ifneq ($(filter eco-% signoff-eco signoff-aou_eco views-eco checks-eco receive-paths picture-eco north-% signoff-1v2 signoff-aou_1v2 views-1v2 checks-1v2 picture-north spare-% signoff-1v3 signoff-aou_slice_1v3 signoff-aou_1v3 views-1v3 checks-1v3 trial-% signoff-trial-%,$(MAKECMDGOALS)),)
 FLOW_SLICE_STAGE ?= 6_final
 endif
 
 include flow/flow.mk
 include eco/eco.mk
 include eco/north.mk
+include eco/spare.mk
 -include model/model.mk
 include scripts/checks.mk
 

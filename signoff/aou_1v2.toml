@@ -27,3 +27,10 @@ fails = "bench"
 [[goal]]
 figure = "bench_woken_wait_max_cycles"
 max = 5074
+
+# the 1.0 slice, routed
+[[macro]]
+name = "aou_slice"
+lef = "build/aou_slice/abstract/aou_slice.lef"
+gds = "build/aou_slice/results/asap7/aou_slice/base/6_final.gds"
+lib = { slow = "build/aou_slice/abstract/aou_slice_slow.lib", typical = "build/aou_slice/abstract/aou_slice_typ.lib", fast = "build/aou_slice/abstract/aou_slice_fast.lib" }

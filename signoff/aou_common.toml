@@ -52,12 +52,6 @@ model = ["tb/aou_fault_pkg.sv", "rtl/macros/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["tb/aou_fault_pkg.sv", "rtl/macros/fakeregfile_128x64.v"]
 
-[[macro]]
-name = "aou_slice"
-lef = "build/aou_slice/abstract/aou_slice.lef"
-gds = "build/aou_slice/results/asap7/aou_slice/base/6_final.gds"
-lib = { slow = "build/aou_slice/abstract/aou_slice_slow.lib", typical = "build/aou_slice/abstract/aou_slice_typ.lib", fast = "build/aou_slice/abstract/aou_slice_fast.lib" }
-
 # clock-domain crossings, as listed in the specification
 [[crossing]]
 scheme = "synchroniser"
