@@ -126,7 +126,7 @@ foreach point $points {
   set ties [expr { ([llength $inputs] + 7) / 8 }]
   for { set index 0 } { $index < $ties } { incr index } {
     set tie [spare_cell $block ${prefix}_tie_$index $tie_master $point]
-    set net [odb::dbNet_create $block ${prefix}_tie_$index]
+    set net [odb::dbNet_create $block ${prefix}_tie_${index}_net]
     odb::dbITerm_connect [$tie findITerm L] $net
     foreach term [lrange $inputs [expr { 8 * $index }] [expr { 8 * $index + 7 }]] {
       odb::dbITerm_connect $term $net
@@ -196,14 +196,18 @@ estimate_parasitics -global_routing
 
 # hold on the re-stitched hops
 # each hop into a spare flop and out of it is mended with buffers ahead of
-# its scan input until it has 25 ps at the fast corner, read on global-route
-# estimates. no other path is repaired.
-set margin 25.0
+# its scan input until it reads 28 ps at the fast corner on global-route
+# estimates. the 3 ps above the 25 ps that the hop must keep cover the
+# estimate, which read up to 1.6 ps more than extraction on the slice. no
+# other path is repaired.
+set margin 28.0
 set hops_file [open $::env(REPORTS_DIR)/spare_hops.rpt w]
 foreach cluster $clusters {
   set prefix [dict get $cluster prefix]
   set buffers 0
   foreach endpoint [list [[dict get $cluster flop] getName]/SI [[dict get $cluster successor] getName]/SI] {
+    set first [get_property [get_pins $endpoint] slack_min]
+    set added 0
     for { set round 0 } { $round < 4 } { incr round } {
       set slack [get_property [get_pins $endpoint] slack_min]
       if { $slack >= $margin } {
@@ -218,13 +222,14 @@ foreach cluster $clusters {
       $buffer setPlacementStatus PLACED
       lappend touched [[$buffer findITerm Y] getNet] [[$buffer findITerm A] getNet]
       incr buffers
+      incr added
       global_route -start_incremental
       detailed_placement
       global_route -end_incremental
       estimate_parasitics -global_routing
     }
-    set line [format "%-12s %-60s hold %7.1f ps  setup %7.1f ps" $prefix $endpoint \
-      [get_property [get_pins $endpoint] slack_min] [get_property [get_pins $endpoint] slack_max]]
+    set line [format "%-12s %-60s hold %7.1f ps, %d buffers, %7.1f ps  setup %7.1f ps" $prefix $endpoint \
+      $first $added [get_property [get_pins $endpoint] slack_min] [get_property [get_pins $endpoint] slack_max]]
     puts "spares: hop $line"
     puts $hops_file $line
   }
