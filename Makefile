@@ -16,6 +16,7 @@ include flow/flow.mk
 include eco/eco.mk
 include eco/north.mk
 include eco/spare.mk
+include scripts/spare_checks.mk
 -include model/model.mk
 include scripts/checks.mk
 

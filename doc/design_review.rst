@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it by hand and reported the faults they could show. Nothing was simulated at that point. A second reading later added the cases D1 to D4. A review of the first signed-off pass (top T12, slice B6) read the README, the run records, the constraints, the floorplan documents and both layout pictures, ran nothing, and added the cases F1 to F4. A review of release 1.0 read its README, records, integration notes and layout pictures and added G1 to G4, and a review of the forward-progress change read the requirements, the plan's section on it and the parts of the specification and RTL that it changes, worked cases by hand, simulated nothing, and added E1 to E3. A review of release 1.1 and of the plan's section on north edge clearance raised G2 again as H1 and added K1 to K3, by reading the plan and the 1.1 read-back; it ran nothing. Each case is covered by a bench run, a model, a script or a layout run, named in the last column. The bench runs are described in :doc:`verification`.
+The plan was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it by hand and reported the faults they could show. Nothing was simulated at that point. A second reading later added the cases D1 to D4. A review of the first signed-off pass (top T12, slice B6) read the README, the run records, the constraints, the floorplan documents and both layout pictures, ran nothing, and added the cases F1 to F4. A review of release 1.0 read its README, records, integration notes and layout pictures and added G1 to G4, and a review of the forward-progress change read the requirements, the plan's section on it and the parts of the specification and RTL that it changes, worked cases by hand, simulated nothing, and added E1 to E3. A review of release 1.1 and of the plan's section on north edge clearance raised G2 again as H1 and added K1 to K3, by reading the plan and the 1.1 read-back; it ran nothing. A review of release 1.2 and of the plan's section on spare cells and metal-only ECOs added S1 to S5 by reading the plan; it ran nothing. Each case is covered by a bench run, a model, a script or a layout run, named in the last column. The bench runs are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,28 @@ The plan was read by reviewers who had no part in it and were given only the req
      - minor
      - The stage deletes the row's taps and fill and then the row, and only then unlocks the two cells and legalizes them.
      - the stage's placement check and its stop on any other moved cell; ``frozen`` with both exceptions used (``runs/north.rst``)
+   * - S1
+     - ASAP7's Liberty sets no fanout limit, so "room under the fanout limit" picks no leaf, and a spare flop on an input-port leaf (37 ps early at SS, 19 ps at FF) launches into its chain successor on an ordinary leaf with about -10 ps of hold in shift at FF. Leaf arrivals in the slice spread over about 50 ps, and an extra pin on the leaf of the slice's worst hold endpoint (``cmp_bucket_q``) eats its margin.
+     - serious
+     - Each spare flop takes its chain successor's leaf, and the successor must arrive within 10 ps of the level's median (no port register) and sit on no leaf of a worst hold endpoint. Every re-stitched hop is mended with ``spare_*`` buffers to 25 ps at the fast corner. The tie fanout of 8 is the project's own rule.
+     - the stage's hop log and the timing session after it (``spare_hops.rpt``, ``spare_timing_6_1_fill.rpt``); ``make hop-hold``, which reads each hop's hold at FF in shift on sign-off's results of both levels and fails on a hop below 25 ps (``make hop-hold-bad``); sign-off hold at FF in shift (``runs/spares.rst``)
+   * - S2
+     - The spare's clock and its chain are chosen apart, so at the top a ``clk`` spare can join the ``pclk`` chain or the reverse, and the chain then shifts one bit short on a tester. Nothing in sign-off or the flush would see it.
+     - serious
+     - A spare joins only the chain of its successor, whose leaf it takes. The flush's chain check gains the rule "one clock per chain".
+     - ``make chain-clocks-bad``: the flush fails on a copy of the top's netlist with a ``clk`` flop stitched into the ``pclk`` chain; the flush of both 1.3 levels passes (``runs/spares.rst``)
+   * - S3
+     - The shared top configuration named the 1.0 slice's views in its ``[[macro]]``, which no including file can override, and the flow's abstract, GDS merge, the flush and ``levels`` default to the 1.0 slice's folder. A 1.3 top written like 1.2's would be merged, timed and passed against the 1.0 slice.
+     - serious
+     - The 1.3 slice is written under ``build/slice_1v3``. The slice's ``[[macro]]`` moved into each top's own configuration, and the 1.3 top names the 1.3 slice's views and sign-off report. The 1.3 stage, GDS merge, sign-off and checks read the 1.3 slice.
+     - ``make spare-levels``: ``levels`` of the 1.3 top fails with the 1.3 slice's run moved away, and every slice copy in the 1.3 top's GDS holds the 1.3 slice's spare cells, while the 1.2 top's holds none
+   * - S4
+     - Spare cells and tie nets marked ``dont_touch`` refuse pin edits (ODB-0370, ODB-0373), so a fix that follows the script stops at its first disconnect.
+     - minor
+     - The stage sets the marks after its own connections, and the ECO procedure (``flow/lib/spare_eco.tcl``) lifts them on what it edits and sets them again.
+     - the metal-only trials on both 1.3 levels (``runs/spares.rst``)
+   * - S5
+     - Sixteen clusters cannot keep every top cell within 30 um, since the top's cells fill an 87 um strip split by the descriptor macros and two 114 um channels.
+     - minor
+     - The count follows from the grid and the distance rule.
+     - ``make spare-distance`` on both 1.3 levels, which fails on a database with one cluster removed (``make spare-distance-bad``)

@@ -11,6 +11,7 @@ Keelson-AOU
    constraints
    physical
    pin_map
+   spare_map
    integration
    checks
    design_review

@@ -533,3 +533,54 @@ The stage works in this order:
 #. In sessions of their own, ``flow/aou/north_timing.tcl`` extracts the parasitics of the 1.1 database and of the stage's result and reports the worst setup and hold slack through each pin of the moved cells. Parasitics extracted in the stage's own session made the router report violations over the whole die (run Y1 in ``runs/north.rst``).
 
 ``signoff/aou_1v2.toml`` includes the locked limits of ``aou``, the shared top configuration and the same modes, reads the patched 1.1 sources, and keeps the 1.1 fault and the goal on ``bench_woken_wait_max_cycles``. Its ``[frozen]`` table holds the ports, pin shapes and pin order, the placement and the clock tree to the routed 1.1 database, with the two moved clock cells excepted by name. The deleted tap and fill cells are physical-only cells, which ``frozen`` does not compare: listed as exceptions, the seven tap cells failed the check as names that match no change (run Y3). ``outline`` (die and core) is not kept, because the stored core follows the rows. The die is held by the locked die-area goal, the frozen pins and their order, and the read-back of the views against the outline. The run and its figures are in ``runs/north.rst``.
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 adds spare cells to both levels, so that a logic fix found after tape-out can be made in metal alone. It is a base-layer ECO of the released databases: every existing cell keeps its place, and only the new and re-stitched nets are routed again. ``make spare-slice-final`` runs ``flow/aou_slice/eco_spare.tcl`` on the routed 1.0 slice and writes the 1.3 slice under ``build/slice_1v3``, and ``make spare-slice-abstract`` writes its views there, one session per corner. ``make spare-top-final`` runs ``flow/aou/eco_spare.tcl`` on the routed 1.2 top, with the 1.3 slice as its block, and writes the 1.3 top under ``build/top_1v3``. Both level scripts set the grid and then share ``flow/lib/spare_stage.tcl``. The 1.0 slice stays where it is, because 1.0 to 1.2 keep building and signing off against it.
+
+A cluster holds 12 gates, one scan flop and the tie cells for their inputs. The gates are three inverters, two buffers, two NAND2, two NOR2, one XOR2, one AND-OR or OR-AND cell with two pairs of inputs and one AOI22 or OAI22. For each kind the stage takes the master that the level's netlist uses most in the level's own threshold, and it skips every master of the flow's don't-use list. The flop is the level's most used scan flop in that threshold. Each TIELO drives at most 8 inputs, so a cluster has three. Gate outputs are left open. Every added cell is named ``spare_cNN_<kind>_<n>`` (``spare_c03_nand2_1``, ``spare_c03_tie_0``, ``spare_c03_flop_0``), and so is any hold buffer, so that an ECO finds them by query and the sign-off exceptions can name them as ``spare_*``.
+
+The grid
+~~~~~~~~
+
+No logic cell of a level may lie more than 30 um (Manhattan) from the centre of its nearest cluster. Each level's standard-cell area is cut into grid cells, and a grid cell that holds logic gets a cluster at its centre, pulled into the box of the logic cells inside it. No cell is then farther from its cluster than half the grid cell's width plus half its height, and the rest of the 30 um is left for legalization.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Region
+     - Grid
+     - Grid cell (um)
+     - Bound (um)
+   * - ``aou_slice``
+     - core
+     - 4 by 3
+     - 28.3 by 24.8
+     - 26.6
+   * - ``aou``
+     - strip between the west and east slices
+     - 3 by 7
+     - 29.1 by 23.0
+     - 26.1
+   * - ``aou``
+     - west and east channels between the slices
+     - 3 by 1 each
+     - 38.0 by 10.2
+     - 24.1
+
+The stage works in this order:
+
+#. The timing session ``flow/lib/spare_timing.tcl`` reads the start database with extracted parasitics and writes the clock arrival of every scan flop and the worst hold endpoint of each corner.
+#. The masters are chosen and the grid points found. Fill and decap cells in a 10 by 4 um window at each point are removed, and every existing cell is locked.
+#. Each cluster's gates, flop and ties are created at the point and the gate inputs and the flop's D input are tied low.
+#. The flop is stitched into a chain between two flops. Its successor is the nearest scan flop whose scan input comes from another flop, whose clock arrives within 10 ps of the level's median (so it is no port register, which is clocked early on purpose) and whose leaf clocks none of the level's worst hold endpoints (the slice's ``cmp_bucket_q`` registers, and the worst hold endpoint of each corner). The spare flop takes the successor's leaf and scan enable, its scan input takes the successor's old scan net, and its output drives the successor's scan input. A spare flop therefore joins only a chain of its own clock.
+#. Detailed placement moves only the new cells, and the stage stops if an existing cell moved.
+#. The hold of each re-stitched hop, into the spare flop and out of it, is read at the fast corner on global-route estimates, and ``spare_cNN_hold_n`` buffers are added ahead of the scan input until it reads 28 ps. The 3 ps above the 25 ps that a hop must keep cover the estimate, which read up to 1.6 ps more than extraction on the slice's first run (Z1). The stage logs each hop's setup and hold slack in ``spare_hops.rpt``.
+#. The wires of the new nets, the successor's old scan net, the leaf and the scan-enable net are removed, and those nets alone are routed again.
+#. The windows are filled again, supplies connected, and the stage checks the tap rule in every row and that every shape lies inside the die (``flow/lib/north_checks.tcl``).
+#. The spare cells and their tie nets are marked ``dont_touch``, after the stage's own connections. The chain report is rewritten with the new lengths, and the database is written as ``6_1_fill.odb``, from which the stock final report and the GDS merge run.
+#. The timing session runs again on the result and reads the worst setup and hold slack of each corner and the slack of each re-stitched hop.
+
+``signoff/aou_slice_1v3.toml`` includes the slice's locked limits and the shared slice configuration (``signoff/aou_slice_common.toml``, which ``signoff/aou_slice.toml`` includes too), reads the 1.0 synthesis, and keeps ports, pin shapes and pin order, the outline, the placement, the clock tree and ``logic`` to the routed 1.0 slice. ``signoff/aou_1v3.toml`` does the same for the top against the routed 1.2 top, with the 1.1 sources, fault and goal, and names the 1.3 slice's LEF, GDS, Liberty and sign-off report in its own ``[[macro]]``. The slice's ``[[macro]]`` was moved out of the shared top configuration into each top's file for this, because an included file cannot be overridden. Both ``[frozen]`` tables except ``spare_*`` and, by name, each chain successor, whose scan input now comes from a spare flop.

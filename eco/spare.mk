@@ -116,8 +116,8 @@ checks-1v3:
 	status=0; for target in scan-flush-aou_slice scan-flush-aou clock-latency flat-timing util-slvt-aou_slice util-slvt-aou pin-map; do \
 	  $(MAKE) --no-print-directory -f $(ECO_ROOT)/scripts/checks.mk $(SPARE_CHECKS) $$target || status=1; \
 	done; \
-	for target in spare-distance spare-map; do \
-	  $(MAKE) --no-print-directory -f $(ECO_ROOT)/scripts/spare_checks.mk $$target || status=1; \
+	for target in spare-distance spare-map hop-hold; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	$(MAKE) --no-print-directory xcheck-eco || status=1; \
 	$(MAKE) --no-print-directory spare-outline || status=1; \
@@ -167,3 +167,23 @@ signoff-1v3:
 	$(MAKE) -j2 FLOW_SLICE_STAGE=6_final spare-top-final signoff-aou_slice THREADS=7
 	$(MAKE) FLOW_SLICE_STAGE=6_final signoff-aou_1v3 THREADS=14
 	$(MAKE) checks-1v3 CHECKS_THREADS=6
+
+# hold of the re-stitched hops at FF in shift, on sign-off's results of both
+# levels. the bad input adds the slice's worst hold endpoint to the list.
+.PHONY: hop-hold hop-hold-bad
+hop-hold:
+	mkdir -p build/checks_1v3/hop_hold
+	status=0; \
+	HOP_SIGNOFF=build/signoff/aou_slice_1v3 HOP_LIST=$(SPARE_SLICE_REPORTS)/spare_hops.rpt \
+	  openroad -no_init -no_splash -exit scripts/hop_hold.tcl > build/checks_1v3/hop_hold/aou_slice.log 2>&1 || status=1; \
+	HOP_SIGNOFF=build/signoff/aou_1v3 HOP_LIST=$(SPARE_TOP_REPORTS)/spare_hops.rpt HOP_SLICE_LIB=$(SPARE_SLICE_ABSTRACT)/aou_slice_fast.lib \
+	  openroad -no_init -no_splash -exit scripts/hop_hold.tcl > build/checks_1v3/hop_hold/aou.log 2>&1 || status=1; \
+	grep -hE '^hop_hold' build/checks_1v3/hop_hold/aou_slice.log build/checks_1v3/hop_hold/aou.log || status=1; exit $$status
+
+hop-hold-bad:
+	mkdir -p build/checks_1v3/hop_hold
+	{ cat $(SPARE_SLICE_REPORTS)/spare_hops.rpt; echo 'bad cmp_bucket_q\[10\]$$_DFF_P_/D'; } > build/checks_1v3/hop_hold/bad_hops.rpt
+	if HOP_SIGNOFF=build/signoff/aou_slice_1v3 HOP_LIST=build/checks_1v3/hop_hold/bad_hops.rpt \
+	  openroad -no_init -no_splash -exit scripts/hop_hold.tcl > build/checks_1v3/hop_hold/bad.log 2>&1; then \
+	  echo "hop_hold passed with cmp_bucket_q[10]/D in the list, expected a failure"; exit 1; \
+	fi; grep -E 'cmp_bucket|^hop_hold' build/checks_1v3/hop_hold/bad.log

@@ -43,7 +43,8 @@ set hold_master BUFx2_ASAP7_75t_$threshold
 puts "spares: flop $flop_master, tie $tie_master, hold buffer $hold_master"
 
 # grid
-set points [spare_grid $block $spare_regions]
+# the rule is 30 um; 27 um leaves room for legalization
+set points [spare_grid $block $spare_regions 27.0]
 puts "spares: [llength $points] clusters"
 
 # leaves that may clock a spare flop
@@ -287,6 +288,9 @@ foreach cluster $clusters {
 }
 lassign [spare_reach $block $centres] reach reach_cell
 puts "spares: farthest logic cell from its nearest cluster: $reach_cell, [spare_um $reach] um"
+if { $reach > 30 * $units } {
+  utl::error FLW 993 "spares: $reach_cell lies [spare_um $reach] um from its nearest cluster, over the 30 um rule"
+}
 
 # marks for later ecos
 set marked 0

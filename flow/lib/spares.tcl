@@ -84,8 +84,10 @@ proc spare_masters { block kinds } {
 # grid points. each region {x1 y1 x2 y2 columns rows}, in um, is cut into
 # cells; a cell that holds logic gets a cluster at its centre, pulled into
 # the box of the logic cells inside it, so that no cell is farther from its
-# cluster than half the cell's width plus half its height.
-proc spare_grid { block regions } {
+# cluster than half the cell's width plus half its height. a point that
+# falls on a macro goes to the nearest logic cell, since the cluster would
+# otherwise be legalized wherever the macro's edge has room.
+proc spare_grid { block regions reach_um } {
   set units [$block getDbUnitsPerMicron]
   set points {}
   set cells [spare_logic_cells $block]
@@ -118,6 +120,12 @@ proc spare_grid { block regions } {
         lassign $box bx1 by1 bx2 by2
         set x [expr { round(min(max($left + $width / 2, $bx1), $bx2)) }]
         set y [expr { round(min(max($bottom + $height / 2, $by1), $by2)) }]
+        if { [spare_on_macro $block $x $y] } {
+          set point [spare_nearest_cell $cells $x $y]
+          puts "spares: grid point [spare_um $x] [spare_um $y] lies on a macro, moved to the nearest logic cell at\
+            [spare_um [lindex $point 0]] [spare_um [lindex $point 1]] um"
+          lassign $point x y
+        }
         lappend points [list $x $y]
       }
     }
@@ -126,7 +134,66 @@ proc spare_grid { block regions } {
   if { $outside > 0 } {
     utl::error FLW 981 "spares: $outside logic cells lie in no grid region"
   }
+
+  # a logic cell still farther than the reach from every point gets a
+  # cluster of its own, farthest first
+  set limit [expr { $reach_um * $units }]
+  while { 1 } {
+    lassign [spare_reach_points $cells $points] worst worst_point
+    if { $worst <= $limit } {
+      break
+    }
+    puts "spares: a logic cell at [spare_um [lindex $worst_point 0]] [spare_um [lindex $worst_point 1]] um lies\
+      [spare_um $worst] um from every grid point, a cluster is added there"
+    lappend points $worst_point
+  }
   return $points
+}
+
+proc spare_on_macro { block x y } {
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc spare_nearest_cell { cells x y } {
+  set best ""
+  foreach inst $cells {
+    lassign [spare_centre $inst] cx cy
+    set distance [expr { abs($cx - $x) + abs($cy - $y) }]
+    if { $best eq "" || $distance < $best } {
+      set best $distance
+      set point [list $cx $cy]
+    }
+  }
+  return $point
+}
+
+proc spare_reach_points { cells points } {
+  set worst 0
+  set worst_point ""
+  foreach inst $cells {
+    lassign [spare_centre $inst] x y
+    set nearest ""
+    foreach point $points {
+      set distance [expr { abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+      }
+    }
+    if { $nearest > $worst } {
+      set worst $nearest
+      set worst_point [list $x $y]
+    }
+  }
+  return [list $worst $worst_point]
 }
 
 # fill and decap in a window around a point go, so that the cluster has
