@@ -544,7 +544,7 @@ A cluster holds 12 gates, one scan flop and the tie cells for their inputs. The 
 The grid
 ~~~~~~~~
 
-No logic cell of a level may lie more than 30 um (Manhattan) from the centre of its nearest cluster. Each level's standard-cell area is cut into grid cells, and a grid cell that holds logic gets a cluster at its centre, pulled into the box of the logic cells inside it. No cell is then farther from its cluster than half the grid cell's width plus half its height, and the rest of the 30 um is left for legalization.
+No logic cell of a level may lie more than 30 um (Manhattan) from the centre of its nearest cluster. Each level's standard-cell area is cut into grid cells, and a grid cell that holds logic gets a cluster at its centre, pulled into the box of the logic cells inside it. No cell is then farther from its cluster than half the grid cell's width plus half its height, and the rest of the 30 um is left for legalization. A grid point that falls on a macro or a slice goes to the nearest logic cell instead, because a cluster placed on a macro is legalized wherever the macro's edge has room: in the first top run (Z7) five clusters landed up to 25 um from their points and 847 cells were left beyond 30 um. After the grid, any logic cell still more than 27 um from every point gets a cluster of its own, farthest first. The stage stops if a logic cell ends more than 30 um from its nearest cluster.
 
 .. list-table::
    :header-rows: 1
