@@ -17,6 +17,7 @@ include eco/eco.mk
 include eco/north.mk
 include eco/spare.mk
 include scripts/spare_checks.mk
+include eco/trial.mk
 -include model/model.mk
 include scripts/checks.mk
 
@@ -48,6 +49,7 @@ ci:
 	$(MAKE) function-aou
 	$(MAKE) bench-eco
 	$(SIGNOFF) validate signoff/aou_1v2.toml
+	for name in aou_slice_1v3 aou_1v3 aou_slice_trial aou_trial; do $(SIGNOFF) validate signoff/$$name.toml || exit 1; done
 	$(MAKE) xcheck
 	$(MAKE) xcheck-eco
 	$(MAKE) early-aou_slice

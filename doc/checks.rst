@@ -12,8 +12,8 @@ The sign-off command judges each level on its own. Four checks of the project co
      - Bad input
    * - ``scan-flush-aou_slice``, ``scan-flush-aou``
      - ``scripts/scan_flush.tcl``, ``scripts/scan_flush.py``
-     - every chain shifts with its reported length
-     - ``tests/cases/scan_flush_bad.sh``
+     - every chain shifts with its reported length and holds flops of one clock
+     - ``tests/cases/scan_flush_bad.sh``, and a ``clk`` flop in the ``pclk`` chain (``tests/cases/chain_clocks_bad.sh``)
    * - ``clock-latency``
      - ``scripts/clock_latency.tcl``
      - 600 ps insertion, 100 ps skew
@@ -30,6 +30,10 @@ The sign-off command judges each level on its own. Four checks of the project co
      - ``scripts/north_checks.tcl``, ``flow/lib/north_checks.tcl``
      - no shape outside the die; in every row, each site within 25 um of a tap of that row
      - the 1.1 database, and the 1.2 database with a tap deleted (``tests/cases/north_checks.sh``)
+   * - ``spare-distance`` (release 1.3)
+     - ``scripts/spare_distance.tcl``
+     - every standard cell within 30 um (Manhattan) of the centre of its nearest spare cluster
+     - each level with one cluster removed (``tests/cases/spare_distance_bad.sh``)
 
 ``make checks`` runs all six targets and fails if any fails. Every target takes the latest database of each level, in the order ``6_final``, ``5_3_fillcell``, ``5_2_route``, ``5_1_grt``, ``4_cts``, ``3_4_place_resized``, unless ``CHECKS_ODB_aou_slice`` or ``CHECKS_ODB_aou`` names one. OpenROAD and OpenSTA sessions use at most ``CHECKS_THREADS`` threads (default 3).
 
@@ -54,6 +58,19 @@ The simulator is Icarus Verilog (``iverilog -g2012``). The ASAP7 cell models are
    make -f scripts/checks.mk scan-flush-aou
 
 ``tests/cases/scan_flush_bad.sh`` writes the slice's netlist, moves the ``SI`` of one flop in the second half of the netlist onto the scan input of the flop before it (``tests/cases/move_scan_input.py``), so that the chain skips a flop, and expects the flush to fail.
+
+One clock per chain
+~~~~~~~~~~~~~~~~~~~
+
+The simulation runs ``clk`` and ``pclk`` in phase and without delays, so a chain that mixes the two clocks shifts there like any other. On a tester such a hop races without a lockup latch, and the shift constraints false-path hold between the clocks, so timing does not show it either. Before the simulation, ``scripts/scan_flush.py`` traces every chain through the netlist. From ``scan_in[i]`` it follows the net through buffers and inverters to the ``SI`` pin of the next flop, and from that flop's ``QN`` on, until it reaches ``scan_out[i]``. At the top, a chain that reaches a ``scan_in`` pin of a slice instance follows that slice chain in the slice's netlist and goes on from the instance's ``scan_out`` pin. The ``CLK`` pin of every flop on the way is traced back through buffers, inverters and clock gates (``GCLK`` to ``CLK``) to an input port of its level. A flop inside a slice reaches the slice's ``clk``, which is traced on at the top.
+
+The rule fails when a chain holds flops of more than one clock, when a flop's clock cannot be traced to a port, when a trace branches, ends or reaches another ``scan_out`` than its own, when the flop count or the clock of a chain differs from the chain report, and when a flop of either netlist lies on no chain. It also fails when a net has the name of an instance, because Verilog readers (Icarus among them) refuse such a netlist. The clock and flop count of every chain are written to ``chain_clocks.rpt`` beside the flush report. The simulation runs whatever the rule finds, and the flush fails if either fails.
+
+``tests/cases/chain_clocks_bad.sh`` writes the netlists of both levels and has ``tests/cases/mix_scan_clock.py`` move the middle flop of the top's first ``clk`` chain into the middle of the ``pclk`` chain (chain 30). The flop's old neighbours are joined, so the ``clk`` chain stays whole, and a copy of the chain report gets both new lengths. The flush must then fail on the clock mix alone, with one failure of the rule, while the simulation passes.
+
+.. code-block:: sh
+
+   make -f scripts/spare_checks.mk chain-clocks-bad
 
 Clock insertion delay and skew
 ------------------------------
@@ -144,6 +161,37 @@ The ECO stage of release 1.2 ends with two checks of its own, in ``flow/lib/nort
 
 ``scripts/north_ir.py`` (``make north-ir``) reads the voltage files of sign-off's ``ir`` check of the 1.1 and 1.2 tops and the stage's log, and prints the worst drop on each rail among the cell terminals on the rails of the top row of each database: the removed row in 1.1 and the row below it in 1.2. It fails when a file, a column or the rows in the log are missing, or when no terminal lies in the row.
 
+Spare clusters
+--------------
+
+Release 1.3 adds spare clusters to both levels. The checks find them by name alone. A cell named ``spare_cNN_<kind>_<n>`` belongs to cluster ``NN``, where the kind ``flop`` is the cluster's scan flop, ``tie`` a tie cell, ``hold`` a hold buffer on a re-stitched scan hop and any other kind a gate. The centre of a cluster is the midpoint of the bounding box of its cells without the hold buffers, which stand by the flop's chain neighbours.
+
+The targets are in ``scripts/spare_checks.mk``. They read the routed databases and chain reports of both levels from ``SPARE_ODB_aou_slice``, ``SPARE_ODB_aou``, ``SPARE_CHAINS_aou_slice`` and ``SPARE_CHAINS_aou``, which default to the 1.3 build folders ``build/slice_1v3`` and ``build/top_1v3``, and write to ``build/checks_1v3``. OpenROAD runs on ``SPARE_CHECKS_THREADS`` threads (default 2).
+
+Distance to the nearest cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/spare_distance.tcl`` reads one database (``SPARE_ODB``) and measures, for every placed standard cell of the level, the Manhattan distance from the cell's centre to the nearest cluster centre. Taps, fillers, decaps, macros, the slice instances and the spare cells themselves are not measured. The limit is 30 um. The check also fails when the database has no cluster, when a cluster has no ``SDFH`` flop or no ``TIELO`` tie, and when a cell named ``spare_*`` does not follow the pattern. It prints the centre and cell count of every cluster and the largest distance with its cell and cluster.
+
+.. code-block:: sh
+
+   make -f scripts/spare_checks.mk spare-distance
+
+``tests/cases/spare_distance_bad.sh`` runs the check on a database, which must pass, and again with one cluster deleted in the session (``SPARE_REMOVE``), which must fail on distance. By default the deleted cluster is the one whose loss raises the largest distance most, and a cluster number can be given instead. ``make -f scripts/spare_checks.mk spare-distance-bad`` runs it on both levels.
+
+Spare-cell map
+~~~~~~~~~~~~~~
+
+``scripts/spare_map.tcl`` reads the routed databases of both levels in one OpenROAD session and writes ``doc/spare_map.rst``. For every cluster it gives the centre, the gates and hold buffers by kind and master, each tie with the number of inputs that it drives, and the flop with its clock leaf net, the driver of that net, its chain and its position in the chain. The position is found by walking from the ``scan_in`` port through ``SI`` and ``QN`` and the buffers and inverters between flops. A top chain that passes through a slice instance counts the length of that slice chain from the slice's report. The script fails, and leaves the document as it was, when a chain report is missing or has a line that cannot be read, a walked chain differs from its report, a level has no cluster, a cluster has no flop or more than one, or a spare flop is on no chain or has no driven clock.
+
+.. code-block:: sh
+
+   make -f scripts/spare_checks.mk spare-map
+
+``tests/cases/spare_map_bad.sh`` (``make -f scripts/spare_checks.mk spare-map-bad``) requires the map to be written from the given databases, and to be refused for the 1.2 top and the 1.0 slice, which have no clusters, and for a copy of the slice's chain report with one chain a flop longer.
+
+``tests/cases/spare_clusters.tcl`` stands in for a spare stage where none has run. It copies a routed database with a cluster at the middle of the level's own cells in every square of a grid (``SPARE_FIXTURE_PITCH``, 28 um by default), unrouted and over the existing cells. Each flop is stitched ahead of the nearest chained flop, on that flop's clock leaf and scan enable, the first through a hold buffer, and a copy of the chain report gets the new lengths.
+
 Results
 -------
 
@@ -203,3 +251,52 @@ Each bad input was run once and failed as expected. The clock and flat-timing sc
      - ``rx_valid`` on the south edge, ``mbist_fail`` without pin shapes, ``rx_ready`` outside the die, an unreadable chain report line and a missing report each failed with its reason
    * - ``views_readback_bad.sh``
      - the fast Liberty over the slow one, a slice LEF of the wrong size, an empty slice cell in the top GDS, a slice SPEF without ``mbist_fail[3]``, which drives only its output port, a missing SPEF, and the released top GDS and LEF 0.023 um past the north edge each failed with its reason
+
+Spare checks
+~~~~~~~~~~~~
+
+The one-clock rule, the distance check and the map were run on the development builds of release 1.0 and on the routed 1.3 databases of both levels (Z2 and Z7, then Z8, in ``runs/spares.rst``), with the targets' own variables pointed at a scratch folder. Before the 1.3 top existed, the routed 1.0 top with 35 clusters from ``tests/cases/spare_clusters.tcl`` stood in for it. ``doc/spare_map.rst`` was generated from the 1.3 databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Result
+   * - ``scan-flush-aou_slice``
+     - routed 1.0 slice
+     - pass, 6 ``clk`` chains of 663 flops, 791 shift cycles
+   * - ``scan-flush-aou``
+     - routed 1.0 top and slice
+     - pass, 30 ``clk`` chains and chain 30 on ``pclk`` (136 flops)
+   * - ``scan-flush-aou_slice``
+     - routed 1.3 slice
+     - pass, chains of 666, 664, 667, 663, 663 and 667 flops, 795 shift cycles
+   * - ``scan-flush-aou``
+     - routed 1.3 top and slice
+     - pass, top chains 24 to 29 of 468, 462, 459, 464, 463 and 462 ``clk`` flops, chain 30 of 136 ``pclk`` flops, 795 shift cycles
+   * - ``chain-clocks-bad``
+     - routed 1.0 top, and routed 1.3 top and slice
+     - failed as expected on both, for example ``chain 30 mixes clocks: clk (1 flop, u_receive.head_desc[38]$_DFFE_PP_), pclk (136 flops)`` on 1.3, with the shift passing
+   * - ``spare-distance-aou_slice``
+     - routed 1.3 slice
+     - pass, 12 clusters, largest distance 26.325 um (``clkbuf_leaf_255_clk`` to cluster 07)
+   * - ``spare-distance-aou``
+     - first 1.3 top (Z7 in ``runs/spares.rst``)
+     - fail, 27 clusters, largest distance 46.467 um (``hold4246`` at 198.909 117.045 um to cluster 17), 847 cells beyond 30 um, because five clusters had been legalized off macros; the stage was changed
+   * - ``spare-distance-aou``
+     - routed 1.3 top (Z8)
+     - pass, 27 clusters, largest distance 27.135 um (``_18511_`` to cluster 13)
+   * - ``spare-distance-bad``
+     - routed 1.3 slice
+     - failed as expected with cluster 03 removed: 46.440 um, 879 cells beyond 30 um
+   * - ``spare-distance-bad``
+     - routed 1.3 top (Z8)
+     - failed as expected with cluster 21 removed: 67.662 um (``wire4505``, a buffer at the west end of the channel)
+   * - ``spare-map``, ``spare-map-bad``
+     - routed 1.3 top and slice
+     - map written (27 and 12 clusters), refused for the 1.0 slice and 1.2 top (no clusters) and for a chain report one flop off
+
+The cells of the 1.3 top beyond 30 um lie in two places of the central column, about x 110 to 130 um with y 80 to 100 um (236 cells) and x 170 to 200 um with y 50 to 130 um (611 cells, 357 of them at x 190 to 200 um and y 90 to 100 um). The stage's own log gives the same farthest cell and figure (``spares: farthest logic cell from its nearest cluster: hold4246, 46.467 um``).
+
+An earlier database of the 1.3 slice named each tie net like its tie cell (``spare_c00_tie_0``). The rule reported 36 such names, and Icarus refused the netlist. The current stage names the nets ``spare_cNN_tie_<n>_net``, and that database passes.

@@ -436,3 +436,83 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - slice 3,341, top 2,676
      - :doc:`release_1v2`
+   * - Z1
+     - ``aou_slice`` (1.3)
+     - spare stage on the routed 1.0 slice, hops mended to 25 ps on estimates: two hops at 24.4 ps extracted; tie nets named like their cells stopped ``frozen``
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - :doc:`spares`
+   * - Z2
+     - ``aou_slice`` (1.3)
+     - spare stage as committed: 12 clusters, 213 cells, 105 nets routed again
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - :doc:`spares`
+   * - Z3
+     - ``aou_slice``
+     - ``signoff run --only parasitics,slack`` of the 1.0 slice (before)
+     - +4.34
+     - 0
+     - +2.59
+     - \-
+     - \-
+     - \-
+     - :doc:`spares`
+   * - Z4
+     - ``aou_slice`` (1.3)
+     - ``make signoff-aou_slice_1v3`` on Z2: 28 checks pass; ``frozen`` fails at the 12 chain successors, ``record`` has no row
+     - +3.45
+     - 0
+     - +2.23
+     - 0
+     - 0
+     - 3,361
+     - :doc:`spares`
+   * - Z5
+     - ``aou_slice`` (1.3)
+     - ``signoff run --only frozen`` with the successors excepted: PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`spares`
+   * - Z6
+     - ``aou`` (1.2)
+     - ``signoff run --only parasitics,slack`` of the 1.2 top (before)
+     - +17.41
+     - 0
+     - +5.47
+     - \-
+     - \-
+     - \-
+     - :doc:`spares`
+   * - Z7
+     - ``aou`` (1.3)
+     - spare stage on the routed 1.2 top: clusters on macros legalized up to 25 um away, distance check fails at 46.5 um
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - :doc:`spares`
+   * - Z8
+     - ``aou`` (1.3)
+     - spare stage as committed: 27 clusters, 463 cells, 212 nets; distance 27.1 um; two hops at 23.1 and 24.8 ps extracted
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - :doc:`spares`

@@ -18,6 +18,8 @@ Release 1.2 removes the top row, which reached the north edge. The pictures show
 
 Release 1.2 is built from commit 7beae85. It removes the top row of the routed 1.1 top as a physical ECO (`flow/aou/eco_north.tcl`, `runs/north.rst`), so that the layout lies inside its outline on every edge (review cases G2, H1 and K1 to K3). Its netlist and function are those of 1.1, and the outline, the pins, the slices and macros, the clock tree and every other cell are unchanged: two clock delay buffers moved 0.54 um and seven tap cells and the row's fill went with the row. One `make signoff-1v2` of that commit from an empty build folder (run N2, `runs/release_1v2.rst`) built and signed off releases 1.0 and 1.1 as their targets do, applied the ECO and signed off the 1.2 top with `signoff/aou_1v2.toml`. It gave SIGNOFF PASS for the slice and the 1.0, 1.1 and 1.2 tops, with an empty pending list, and every project check passed on all three tops. `signoff run --record` and `--release` then passed for the slice and the 1.2 top on that build. The read-back of the 1.2 views passes with nothing outside the outline. The integration notes are in `doc/integration.rst`, and the pin, scan and BIST map in `doc/pin_map.rst`.
 
+Release 1.3, spare cells at both levels and a metal-only trial that uses them, is in development and not released. Its stages (`flow/aou_slice/eco_spare.tcl`, `flow/aou/eco_spare.tcl`, `doc/physical.rst`, Release 1.3 ECO), sign-off configurations (`signoff/aou_slice_1v3.toml`, `signoff/aou_1v3.toml`) and checks are in place, and the development runs are recorded in `runs/spares.rst`. On that build the 1.3 slice passed every sign-off check but `frozen`, which passed alone once the chain successors were excepted, and `record`, which needs the release run's `--record`. The 1.3 top has been built and not yet signed off, and no clean release run of 1.3 has been made. The figures below are those of release 1.2.
+
 Closed: function, coverage and mutants at both levels; setup and hold in every mode at SS and FF; slew, capacitance and fanout; port budgets and port skew; DRC, LVS and equivalence; static IR drop with the bump feed points; clock-domain crossings; the goals, the outline and the bound on the woken wait among them; the frozen table of the 1.2 top against the 1.1 database; clock insertion and skew across both levels; flat timing of both levels together; utilization, SLVT share, the scan flush and the four-state reset simulation; the views' read-back, the outline check among them. Release 1.1 added the forward-progress guard (F1), the bench cases of G1, parasitics counted by net (G4) and generated integration figures (G3). Release 1.2 closes G2.
 
 Open: nothing from the review. The known weaknesses below remain.
@@ -60,6 +62,7 @@ Each is described with its cause in `doc/integration.rst` (Known weaknesses):
 - The IR margin at the top is small, and the slices' drop under the top is added by reasoning, not solved as one grid.
 - The kit's SRAM macros have no layout and typical-only timing views, and the kit has no antenna rules and no device-level LVS.
 - No DRC across an abutment with a neighbour has been run.
+- Spare gates take the level's majority threshold (RVT at both levels), while the flops and clock buffers are LVT, and their choice of masters follows the netlist's counts, so the AO22 and OAI22 of the top are kinds that its netlist uses only 7 and 12 times.
 - The 1.2 ECO's router rewired pieces of 14 nets that the stage did not touch, among them the clock roots, and the top's worst hold moved from +6.26 to +5.47 ps on a path through no moved cell; which rewired net moved it was not traced (`runs/north.rst`).
 
 ## Releases
@@ -107,6 +110,11 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, 
 | `make signoff-aou_1v2`, `checks-1v2`, `north-checks`, `north-ir` | release 1.2: the whole `signoff run`, the project's checks of the 1.2 top, the stage's own checks on its database and on two bad inputs, and the static drop at the north row before and after |
 | `make signoff-1v2` | release 1.2 from an empty build folder: 1.0 and 1.1 as their targets build them, the ECO, the sign-off of the slice and all three tops, and the checks of all three tops |
 | `make views-1v2`, `picture-north` | release 1.2: hand-off views with `runs/views_manifest_1v2.rst` and `runs/views_readback_1v2.rst`, and the pictures of the north edge before and after |
+| `make spare-slice-final`, `spare-slice-abstract`, `spare-top-final` | release 1.3: the spare stages on the routed 1.0 slice (`build/slice_1v3`, with its views) and on the routed 1.2 top over the 1.3 slice (`build/top_1v3`), with timing before and after |
+| `make signoff-aou_slice_1v3`, `signoff-aou_1v3`, `checks-1v3` | release 1.3: the whole `signoff run` of each level and the project's checks of both 1.3 levels |
+| `make spare-distance`, `spare-distance-bad`, `chain-clocks-bad`, `hop-hold`, `hop-hold-bad`, `spare-levels`, `spare-map` | release 1.3: distance to the nearest cluster, one clock per chain, hold of the re-stitched scan hops, the 1.3 top carrying the 1.3 slice, and the spare-cell map `doc/spare_map.rst` |
+| `make trial-slice`, `trial-top`, `signoff-trial-slice`, `signoff-trial-top` | release 1.3: the metal-only trial on a copy of each 1.3 database and its sign-off, not released |
+| `make signoff-1v3`, `views-1v3` | release 1.3 from an empty build folder, and its hand-off views |
 
 `THREADS` (default 8) sets the thread count of `signoff run`. The flow's thread counts are pinned in `flow/flow.mk` (six for `aou_slice`, eight for `aou`), and at those counts a rebuild repeats the databases exactly (`runs/clean_rebuild.rst`). From an empty build folder, `make signoff THREADS=8 CHECKS_THREADS=8` took 92 minutes, of which the flow of both levels took 65. Everything is built under `build/`.
 
