@@ -584,3 +584,94 @@ The stage works in this order:
 #. The timing session runs again on the result and reads the worst setup and hold slack of each corner and the slack of each re-stitched hop.
 
 ``signoff/aou_slice_1v3.toml`` includes the slice's locked limits and the shared slice configuration (``signoff/aou_slice_common.toml``, which ``signoff/aou_slice.toml`` includes too), reads the 1.0 synthesis, and keeps ports, pin shapes and pin order, the outline, the placement, the clock tree and ``logic`` to the routed 1.0 slice. ``signoff/aou_1v3.toml`` does the same for the top against the routed 1.2 top, with the 1.1 sources, fault and goal, and names the 1.3 slice's LEF, GDS, Liberty and sign-off report in its own ``[[macro]]``. The slice's ``[[macro]]`` was moved out of the shared top configuration into each top's file for this, because an included file cannot be overridden. Both ``[frozen]`` tables except ``spare_*`` and, by name, each chain successor, whose scan input now comes from a spare flop.
+
+Metal-only fixes with the spare cells
+-------------------------------------
+
+A logic fix found after the masks of a release are made is built from the spare cells of the 1.3 databases, so that only the metal and via layers change. Every spare is named ``spare_cNN_<kind>_<n>``, where ``NN`` is its cluster and the kind is one of ``inv``, ``buf``, ``nand2``, ``nor2``, ``xor2``, ``ao22`` (or ``oa22``), ``oai22`` (or ``aoi22``), ``flop``, ``tie`` and ``hold``. A spare gate is unused while its output is open and every input is on a tie net of its cluster (``spare_cNN_tie_<n>_net``), which the procedures know by its driver, a spare tie cell. The spare flop is always on a scan chain, and it is unused while its D is tied. Spare cells and tie nets are dont_touch in the database, and OpenROAD refuses pin edits on them (ODB-0370 for the cell, ODB-0372 and ODB-0373 for the net), so the mark is lifted on exactly the objects that a fix edits and set again at its end.
+
+The fix is a script on a copy of the routed database that sources ``flow/lib/spare_eco.tcl``. It adds, removes, moves and resizes no cell, fill included, and it never calls ``detailed_placement`` or ``filler_placement``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Procedure
+     - Work
+   * - ``spare_begin``
+     - records every cell (master, place, orientation) and the dont_touch marks of the spares and tie nets, then starts incremental global routing
+   * - ``spare_nearest kind where ?skip?``
+     - the nearest unused spare of a kind to a point ``{x y}`` in um or to a cell given by name, by Manhattan distance between cell centres, passing over the cells named in ``skip``
+   * - ``spare_release cell ?pins?``
+     - lifts dont_touch on a spare and on the tie nets that the named inputs leave (every input if none is named)
+   * - ``spare_release_net net``
+     - lifts dont_touch on any other net that the fix edits
+   * - ``spare_new_net name``
+     - creates a net
+   * - ``spare_connect_input cell pin net``
+     - moves a spare's input from its tie net to a signal net
+   * - ``spare_connect_output cell pin net``
+     - connects a spare's open output
+   * - ``spare_move cell pin net``
+     - moves any pin, a load of an existing net for example, to another net
+   * - ``spare_touch net``
+     - adds a net whose wires must be routed again
+   * - ``spare_finish``
+     - ends incremental global routing, removes the wires of every touched net, routes them, sets the lifted marks again and checks the result
+
+Every net that a pin leaves or joins is routed again. ``spare_finish`` stops with an error on a routing or antenna violation on the touched nets, an unrouted net, a mark that was not set again, or a cell that was added, removed, moved, resized or turned.
+
+Making a fix
+~~~~~~~~~~~~
+
+#. Copy the released level's ``6_final.odb`` and ``6_final.sdc`` as ``6_start.odb`` and ``6_start.sdc`` into the results folder of a build folder of the fix's own (``build/<fix>/results/asap7/<level>/base``).
+
+#. Write the fix script. It loads the start database, makes its edits between ``spare_begin`` and ``spare_finish`` and writes ``6_1_fill.odb`` with its SDC. The metal-only trial (``flow/lib/spare_trial.tcl``, edit phase) puts two inverters in series between the driver of ``$net`` and its loads (``$loads``, a list of cell and pin pairs read beforehand):
+
+   .. code-block:: tcl
+
+      source $::env(SCRIPTS_DIR)/load.tcl
+      source $::env(AOU_FLOW)/lib/spare_eco.tcl
+      load_design 6_start.odb 6_start.sdc
+      spare_begin
+
+      set first [spare_nearest inv [$driver getName]]
+      set second [spare_nearest inv [$first getName] [list [$first getName]]]
+      spare_release $first A
+      spare_release $second A
+
+      set middle [spare_new_net [$first getName]_y]
+      set end [spare_new_net [$second getName]_y]
+      foreach load $loads {
+        spare_move {*}$load $end
+      }
+      spare_connect_input $first A $net
+      spare_connect_output $first Y $middle
+      spare_connect_input $second A $middle
+      spare_connect_output $second Y $end
+
+      spare_finish
+      write_db $::env(RESULTS_DIR)/6_1_fill.odb
+      write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+#. Run the script in ORFS with the level's configuration, then the final report and the GDS merge. For the slice (the top adds ``SLICE_ABSTRACT=build/slice_1v3/abstract``):
+
+   .. code-block:: sh
+
+      orfs="make -C $FLOW_HOME -f Makefile DESIGN_CONFIG=$PWD/flow/aou_slice/config.mk \
+        WORK_HOME=$PWD/build/<fix> FLOW_VARIANT=base NUM_CORES=4 \
+        DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFHQN*'"
+      eval $orfs run RUN_SCRIPT=$PWD/eco/<fix>.tcl RUN_LOG_NAME_STEM=6_0_fix
+      eval $orfs do-6_report
+      cp build/<fix>/results/asap7/aou_slice/base/6_1_fill.sdc build/<fix>/results/asap7/aou_slice/base/6_final.sdc
+      eval $orfs do-gds
+
+#. Read the timing of the changed paths before and after, each database in a session of its own, with parasitics extracted from its routing and read for each corner, as the select and after phases of ``flow/lib/spare_trial.tcl`` do. Timing must not be read in the fix's own session: parasitics extracted there left the detailed router with violations over the whole die in the 1.2 stage.
+
+#. Sign the fix off with a configuration of its own that includes the level's locked limits and shared configuration, names the synthesis of the fixed RTL as ``files.synth``, so that equivalence proves the fix, and holds ``base_layers``, ports, pins, outline and clock tree to the released database under ``[frozen]``. A change that leaves the logic as it was, such as the trial, also keeps ``logic``. At the top the configuration names the slice's views and report under ``[[macro]]``, as ``signoff/aou_trial.toml`` does.
+
+Notes
+~~~~~
+
+Only the touched nets lose their wires, but the detailed router checks the whole die, and it rewires pieces of neighbouring nets, clock nets among them, while it clears its violations. ``frozen`` counts them as ``nets_rerouted``. In the slice trial the router started from 19 violations and took 24 min 49 s on four threads for four touched nets. If it stops with DRT-1231 (a pin without an access point) on nets that were not touched, those nets are given to ``spare_touch`` as well and the script is run again.
+
+A freed input leaves a tie with fewer loads, and a tie drives at most 8 inputs, so the wires to the remaining inputs stay short. A spare flop's QN net is its chain hop, so a fix that uses the flop adds its loads to that net with ``spare_move`` after ``spare_release_net``, and its clock is already its chain successor's leaf.

@@ -516,3 +516,23 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - \-
      - :doc:`spares`
+   * - Z9
+     - ``aou`` (1.3)
+     - ``signoff run`` of ``aou_1v3`` on Z8: ``frozen`` passes; setup misses at SS and slew on 12 pins from the hop into the distant spare flop of cluster 21
+     - -11.76
+     - -16.61
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`spares`
+   * - Z10
+     - ``aou_slice`` (1.3 trial)
+     - metal-only trial on a copy of Z2 and its ``signoff run``: every check but ``record`` passes, ``base_layers`` and ``logic`` kept
+     - +4.00
+     - 0
+     - +1.99
+     - 0
+     - 0
+     - \-
+     - :doc:`spares`

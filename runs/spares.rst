@@ -254,10 +254,46 @@ At the top the estimate read up to 6.1 ps more hold than extraction on a hop, tw
 
 Other checks on Z2 and Z8: the flush with the one-clock rule passes on both levels (31 chains, ``chain_clocks: 31 chains, 0 failures``), and fails as expected with a ``clk`` flop in the ``pclk`` chain (``make chain-clocks-bad``); every slice copy in the 1.3 top's GDS holds the 1.3 slice's 213 spare cells in 12 clusters, and the same count fails on the 1.2 top's GDS (``scripts/gds_spares.py``); ``doc/spare_map.rst`` was generated from Z2 and Z8.
 
+Sign-off of the 1.3 top (Z9, ``signoff run signoff/aou_1v3.toml -j 9`` on Z8, after Z4 of the slice) fails setup and slew. ``frozen`` passes with the 27 successors and ``spare_*`` excepted, as do bench, crossings, corners, the grid and placement; the rest of the run had not ended when this record was written.
+
+.. code-block:: text
+
+   FAIL  electrical   21 of 25 items passed
+           fail slew/func/SS: 12 pins over; worst spare_c21_flop_0/SI 0.3548 ns (at most 0.32), _25038_/A 0.3469 ns (at most 0.32)
+   FAIL  slack        69 of 72 items passed
+           fail setup/func/SS: -0.01176 ns (at least 0), _31551_/QN to u_merge.read_tag[1]$_DFFE_PP_/D; 4 of 6428 endpoints miss, by 0.01661 ns in all
+
+Cluster 21 stands at the west end of the west channel (6.75 um), where its only logic cell is a port buffer (``wire4505``). The nearest chain flop on an ordinary leaf, ``_31551_``, stands far from it in the column, and the stage hung the spare flop's scan input on that flop's ``QN`` net, which also drives its functional loads. The net's load rose to 27.3 fF and its slew to 0.347 ns at SS, which costs the functional path to ``u_merge.read_tag[1]`` 11.8 ps. The hop into a spare flop must not load a functional net with a long wire: the planned fix buffers a hop at its predecessor when the spare flop stands more than a few um away (and the hop out of it at the successor), and it has not been written.
+
+Metal-only trial on the slice (Z10, ``make trial-slice`` and ``signoff run signoff/aou_slice_trial.toml`` on a copy of Z2): the selection session took net ``_13769_`` (driver ``_29219_``, an OR3x1 at 101.088 11.340 um, three loads), with 286.57 ps of setup at SS and 111.13 ps of hold at FF, and the edit put ``spare_c03_inv_2`` and ``spare_c03_inv_1`` of cluster 03 in series into it. All 29 checks that ran passed but ``record``, which has no row for the configuration. ``frozen`` kept ``base_layers``, ``logic``, ports, pins, outline and clock tree with 0 changes each (cells added, removed, moved and resized 0, 15 nets rerouted), and ``equiv`` against the 1.0 synthesis passed. Setup +4.00 ps and hold +1.99 ps for the level. The touched path's slack moved as follows (flow constraints, extracted, ``spare_trial_timing.rpt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Corner
+     - Setup before (ps)
+     - Setup after (ps)
+     - Hold before (ps)
+     - Hold after (ps)
+   * - ``_29219_/Y``
+     - slow
+     - 286.57
+     - 251.24
+     - 249.66
+     - 281.73
+   * - ``_29219_/Y``
+     - fast
+     - 587.09
+     - 570.14
+     - 111.13
+     - 125.68
+
 Open
 ----
 
 - The two top hops below 25 ps, and the post-route hop repair above.
-- The sign-off run of the 1.3 top, ``make hop-hold`` on it, ``levels`` without the slice's run (``make spare-levels``), flat timing and clock latency across both 1.3 levels, the four-state simulation and the views of 1.3 have not been run to the end on this build.
-- The metal-only trials (``make trial-slice``, ``trial-top``) and their sign-off.
+- The setup and slew misses of Z9 at the hops of distant spare flops, and their planned fix above.
+- ``make hop-hold`` on the top, ``levels`` without the slice's run (``make spare-levels``), flat timing and clock latency across both 1.3 levels, the four-state simulation and the views of 1.3 have not been run on this build.
+- The metal-only trial on the top (``make trial-top``) and its sign-off.
 - The release run ``make signoff-1v3`` from an empty build folder, with ``--record`` and ``--release``.
