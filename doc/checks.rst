@@ -274,7 +274,7 @@ The one-clock rule, the distance check and the map were run on the development b
      - pass, chains of 666, 664, 667, 663, 663 and 667 flops, 795 shift cycles
    * - ``scan-flush-aou``
      - routed 1.3 top and slice
-     - pass, top chains 24 to 29 of 468, 462, 459, 464, 463 and 462 ``clk`` flops, chain 30 of 136 ``pclk`` flops, 795 shift cycles
+     - pass on Z8, top chains 24 to 29 of 468, 461, 460, 464, 462 and 463 ``clk`` flops, chain 30 of 136 ``pclk`` flops (on Z7 it passed with its own lengths)
    * - ``chain-clocks-bad``
      - routed 1.0 top, and routed 1.3 top and slice
      - failed as expected on both, for example ``chain 30 mixes clocks: clk (1 flop, u_receive.head_desc[38]$_DFFE_PP_), pclk (136 flops)`` on 1.3, with the shift passing
