@@ -252,7 +252,7 @@ Z8, the stage as committed (``make spare-top-final``, 8 threads), from its log a
 
 At the top the estimate read up to 6.1 ps more hold than extraction on a hop, twice the 3 ps that the stage allows, so the top misses the 25 ps hop rule on two hops. The stage's hold repair has to read extracted parasitics, which cannot be read in the routing session (Y1 in :doc:`north`): a second pass that takes the hops below 25 ps from the timing session after the stage, buffers them and routes those nets again is the planned fix. It has not been written.
 
-Other checks on Z2 and Z8: the flush with the one-clock rule passes on both levels (31 chains, ``chain_clocks: 31 chains, 0 failures``), and fails as expected with a ``clk`` flop in the ``pclk`` chain (``make chain-clocks-bad``); every slice copy in the 1.3 top's GDS holds the 1.3 slice's 213 spare cells in 12 clusters, and the same count fails on the 1.2 top's GDS (``scripts/gds_spares.py``); ``doc/spare_map.rst`` was generated from Z2 and Z8.
+Other checks on Z2 and Z8: the flush with the one-clock rule passes on both levels (31 chains, ``chain_clocks: 31 chains, 0 failures``), and fails as expected with a ``clk`` flop in the ``pclk`` chain (``make chain-clocks-bad``); every slice copy in the 1.3 top's GDS holds the 1.3 slice's 213 spare cells in 12 clusters, and the same count fails on the 1.2 top's GDS (``scripts/gds_spares.py``); ``doc/spare_map.rst`` was generated from Z2 and Z8. Utilization (``util-slvt``) is 53.7% in the slice (53.4% in 1.0) and 54.7% in the column (54.3% in 1.2), and the SLVT share 0% at both levels.
 
 Sign-off of the 1.3 top (Z9, ``signoff run signoff/aou_1v3.toml -j 9`` on Z8, after Z4 of the slice) fails setup and slew. ``frozen`` passes with the 27 successors and ``spare_*`` excepted, as do bench, crossings, corners, the grid and placement; the rest of the run had not ended when this record was written.
 
