@@ -575,8 +575,9 @@ The stage works in this order:
 #. The timing session ``flow/lib/spare_timing.tcl`` reads the start database with extracted parasitics and writes the clock arrival of every scan flop and the worst hold endpoint of each corner.
 #. The masters are chosen and the grid points found. Fill and decap cells in a 10 by 4 um window at each point are removed, and every existing cell is locked.
 #. Each cluster's gates, flop and ties are created at the point and the gate inputs and the flop's D input are tied low.
-#. The flop is stitched into a chain between two flops. Its successor is the nearest scan flop whose scan input comes from another flop, whose clock arrives within 10 ps of the level's median (so it is no port register, which is clocked early on purpose) and whose leaf clocks none of the level's worst hold endpoints (the slice's ``cmp_bucket_q`` registers, and the worst hold endpoint of each corner). The spare flop takes the successor's leaf and scan enable, its scan input takes the successor's old scan net, and its output drives the successor's scan input. A spare flop therefore joins only a chain of its own clock.
+#. The flop is stitched into a chain between two flops. Its successor is the scan flop nearest the cluster, counting the distance to its predecessor too, whose scan input comes from another flop, whose clock arrives within 10 ps of the level's median (so it is no port register, which is clocked early on purpose) and whose leaf clocks none of the level's worst hold endpoints (the slice's ``cmp_bucket_q`` registers, and the worst hold endpoint of each corner). The spare flop takes the successor's leaf and scan enable, its scan input takes the successor's old scan net, and its output drives the successor's scan input. A spare flop therefore joins only a chain of its own clock.
 #. Detailed placement moves only the new cells, and the stage stops if an existing cell moved.
+#. A hop longer than 15 um, into the spare flop or out of it, gets a ``spare_cNN_hop_n`` BUFx4 beside its driver, so that the predecessor's output, which also drives functional logic, sees a short wire (run Z9 missed setup by 11.8 ps where a spare flop 94 um away loaded it).
 #. The hold of each re-stitched hop, into the spare flop and out of it, is read at the fast corner on global-route estimates, and ``spare_cNN_hold_n`` buffers are added ahead of the scan input until it reads 28 ps. The 3 ps above the 25 ps that a hop must keep cover the estimate, which read up to 1.6 ps more than extraction on the slice's first run (Z1). The stage logs each hop's setup and hold slack in ``spare_hops.rpt``.
 #. The wires of the new nets, the successor's old scan net, the leaf and the scan-enable net are removed, and those nets alone are routed again.
 #. The windows are filled again, supplies connected, and the stage checks the tap rule in every row and that every shape lies inside the die (``flow/lib/north_checks.tcl``).

@@ -536,3 +536,13 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - \-
      - :doc:`spares`
+   * - Z11
+     - ``aou`` (1.3)
+     - stage with the nearest pair and hop buffers, on the 1.2 top, stopped after hold repair: 13 hops over 15 um buffered
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`spares`

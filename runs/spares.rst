@@ -263,7 +263,7 @@ Sign-off of the 1.3 top (Z9, ``signoff run signoff/aou_1v3.toml -j 9`` on Z8, af
    FAIL  slack        69 of 72 items passed
            fail setup/func/SS: -0.01176 ns (at least 0), _31551_/QN to u_merge.read_tag[1]$_DFFE_PP_/D; 4 of 6428 endpoints miss, by 0.01661 ns in all
 
-Cluster 21 stands at the west end of the west channel (6.75 um), where its only logic cell is a port buffer (``wire4505``). The nearest chain flop on an ordinary leaf, ``_31551_``, stands far from it in the column, and the stage hung the spare flop's scan input on that flop's ``QN`` net, which also drives its functional loads. The net's load rose to 27.3 fF and its slew to 0.347 ns at SS, which costs the functional path to ``u_merge.read_tag[1]`` 11.8 ps. The hop into a spare flop must not load a functional net with a long wire: the planned fix buffers a hop at its predecessor when the spare flop stands more than a few um away (and the hop out of it at the successor), and it has not been written.
+Cluster 21 stands at the west end of the west channel (6.75 um), where its only logic cell is a port buffer (``wire4505``). The nearest chain flop on an ordinary leaf, ``_31551_``, stands far from it in the column, and the stage hung the spare flop's scan input on that flop's ``QN`` net, which also drives its functional loads. The net's load rose to 27.3 fF and its slew to 0.347 ns at SS, which costs the functional path to ``u_merge.read_tag[1]`` 11.8 ps. The hop into a spare flop must not load a functional net with a long wire. Two changes to the stage followed, and were run on the 1.2 top through placement and hold repair only (Z11, stopped before routing): the chain position is now the pair of neighbours nearest the cluster (the sum of both distances), not the nearest successor, and a hop longer than 15 um gets a ``spare_cNN_hop_n`` BUFx4 beside its driver, so that the predecessor's output sees a short wire and the spare flop does not drive a long one. In Z8 the hops into the spare flops reached 96 um; in Z11 13 hops were still longer than 15 um (up to 86.6 um, at cluster 21 and at the three clusters on the north edge of the strip) and each got its buffer. Neither level has been run to the end with these changes, so Z2 and Z8 are not what the committed stage now builds.
 
 Metal-only trial on the slice (Z10, ``make trial-slice`` and ``signoff run signoff/aou_slice_trial.toml`` on a copy of Z2): the selection session took net ``_13769_`` (driver ``_29219_``, an OR3x1 at 101.088 11.340 um, three loads), with 286.57 ps of setup at SS and 111.13 ps of hold at FF, and the edit put ``spare_c03_inv_2`` and ``spare_c03_inv_1`` of cluster 03 in series into it. All 29 checks that ran passed but ``record``, which has no row for the configuration. ``frozen`` kept ``base_layers``, ``logic``, ports, pins, outline and clock tree with 0 changes each (cells added, removed, moved and resized 0, 15 nets rerouted), and ``equiv`` against the 1.0 synthesis passed. Setup +4.00 ps and hold +1.99 ps for the level. The touched path's slack moved as follows (flow constraints, extracted, ``spare_trial_timing.rpt``):
 
@@ -293,7 +293,7 @@ Open
 ----
 
 - The two top hops below 25 ps, and the post-route hop repair above.
-- The setup and slew misses of Z9 at the hops of distant spare flops, and their planned fix above.
+- The setup and slew misses of Z9 at the hops of distant spare flops; the stage's fix (Z11) has not been run to the end or signed off.
 - ``make hop-hold`` on the top, ``levels`` without the slice's run (``make spare-levels``), flat timing and clock latency across both 1.3 levels, the four-state simulation and the views of 1.3 have not been run on this build.
 - The metal-only trial on the top (``make trial-top``) and its sign-off.
 - The release run ``make signoff-1v3`` from an empty build folder, with ``--record`` and ``--release``.

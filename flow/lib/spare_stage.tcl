@@ -136,8 +136,8 @@ foreach point $points {
     lappend touched $net
   }
 
-  # chain successor: the nearest flop on an ordinary leaf whose scan input
-  # comes from another flop
+  # chain successor: a flop on an ordinary leaf whose scan input comes from
+  # another flop, the pair nearest the cluster
   lassign $point x y
   set successor ""
   set best ""
@@ -156,6 +156,11 @@ foreach point $points {
     }
     set source [spare_chain_source $inst]
     if { $source eq "" || $source eq "port" || [dict exists $taken [$inst getName]] || [dict exists $taken [$source getName]] } {
+      continue
+    }
+    lassign [spare_centre $source] px py
+    set distance [expr { $distance + abs($px - $x) + abs($py - $y) }]
+    if { $best ne "" && $distance >= $best } {
       continue
     }
     set successor $inst
@@ -194,6 +199,46 @@ spare_check_unmoved "placement"
 global_connect
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# long hops
+# a spare flop far from its chain neighbours would hang a long wire on the
+# predecessor's output, which also drives functional logic, and drive a long
+# wire from its own output. a buffer beside the driver takes each such wire.
+set hop_reach [expr { 15 * $units }]
+set hop_master BUFx4_ASAP7_75t_$threshold
+set long_hops 0
+foreach cluster $clusters {
+  set prefix [dict get $cluster prefix]
+  set flop [dict get $cluster flop]
+  set index 0
+  foreach endpoint [list [$flop getName]/SI [[dict get $cluster successor] getName]/SI] {
+    set term [$block findITerm $endpoint]
+    set driver [[spare_driver [$term getNet]] getInst]
+    lassign [spare_centre $driver] dx dy
+    lassign [spare_centre [$term getInst]] lx ly
+    set distance [expr { abs($dx - $lx) + abs($dy - $ly) }]
+    if { $distance <= $hop_reach } {
+      continue
+    }
+    set name ${prefix}_hop_$index
+    set buffer [insert_buffer -buffer_cell $hop_master -load_pins [list $endpoint] \
+      -buffer_name $name -net_name ${name}_net]
+    set buffer [$block findInst [get_full_name $buffer]]
+    $buffer setLocation [lindex [$driver getLocation] 0] [lindex [$driver getLocation] 1]
+    $buffer setPlacementStatus PLACED
+    lappend touched [[$buffer findITerm Y] getNet] [[$buffer findITerm A] getNet]
+    puts "spares: hop to $endpoint is [spare_um $distance] um long, $name placed beside [$driver getName]"
+    incr index
+    incr long_hops
+  }
+}
+if { $long_hops > 0 } {
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+spare_check_unmoved "long hops"
 
 # hold on the re-stitched hops
 # each hop into a spare flop and out of it is mended with buffers ahead of

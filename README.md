@@ -18,7 +18,7 @@ Release 1.2 removes the top row, which reached the north edge. The pictures show
 
 Release 1.2 is built from commit 7beae85. It removes the top row of the routed 1.1 top as a physical ECO (`flow/aou/eco_north.tcl`, `runs/north.rst`), so that the layout lies inside its outline on every edge (review cases G2, H1 and K1 to K3). Its netlist and function are those of 1.1, and the outline, the pins, the slices and macros, the clock tree and every other cell are unchanged: two clock delay buffers moved 0.54 um and seven tap cells and the row's fill went with the row. One `make signoff-1v2` of that commit from an empty build folder (run N2, `runs/release_1v2.rst`) built and signed off releases 1.0 and 1.1 as their targets do, applied the ECO and signed off the 1.2 top with `signoff/aou_1v2.toml`. It gave SIGNOFF PASS for the slice and the 1.0, 1.1 and 1.2 tops, with an empty pending list, and every project check passed on all three tops. `signoff run --record` and `--release` then passed for the slice and the 1.2 top on that build. The read-back of the 1.2 views passes with nothing outside the outline. The integration notes are in `doc/integration.rst`, and the pin, scan and BIST map in `doc/pin_map.rst`.
 
-Release 1.3, spare cells at both levels and a metal-only trial that uses them, is in development and not released. Its stages (`flow/aou_slice/eco_spare.tcl`, `flow/aou/eco_spare.tcl`, `doc/physical.rst`, Release 1.3 ECO), sign-off configurations (`signoff/aou_slice_1v3.toml`, `signoff/aou_1v3.toml`) and checks are in place, and the development runs are recorded in `runs/spares.rst`. On that build the 1.3 slice passed every sign-off check but `frozen`, which passed alone once the chain successors were excepted, and `record`, which needs the release run's `--record`. The 1.3 top's first sign-off run fails setup by 11.8 ps and the slew limit on 12 pins, because the scan input of a spare flop at the west end of a channel loads a distant flop's output; the fix is planned, not written. The metal-only trial on the slice passes every check but `record` with `base_layers` kept. No clean release run of 1.3 has been made. The figures below are those of release 1.2.
+Release 1.3, spare cells at both levels and a metal-only trial that uses them, is in development and not released. Its stages (`flow/aou_slice/eco_spare.tcl`, `flow/aou/eco_spare.tcl`, `doc/physical.rst`, Release 1.3 ECO), sign-off configurations (`signoff/aou_slice_1v3.toml`, `signoff/aou_1v3.toml`) and checks are in place, and the development runs are recorded in `runs/spares.rst`. On that build the 1.3 slice passed every sign-off check but `frozen`, which passed alone once the chain successors were excepted, and `record`, which needs the release run's `--record`. The 1.3 top's first sign-off run fails setup by 11.8 ps and the slew limit on 12 pins, because the scan input of a spare flop at the west end of a channel loads a distant flop's output; the stage now takes the nearest pair of chain neighbours and buffers long hops, which has been run through hold repair on the top only. The metal-only trial on the slice passes every check but `record` with `base_layers` kept. No clean release run of 1.3 has been made. The figures below are those of release 1.2.
 
 Closed: function, coverage and mutants at both levels; setup and hold in every mode at SS and FF; slew, capacitance and fanout; port budgets and port skew; DRC, LVS and equivalence; static IR drop with the bump feed points; clock-domain crossings; the goals, the outline and the bound on the woken wait among them; the frozen table of the 1.2 top against the 1.1 database; clock insertion and skew across both levels; flat timing of both levels together; utilization, SLVT share, the scan flush and the four-state reset simulation; the views' read-back, the outline check among them. Release 1.1 added the forward-progress guard (F1), the bench cases of G1, parasitics counted by net (G4) and generated integration figures (G3). Release 1.2 closes G2.
 
