@@ -24,18 +24,26 @@ proc trial_parasitics { stage } {
 }
 
 # worst slack through a pin, or of the whole level with no pin, at one
-# scene. the path ends must be read before any other timing query, which
-# frees them.
-proc trial_slack { pin scene side } {
+# scene, or an empty string where no constrained path passes. the path ends
+# must be read before any other timing query, which frees them.
+proc trial_path_slack { pin scene side } {
   if { $pin eq "" } {
     set paths [find_timing_paths -scenes $scene -path_delay $side]
   } else {
     set paths [find_timing_paths -through [get_pins $pin] -scenes $scene -path_delay $side]
   }
   if { [llength $paths] == 0 } {
-    utl::error FLW 1380 "trial: no constrained path through $pin at $scene ($side)"
+    return ""
   }
   return [format %.2f [get_property [lindex $paths 0] slack]]
+}
+
+proc trial_slack { pin scene side } {
+  set slack [trial_path_slack $pin $scene $side]
+  if { $slack eq "" } {
+    utl::error FLW 1380 "trial: no constrained path through $pin at $scene ($side)"
+  }
+  return $slack
 }
 
 proc trial_read { file_name } {
@@ -170,13 +178,23 @@ if { $phase eq "select" } {
     if { [get_property $pin is_clock] } {
       continue
     }
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    if { ![string is double -strict $setup] || ![string is double -strict $hold] || $setup > 1e6 || $hold > 1e6 || $setup < $setup_margin || $hold < $hold_margin } {
+    # the paths are read at each scene, because the pin's slack property
+    # passed a net at the top whose worst fast hold path had 98.3 ps
+    set name [get_full_name $pin]
+    set slack_ok 1
+    foreach scene [sta::scenes] {
+      set setup [trial_path_slack $name $scene max]
+      set hold [trial_path_slack $name $scene min]
+      if { $setup eq "" || $hold eq "" || $setup < $setup_margin || $hold < $hold_margin } {
+        set slack_ok 0
+        break
+      }
+    }
+    if { !$slack_ok } {
       continue
     }
     dict incr counts slack
-    lappend candidates [list [expr { $distance + $farthest }] [$net getName] $setup $hold]
+    lappend candidates [list [expr { $distance + $farthest }] [$net getName]]
   }
   puts "trial: [dict get $counts nets] nets, [dict get $counts shape] with one logic driver and two to four loads,\
     [dict get $counts near] of them near two unused inverters, [dict get $counts slack] with $setup_margin ps of setup and $hold_margin ps of hold at every scene"
