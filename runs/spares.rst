@@ -295,5 +295,5 @@ Open
 - The two top hops below 25 ps, and the post-route hop repair above.
 - The setup and slew misses of Z9 at the hops of distant spare flops; the stage's fix (Z11) has not been run to the end or signed off.
 - ``make hop-hold`` on the top, ``levels`` without the slice's run (``make spare-levels``), flat timing and clock latency across both 1.3 levels, the four-state simulation and the views of 1.3 have not been run on this build.
-- The metal-only trial on the top (``make trial-top``) and its sign-off.
+- The metal-only trial on the top: on a copy of Z8, net ``_15365_`` (a NOR2x1 with two loads) through ``spare_c11_inv_2`` and ``spare_c11_inv_0``, routed to 0 violations in 43.6 min. Its sign-off kept ``frozen`` (6 of 6, 13 nets rerouted), ``equiv``, ``drc`` and ``lvs``, and failed ``slack``, ``electrical`` and ``clocks`` on Z8's own misses at cluster 21 (``clocks``: 62.8 ps of clock slew at ``spare_c21_flop_0/CLK`` at TT), ``levels`` (the 1.3 slice's run Z4 failed ``frozen`` before its exceptions) and ``record``. The touched path moved from +392.08 to +360.48 ps of setup at SS and from +114.37 to +126.62 ps of hold at FF. It must run again on the rebuilt top.
 - The release run ``make signoff-1v3`` from an empty build folder, with ``--record`` and ``--release``.
