@@ -15,34 +15,34 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 # the chain successors are the flops whose scan input now comes from a spare
 # flop, as the stage chose them (spare_hops.rpt)
 except = ["spare_*",
-  "u_core_regs.drop_count[8]",
-  "u_tag_alloc.outstanding[9]",
-  "u_tag_alloc.outstanding[4]",
+  "u_core_regs.drop_count[9]",
+  "u_core_regs.outstanding_gray[8]",
+  "u_tag_alloc.outstanding[6]",
   "u_tag_alloc.free_vector[254]",
-  "u_tag_alloc.free_vector[427]",
+  "u_tag_alloc.free_vector[424]",
   "u_completion.cmp_bucket[7]",
   "u_completion.at_host[254]",
-  "u_tag_alloc.free_vector[260]",
-  "u_completion.free_tag[1]",
-  "u_merge.g_queue[3].u_fast_queue.entries[3][6]",
-  "u_merge.g_queue[1].u_slow_queue.entries[0][6]",
-  "u_host_out.write_pointer[1]",
+  "u_tag_alloc.free_vector[266]",
+  "u_tag_alloc.free_vector[415]",
+  "u_merge.g_queue[3].u_fast_queue.entries[2][6]",
+  "u_merge.g_queue[1].u_slow_queue.entries[0][7]",
+  "u_host_out.t3_tag[0]",
   "u_receive.head_desc[36]",
-  "u_receive.head_desc[97]",
-  "u_host_out.queue_desc[0][120]",
+  "u_receive.head_desc[107]",
+  "u_host_out.queue_desc[0][102]",
   "u_dispatch.disp_valid[0]",
-  "u_dispatch.disp_valid[2]",
-  "u_completion.cmp_valid[2]",
+  "u_host_out.queue_desc[0][99]",
+  "u_merge.t1_tag[2][0]",
+  "u_merge.iss_fast_credit[0]",
   "u_merge.iss_credit[0]",
-  "u_completion.cmp_valid[0]",
-  "u_host_out.queue_desc[0][83]",
-  "u_merge.g_queue[0].u_fast_queue.entries[2][4]",
+  "u_host_out.queue_desc[1][89]",
+  "u_merge.g_queue[0].u_fast_queue.entries[3][6]",
+  "u_merge.g_queue[0].u_fast_queue.entries[1][5]",
   "u_merge.g_queue[0].u_fast_queue.entries[3][8]",
-  "u_merge.g_queue[0].u_fast_queue.entries[2][5]",
-  "u_host_out.queue_desc[1][104]",
-  "u_host_out.host_desc[90]",
-  "u_host_out.host_desc[121]"]
-reason = "spare clusters are added, each with a scan flop that is stitched between two flops of the nearest chain of its own clock and clocked from its successor's leaf; the successors' scan inputs now come from the spare flops"
+  "u_host_out.queue_desc[2][92]",
+  "u_host_out.host_desc[2]",
+  "u_host_out.host_desc[127]"]
+reason = "spare clusters are added, each with a scan flop that is stitched between two flops of the nearest chain of its own clock and clocked from its successor's leaf, or, where that leaf's driver is over 30 um away, from a copy of the driver beside it on the same net (spare_cNN_clk_0); the successors' scan inputs now come from the spare flops"
 
 # the 1.3 slice, with its spare clusters, and its own sign-off run
 [[macro]]

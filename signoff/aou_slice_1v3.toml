@@ -14,16 +14,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "log
 # the chain successors are the flops whose scan input now comes from a spare
 # flop, as the stage chose them (spare_hops.rpt)
 except = ["spare_*",
-  "u_wait_buffer.entry_bucket[1][122]",
-  "u_wait_buffer.entry_bucket[2][95]",
+  "u_wait_buffer.entry_bucket[1][119]",
+  "u_wait_buffer.entry_bucket[2][87]",
   "u_issue_queue.entry_tag[21][6]",
-  "u_issue_queue.entry_tag[27][5]",
+  "u_issue_queue.entry_tag[27][4]",
   "g_bank[1].u_update.op_lane[1]",
-  "u_wait_buffer.age[911]",
-  "u_wait_buffer.age[332]",
-  "u_wait_buffer.entry_tag[0][20]",
-  "g_bank[0].u_update.waddr[5]",
-  "u_arrival_queue.ring_bucket[29][8]",
+  "u_wait_buffer.age[1050]",
+  "u_wait_buffer.age[9]",
+  "u_wait_buffer.entry_tag[0][141]",
+  "g_bank[0].u_update.waddr[3]",
+  "u_arrival_queue.ring_bucket[26][1]",
   "u_arrival_queue.ring_tag[31][7]",
-  "u_arrival_queue.ring_bucket[22][2]"]
-reason = "spare clusters are added, each with a scan flop that is stitched between two flops of the nearest chain and clocked from its successor's leaf; the successors' scan inputs now come from the spare flops"
+  "u_arrival_queue.ring_bucket[21][2]"]
+reason = "spare clusters are added, each with a scan flop that is stitched between two flops of the nearest chain and clocked from its successor's leaf, or, where that leaf's driver is over 30 um away, from a copy of the driver beside it on the same net (spare_cNN_clk_0); the successors' scan inputs now come from the spare flops"

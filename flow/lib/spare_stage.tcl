@@ -221,9 +221,7 @@ foreach cluster $clusters {
       continue
     }
     set name ${prefix}_hop_$index
-    set buffer [insert_buffer -buffer_cell $hop_master -load_pins [list $endpoint] \
-      -buffer_name $name -net_name ${name}_net]
-    set buffer [$block findInst [get_full_name $buffer]]
+    set buffer [spare_buffer $block $hop_master $endpoint $name]
     $buffer setLocation [lindex [$driver getLocation] 0] [lindex [$driver getLocation] 1]
     $buffer setPlacementStatus PLACED
     lappend touched [[$buffer findITerm Y] getNet] [[$buffer findITerm A] getNet]
@@ -231,6 +229,60 @@ foreach cluster $clusters {
     incr index
     incr long_hops
   }
+}
+
+# far clock leaves
+# a spare flop far from its leaf's driver would hang a long wire on a clock
+# net that also clocks the successor and its neighbours (on the first top
+# run, the trial's sign-off read 62.8 ps of clock slew at the spare flop of
+# a cluster 94 um from its chain successor). it
+# gets a leaf of its own instead: a copy of the leaf driver beside it, fed
+# from the same net, so that it arrives with the leaf and drives only the
+# spare flop.
+set clock_reach [expr { 30 * $units }]
+foreach cluster $clusters {
+  set prefix [dict get $cluster prefix]
+  set flop [dict get $cluster flop]
+  set leaf [dict get $cluster leaf]
+  set driver [[spare_driver $leaf] getInst]
+  lassign [spare_centre $driver] dx dy
+  lassign [spare_centre $flop] fx fy
+  set distance [expr { abs($dx - $fx) + abs($dy - $fy) }]
+  if { $distance <= $clock_reach } {
+    continue
+  }
+  set inputs {}
+  foreach term [$driver getITerms] {
+    if { [$term isInputSignal] } {
+      lappend inputs $term
+    }
+  }
+  if { [llength $inputs] != 1 } {
+    utl::error FLW 994 "spares: leaf driver [$driver getName] of $prefix has [llength $inputs] inputs"
+  }
+  set input [lindex $inputs 0]
+  set parent [$input getNet]
+  set name ${prefix}_clk_0
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  $buffer setLocation [lindex [$driver getLocation] 0] [lindex [$driver getLocation] 1]
+  $buffer setPlacementStatus PLACED
+  spare_connect $buffer [[$input getMTerm] getName] $parent
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set kept [$leaf isDoNotTouch]
+  $leaf setDoNotTouch 0
+  odb::dbITerm_disconnect [$flop findITerm CLK]
+  $leaf setDoNotTouch $kept
+  foreach term [$buffer getITerms] {
+    if { [$term isOutputSignal] } {
+      odb::dbITerm_connect $term $net
+    }
+  }
+  odb::dbITerm_connect [$flop findITerm CLK] $net
+  lappend touched $parent $net $leaf
+  puts "spares: $prefix flop lies [spare_um $distance] um from its leaf driver [$driver getName];\
+    $name ([[$driver getMaster] getName]) placed beside it on [$parent getName] drives it"
+  incr long_hops
 }
 if { $long_hops > 0 } {
   global_route -start_incremental
@@ -242,11 +294,12 @@ spare_check_unmoved "long hops"
 
 # hold on the re-stitched hops
 # each hop into a spare flop and out of it is mended with buffers ahead of
-# its scan input until it reads 28 ps at the fast corner on global-route
-# estimates. the 3 ps above the 25 ps that the hop must keep cover the
-# estimate, which read up to 1.6 ps more than extraction on the slice. no
-# other path is repaired.
-set margin 28.0
+# its scan input until it reads 33 ps at the fast corner on global-route
+# estimates. the 8 ps above the 25 ps that the hop must keep cover the
+# estimate, which read up to 1.6 ps more than extraction on the slice and up
+# to 6.1 ps more on the top (two top hops mended to 28 ps read 23.1 and
+# 24.8 ps extracted). no other path is repaired.
+set margin 33.0
 set hops_file [open $::env(REPORTS_DIR)/spare_hops.rpt w]
 foreach cluster $clusters {
   set prefix [dict get $cluster prefix]
@@ -261,9 +314,7 @@ foreach cluster $clusters {
       }
       set term [$block findITerm $endpoint]
       set name ${prefix}_hold_$buffers
-      set buffer [insert_buffer -buffer_cell $hold_master -load_pins [list $endpoint] \
-        -buffer_name $name -net_name ${name}_net]
-      set buffer [$block findInst [get_full_name $buffer]]
+      set buffer [spare_buffer $block $hold_master $endpoint $name]
       $buffer setLocation [lindex [[$term getInst] getLocation] 0] [lindex [[$term getInst] getLocation] 1]
       $buffer setPlacementStatus PLACED
       lappend touched [[$buffer findITerm Y] getNet] [[$buffer findITerm A] getNet]

@@ -64,4 +64,17 @@ foreach hop $hops {
   puts $out $line
   puts "spare timing $stage: $line"
 }
+
+# clock arrival of each spare flop against its chain successor's: the hops
+# come in pairs, the spare flop's scan input first
+for { set index 0 } { $index + 1 < [llength $hops] } { incr index 2 } {
+  set spare [regsub {/SI$} [lindex [lindex $hops $index] 1] /CLK]
+  set successor [regsub {/SI$} [lindex [lindex $hops [expr { $index + 1 }]] 1] /CLK]
+  set spare_arrival [get_property [get_pins $spare] arrival_max_rise]
+  set successor_arrival [get_property [get_pins $successor] arrival_max_rise]
+  set line [format "clock %-24s %8.2f ps  successor %8.2f ps  difference %6.2f ps" $spare \
+    $spare_arrival $successor_arrival [expr { $spare_arrival - $successor_arrival }]]
+  puts $out $line
+  puts "spare timing $stage: $line"
+}
 close $out

@@ -226,6 +226,18 @@ proc spare_cell { block name master_name point } {
   return $inst
 }
 
+# a buffer ahead of one load pin, placed by the caller. insert_buffer appends
+# a number to the names that it is given, so the buffer and its output net
+# take the given names afterwards.
+proc spare_buffer { block master endpoint name } {
+  set buffer [insert_buffer -buffer_cell $master -load_pins [list $endpoint] \
+    -buffer_name $name -net_name ${name}_net]
+  set buffer [$block findInst [get_full_name $buffer]]
+  $buffer rename $name
+  [[$buffer findITerm Y] getNet] rename ${name}_net
+  return $buffer
+}
+
 # clock and scan nets keep their dont_touch mark; the stage connects to them
 # all the same
 proc spare_connect { inst pin net } {
