@@ -578,7 +578,8 @@ The stage works in this order:
 #. The flop is stitched into a chain between two flops. Its successor is the scan flop nearest the cluster, counting the distance to its predecessor too, whose scan input comes from another flop, whose clock arrives within 10 ps of the level's median (so it is no port register, which is clocked early on purpose) and whose leaf clocks none of the level's worst hold endpoints (the slice's ``cmp_bucket_q`` registers, and the worst hold endpoint of each corner). The spare flop takes the successor's leaf and scan enable, its scan input takes the successor's old scan net, and its output drives the successor's scan input. A spare flop therefore joins only a chain of its own clock.
 #. Detailed placement moves only the new cells, and the stage stops if an existing cell moved.
 #. A hop longer than 15 um, into the spare flop or out of it, gets a ``spare_cNN_hop_n`` BUFx4 beside its driver, so that the predecessor's output, which also drives functional logic, sees a short wire (run Z9 missed setup by 11.8 ps where a spare flop 94 um away loaded it).
-#. The hold of each re-stitched hop, into the spare flop and out of it, is read at the fast corner on global-route estimates, and ``spare_cNN_hold_n`` buffers are added ahead of the scan input until it reads 28 ps. The 3 ps above the 25 ps that a hop must keep cover the estimate, which read up to 1.6 ps more than extraction on the slice's first run (Z1). The stage logs each hop's setup and hold slack in ``spare_hops.rpt``.
+#. A spare flop more than 30 um from its leaf's driver gets a leaf of its own: ``spare_cNN_clk_0``, a copy of the leaf driver (the tree's BUFx8 in LVT), beside that driver on the same input net, drives only the spare flop. The flop then arrives with the leaf it would have joined, and the leaf itself keeps its wire and its load. On the first top run a spare flop 94 um from its successor read 62.8 ps of clock slew on its successor's leaf. The copy is a tree cell, not a spare gate, so it takes the tree's threshold. The timing session after the stage gives each spare flop's clock arrival against its successor's.
+#. The hold of each re-stitched hop, into the spare flop and out of it, is read at the fast corner on global-route estimates, and ``spare_cNN_hold_n`` buffers are added ahead of the scan input until it reads 33 ps. The 8 ps above the 25 ps that a hop must keep cover the estimate, which read up to 1.6 ps more than extraction on the slice's first run (Z1) and up to 6.1 ps more on the top's (Z8, where two hops mended to 28 ps read 23.1 and 24.8 ps). The stage logs each hop's setup and hold slack in ``spare_hops.rpt``. ``insert_buffer`` appends a number to the names that it is given, so the stage renames each hop and hold buffer and its output net afterwards.
 #. The wires of the new nets, the successor's old scan net, the leaf and the scan-enable net are removed, and those nets alone are routed again.
 #. The windows are filled again, supplies connected, and the stage checks the tap rule in every row and that every shape lies inside the die (``flow/lib/north_checks.tcl``).
 #. The spare cells and their tie nets are marked ``dont_touch``, after the stage's own connections. The chain report is rewritten with the new lengths, and the database is written as ``6_1_fill.odb``, from which the stock final report and the GDS merge run.
@@ -675,4 +676,4 @@ Notes
 
 Only the touched nets lose their wires, but the detailed router checks the whole die, and it rewires pieces of neighbouring nets, clock nets among them, while it clears its violations. ``frozen`` counts them as ``nets_rerouted``. In the slice trial the router started from 19 violations and took 24 min 49 s on four threads for four touched nets. If it stops with DRT-1231 (a pin without an access point) on nets that were not touched, those nets are given to ``spare_touch`` as well and the script is run again.
 
-A freed input leaves a tie with fewer loads, and a tie drives at most 8 inputs, so the wires to the remaining inputs stay short. A spare flop's QN net is its chain hop, so a fix that uses the flop adds its loads to that net with ``spare_move`` after ``spare_release_net``, and its clock is already its chain successor's leaf.
+A freed input leaves a tie with fewer loads, and a tie drives at most 8 inputs, so the wires to the remaining inputs stay short. A spare flop's QN net is its chain hop, so a fix that uses the flop adds its loads to that net with ``spare_move`` after ``spare_release_net``, and its clock is already its chain successor's leaf or a copy of that leaf's driver.

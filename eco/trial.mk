@@ -23,9 +23,12 @@ trial_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	SLICE_ABSTRACT=$(TRIAL_ROOT)/build/slice_1v3/abstract \
 	DONT_USE_CELLS='$(FLOW_DONT_USE_PNR)'
 
+# a trial is made again when its scripts or settings change in content
+$(eval $(call flow_stamp,trial_scripts,$(TRIAL_SCRIPTS),$(TRIAL_SETTINGS)))
+
 # $(1) level, $(2) build folder, $(3) start results, $(4) trial results
 define trial_level
-$(4)/6_1_fill.odb: $(3)/6_final.odb $(TRIAL_SCRIPTS)
+$(4)/6_1_fill.odb: $(3)/6_final.odb $(FLOW_STAMPS)/trial_scripts.sum
 	mkdir -p $(4) $(2)/reports/asap7/$(1)/base $(2)/logs/asap7/$(1)/base
 	cp $(3)/6_final.odb $(4)/6_start.odb
 	cp $(3)/6_final.sdc $(4)/6_start.sdc

@@ -204,9 +204,14 @@ estimate_parasitics -global_routing
 # a spare flop far from its chain neighbours would hang a long wire on the
 # predecessor's output, which also drives functional logic, and drive a long
 # wire from its own output. a buffer beside the driver takes each such wire.
+# the global router's incremental window is opened before any edit, since
+# it routes again only the nets that change while it is open (a clock net
+# made before it was opened got no guides in a first try, and stayed
+# unrouted)
 set hop_reach [expr { 15 * $units }]
 set hop_master BUFx4_ASAP7_75t_$threshold
 set long_hops 0
+global_route -start_incremental
 foreach cluster $clusters {
   set prefix [dict get $cluster prefix]
   set flop [dict get $cluster flop]
@@ -284,12 +289,9 @@ foreach cluster $clusters {
     $name ([[$driver getMaster] getName]) placed beside it on [$parent getName] drives it"
   incr long_hops
 }
-if { $long_hops > 0 } {
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 spare_check_unmoved "long hops"
 
 # hold on the re-stitched hops
@@ -314,13 +316,13 @@ foreach cluster $clusters {
       }
       set term [$block findITerm $endpoint]
       set name ${prefix}_hold_$buffers
+      global_route -start_incremental
       set buffer [spare_buffer $block $hold_master $endpoint $name]
       $buffer setLocation [lindex [[$term getInst] getLocation] 0] [lindex [[$term getInst] getLocation] 1]
       $buffer setPlacementStatus PLACED
       lappend touched [[$buffer findITerm Y] getNet] [[$buffer findITerm A] getNet]
       incr buffers
       incr added
-      global_route -start_incremental
       detailed_placement
       global_route -end_incremental
       estimate_parasitics -global_routing
