@@ -175,7 +175,7 @@ The plan was read by reviewers who had no part in it and were given only the req
    * - S1
      - ASAP7's Liberty sets no fanout limit, so "room under the fanout limit" picks no leaf, and a spare flop on an input-port leaf (37 ps early at SS, 19 ps at FF) launches into its chain successor on an ordinary leaf with about -10 ps of hold in shift at FF. Leaf arrivals in the slice spread over about 50 ps, and an extra pin on the leaf of the slice's worst hold endpoint (``cmp_bucket_q``) eats its margin.
      - serious
-     - Each spare flop takes its chain successor's leaf, and the successor must arrive within 10 ps of the level's median (no port register) and sit on no leaf of a worst hold endpoint. Every re-stitched hop is mended with ``spare_*`` buffers to 25 ps at the fast corner. The tie fanout of 8 is the project's own rule.
+     - Each spare flop takes its chain successor's leaf, and the successor must arrive within 10 ps of the level's median (no port register) and sit on no leaf of a worst hold endpoint. A spare flop more than 30 um from that leaf's driver is clocked by a copy of the driver beside it on the same net, so that it arrives with the leaf without loading it. Every re-stitched hop is mended with ``spare_*`` buffers to 33 ps at the fast corner on global-route estimates, which read up to 6.1 ps more than extraction, so that it keeps 25 ps extracted. The tie fanout of 8 is the project's own rule.
      - the stage's hop log and the timing session after it (``spare_hops.rpt``, ``spare_timing_6_1_fill.rpt``); ``make hop-hold``, which reads each hop's hold at FF in shift on sign-off's results of both levels and fails on a hop below 25 ps (``make hop-hold-bad``); sign-off hold at FF in shift (``runs/spares.rst``)
    * - S2
      - The spare's clock and its chain are chosen apart, so at the top a ``clk`` spare can join the ``pclk`` chain or the reverse, and the chain then shifts one bit short on a tester. Nothing in sign-off or the flush would see it.

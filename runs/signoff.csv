@@ -96,3 +96,26 @@ aou_slice,setup_slack_ns,0.004342
 aou_slice,synth_cells,20194
 aou_slice,timed_endpoints,34228
 aou_slice,wire_length_um,132670
+aou_slice_1v3,bench_bank_blocked_cycles,699
+aou_slice_1v3,bench_cycles,6791
+aou_slice_1v3,bench_drops,837
+aou_slice_1v3,bench_false_conflict_pct,3.44
+aou_slice_1v3,bench_latency_cycles,10
+aou_slice_1v3,bench_latency_samples,1346
+aou_slice_1v3,bench_mbist_cycles,3373
+aou_slice_1v3,bench_ops_per_kcycle,942
+aou_slice_1v3,bench_outstanding_mean,502.31
+aou_slice_1v3,bench_wake_latency_cycles,10
+aou_slice_1v3,bench_wake_latency_samples,1552
+aou_slice_1v3,cell_area_um2,3361.35
+aou_slice_1v3,core_area_um2,8434.47
+aou_slice_1v3,die_area_um2,8622.03
+aou_slice_1v3,excepted_endpoints,0
+aou_slice_1v3,exceptions,15
+aou_slice_1v3,hold_slack_ns,0.00212
+aou_slice_1v3,period_ns,0.909
+aou_slice_1v3,power_mw,19.8776
+aou_slice_1v3,setup_slack_ns,0.003855
+aou_slice_1v3,synth_cells,20194
+aou_slice_1v3,timed_endpoints,34276
+aou_slice_1v3,wire_length_um,133013
