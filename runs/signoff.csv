@@ -48,6 +48,31 @@ aou_1v2,setup_slack_ns,0.017406
 aou_1v2,synth_cells,18116
 aou_1v2,timed_endpoints,26425
 aou_1v2,wire_length_um,174465
+aou_1v3,bench_bank_blocked_cycles,700
+aou_1v3,bench_cycles,6780
+aou_1v3,bench_drops,837
+aou_1v3,bench_false_conflict_pct,3.13
+aou_1v3,bench_latency_cycles,10
+aou_1v3,bench_latency_samples,1396
+aou_1v3,bench_mbist_cycles,3373
+aou_1v3,bench_ops_per_kcycle,929.6
+aou_1v3,bench_outstanding_mean,497.04
+aou_1v3,bench_wake_latency_cycles,10
+aou_1v3,bench_wake_latency_samples,1489
+aou_1v3,bench_woken_wait_max_cycles,922
+aou_1v3,cell_area_um2,2724.8
+aou_1v3,core_area_um2,50832.9
+aou_1v3,die_area_um2,51088.3
+aou_1v3,excepted_endpoints,464
+aou_1v3,exceptions,47
+aou_1v3,hold_slack_ns,0.000298
+aou_1v3,max_delays_ns,0.909
+aou_1v3,period_ns,0.909
+aou_1v3,power_mw,106.407
+aou_1v3,setup_slack_ns,0.017454
+aou_1v3,synth_cells,18116
+aou_1v3,timed_endpoints,26533
+aou_1v3,wire_length_um,176264
 aou_eco,bench_bank_blocked_cycles,700
 aou_eco,bench_cycles,6780
 aou_eco,bench_drops,837
