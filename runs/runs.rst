@@ -546,3 +546,83 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - \-
      - \-
      - :doc:`spares`
+   * - Z12
+     - ``aou_slice`` (1.3)
+     - spare stage of 078df2e (leaf copies, 33 ps hop margin): 12 clusters; superseded by Z16
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - :doc:`spares`
+   * - Z13
+     - ``aou_slice`` (1.3)
+     - ``signoff run --record`` of ``aou_slice_1v3`` on Z12: SIGNOFF PASS; superseded by Z17
+     - +3.86
+     - 0
+     - +2.12
+     - \-
+     - 0
+     - 3361.3
+     - :doc:`spares`
+   * - Z14
+     - ``aou`` (1.3)
+     - spare stage of 078df2e on the 1.2 top, scratch folder: routed to 0 violations, stopped on an unrouted net (cluster 21's leaf copy had no guides)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - :doc:`spares`
+   * - Z15
+     - ``aou`` (1.3)
+     - stage stopped before detailed routing to list nets without guides: one before the fix, none with the incremental window opened first
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`spares`
+   * - Z16
+     - ``aou_slice`` (1.3)
+     - spare stage of dfa1fc4: 12 clusters, 218 cells, 110 nets, distance 26.3 um, hops 31.2 ps and up extracted
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - :doc:`spares`
+   * - Z17
+     - ``aou_slice`` (1.3)
+     - ``signoff run --record`` of ``aou_slice_1v3`` on Z16: SIGNOFF PASS, 29 checks
+     - +3.85
+     - 0
+     - +2.12
+     - \-
+     - 0
+     - 3361.3
+     - :doc:`spares`
+   * - Z18
+     - ``aou`` (1.3)
+     - spare stage of dfa1fc4 over Z16: 27 clusters, 506 cells, 258 nets, distance 27.1 um, hops 29.7 ps and up extracted
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - :doc:`spares`
+   * - Z19
+     - ``aou`` (1.3)
+     - ``signoff run --record`` of ``aou_1v3`` on Z18: SIGNOFF PASS, 31 checks; hold at FF +5.47 to +0.30 ps (traced)
+     - +17.45
+     - 0
+     - +0.30
+     - \-
+     - 0
+     - 2724.8
+     - :doc:`spares`

@@ -48,13 +48,16 @@ if { [llength $cells] == 0 } {
   failure "no placed standard cells"
 }
 
-# cluster centres, hold buffers left out
+# cluster centres, from the gates, flop and ties. hold, hop and clock
+# buffers are left out: they stand beside the scan input that they mend,
+# the driver of a long hop or the driver of the leaf that they copy, up to
+# 90 um from the cluster
 proc centre { members } {
   set xs {}
   set ys {}
   foreach member $members {
     lassign $member inst kind
-    if { $kind eq "hold" } {
+    if { $kind in {hold hop clk} } {
       continue
     }
     set box [$inst getBBox]
@@ -151,14 +154,19 @@ foreach number [lsort [dict keys $clusters]] {
     lassign $member inst kind master
     dict lappend kinds $kind $master
   }
-  set holds [expr { [dict exists $kinds hold] ? [llength [dict get $kinds hold]] : 0 }]
+  set holds 0
+  foreach kind {hold hop clk} {
+    if { [dict exists $kinds $kind] } {
+      incr holds [llength [dict get $kinds $kind]]
+    }
+  }
   if { ![dict exists $points $number] } {
-    puts "spare_distance: cluster $number holds only hold buffers"
+    puts "spare_distance: cluster $number holds only hold, hop or clock buffers"
     set failed 1
     continue
   }
   lassign [dict get $points $number] x y
-  set hold_text [expr { $holds == 1 ? "1 hold buffer" : "$holds hold buffers" }]
+  set hold_text [expr { $holds == 1 ? "1 hold, hop or clock buffer" : "$holds hold, hop or clock buffers" }]
   puts "cluster $number centre [um $x] [um $y] um, [expr { [llength $members] - $holds }] cells and $hold_text"
   foreach { kind pattern } {flop SDFH* tie TIELO*} {
     if { ![dict exists $kinds $kind] } {

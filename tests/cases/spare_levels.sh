@@ -35,7 +35,9 @@ mv "$report" "$report.aside"
 trap 'mv "$root/$report.aside" "$root/$report"' EXIT
 signoff run signoff/aou_1v3.toml --only levels --out build/signoff/aou_1v3.levels > "$logs/levels_removed.log" 2>&1
 verdict=$(tail -1 "$logs/levels_removed.log")
-if [ "$verdict" = "SIGNOFF FAIL" ]; then
+# the verdict line reads "SIGNOFF FAIL <name> (not signed off): ...", and
+# levels must be among the failed checks
+if [[ "$verdict" == "SIGNOFF FAIL"* && "$verdict" == *"failed: levels"* ]]; then
   echo "ok    levels without the 1.3 slice's run: $verdict"
   grep -iE 'levels' "$logs/levels_removed.log" | head -5 | sed 's/^/        /'
 else
