@@ -144,3 +144,26 @@ aou_slice_1v3,setup_slack_ns,0.003855
 aou_slice_1v3,synth_cells,20194
 aou_slice_1v3,timed_endpoints,34276
 aou_slice_1v3,wire_length_um,133013
+aou_slice_trial,bench_bank_blocked_cycles,699
+aou_slice_trial,bench_cycles,6791
+aou_slice_trial,bench_drops,837
+aou_slice_trial,bench_false_conflict_pct,3.44
+aou_slice_trial,bench_latency_cycles,10
+aou_slice_trial,bench_latency_samples,1346
+aou_slice_trial,bench_mbist_cycles,3373
+aou_slice_trial,bench_ops_per_kcycle,942
+aou_slice_trial,bench_outstanding_mean,502.31
+aou_slice_trial,bench_wake_latency_cycles,10
+aou_slice_trial,bench_wake_latency_samples,1552
+aou_slice_trial,cell_area_um2,3361.35
+aou_slice_trial,core_area_um2,8434.47
+aou_slice_trial,die_area_um2,8622.03
+aou_slice_trial,excepted_endpoints,0
+aou_slice_trial,exceptions,15
+aou_slice_trial,hold_slack_ns,0.001928
+aou_slice_trial,period_ns,0.909
+aou_slice_trial,power_mw,19.8776
+aou_slice_trial,setup_slack_ns,0.004404
+aou_slice_trial,synth_cells,20194
+aou_slice_trial,timed_endpoints,34276
+aou_slice_trial,wire_length_um,133020
