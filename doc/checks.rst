@@ -164,7 +164,7 @@ The ECO stage of release 1.2 ends with two checks of its own, in ``flow/lib/nort
 Spare clusters
 --------------
 
-Release 1.3 adds spare clusters to both levels. The checks find them by name alone. A cell named ``spare_cNN_<kind>_<n>`` belongs to cluster ``NN``, where the kind ``flop`` is the cluster's scan flop, ``tie`` a tie cell, ``hold`` a hold buffer on a re-stitched scan hop and any other kind a gate. The centre of a cluster is the midpoint of the bounding box of its cells without the hold buffers, which stand by the flop's chain neighbours.
+Release 1.3 adds spare clusters to both levels. The checks find them by name alone. A cell named ``spare_cNN_<kind>_<n>`` belongs to cluster ``NN``, where the kind ``flop`` is the cluster's scan flop, ``tie`` a tie cell, ``hold`` a hold buffer on a re-stitched scan hop and any other kind a gate. The kinds ``hop`` and ``clk`` are a buffer beside the driver of a long scan hop and a copy of a leaf driver that clocks a far spare flop. The centre of a cluster is the midpoint of the bounding box of its cells without the hold, hop and clock buffers, which stand by the flop's chain neighbours or by the drivers that they serve, up to 90 um away.
 
 The targets are in ``scripts/spare_checks.mk``. They read the routed databases and chain reports of both levels from ``SPARE_ODB_aou_slice``, ``SPARE_ODB_aou``, ``SPARE_CHAINS_aou_slice`` and ``SPARE_CHAINS_aou``, which default to the 1.3 build folders ``build/slice_1v3`` and ``build/top_1v3``, and write to ``build/checks_1v3``. OpenROAD runs on ``SPARE_CHECKS_THREADS`` threads (default 2).
 
@@ -255,7 +255,7 @@ Each bad input was run once and failed as expected. The clock and flat-timing sc
 Spare checks
 ~~~~~~~~~~~~
 
-The one-clock rule, the distance check and the map were run on the development builds of release 1.0 and on the routed 1.3 databases of both levels (Z2 and Z7, then Z8, in ``runs/spares.rst``), with the targets' own variables pointed at a scratch folder. Before the 1.3 top existed, the routed 1.0 top with 35 clusters from ``tests/cases/spare_clusters.tcl`` stood in for it. ``doc/spare_map.rst`` was generated from the 1.3 databases.
+The one-clock rule, the distance check and the map were run on the development builds of release 1.0 and on the routed 1.3 databases of both levels (Z2 and Z7, then Z8, then Z16 and Z18 of the committed stage, in ``runs/spares.rst``), with the targets' own variables pointed at a scratch folder. Before the 1.3 top existed, the routed 1.0 top with 35 clusters from ``tests/cases/spare_clusters.tcl`` stood in for it. ``doc/spare_map.rst`` was generated from the 1.3 databases.
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +296,21 @@ The one-clock rule, the distance check and the map were run on the development b
    * - ``spare-map``, ``spare-map-bad``
      - routed 1.3 top and slice
      - map written (27 and 12 clusters), refused for the 1.0 slice and 1.2 top (no clusters) and for a chain report one flop off
+   * - ``spare-distance-aou``
+     - routed 1.3 top of the committed stage (Z18), as the check then stood
+     - fail, largest distance 45.198 um (``wire4505`` to cluster 21), 24 cells beyond 30 um: the centre then counted cluster 21's hop buffers and leaf copy, 86 to 90 um away; the check was corrected
+   * - ``spare-distance-aou_slice``, ``spare-distance-aou``
+     - routed 1.3 slice and top (Z16, Z18)
+     - pass, 26.325 um and 27.135 um (``_18511_`` to cluster 13)
+   * - ``spare-distance-bad``
+     - routed 1.3 top (Z18)
+     - failed as expected with cluster 21 removed: 67.527 um (``wire4505``)
+   * - ``scan-flush-aou_slice``, ``scan-flush-aou``
+     - routed 1.3 slice and top (Z16, Z18)
+     - pass, 31 chains, 795 shift cycles, one clock per chain
+   * - ``spare-map``
+     - routed 1.3 top and slice (Z16, Z18)
+     - map written (27 and 12 clusters)
 
 The cells of the 1.3 top beyond 30 um lie in two places of the central column, about x 110 to 130 um with y 80 to 100 um (236 cells) and x 170 to 200 um with y 50 to 130 um (611 cells, 357 of them at x 190 to 200 um and y 90 to 100 um). The stage's own log gives the same farthest cell and figure (``spares: farthest logic cell from its nearest cluster: hold4246, 46.467 um``).
 
