@@ -626,3 +626,33 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - 2724.8
      - :doc:`spares`
+   * - Z20
+     - ``aou_slice``, ``aou`` (1.3)
+     - ``make checks-1v3`` on Z16 to Z19: flush, clock latency, flat timing, utilization, pin map, X-check, hop hold pass; spare distance and spare-levels failed on faults of the checks, corrected and passing
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`spares`
+   * - Z21
+     - ``aou_slice`` (1.3 trial)
+     - metal-only trial on a copy of Z16 and ``signoff run --record``: SIGNOFF PASS, ``base_layers`` and ``logic`` kept
+     - +4.40
+     - 0
+     - +1.93
+     - \-
+     - 0
+     - \-
+     - :doc:`spares`
+   * - Z22
+     - ``aou`` (1.3 trial)
+     - metal-only trial on a copy of Z18 and ``signoff run --record``: SIGNOFF PASS, ``base_layers`` and ``logic`` kept
+     - +17.54
+     - 0
+     - +0.30
+     - \-
+     - 0
+     - \-
+     - :doc:`spares`

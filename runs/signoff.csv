@@ -167,3 +167,28 @@ aou_slice_trial,setup_slack_ns,0.004404
 aou_slice_trial,synth_cells,20194
 aou_slice_trial,timed_endpoints,34276
 aou_slice_trial,wire_length_um,133020
+aou_trial,bench_bank_blocked_cycles,700
+aou_trial,bench_cycles,6780
+aou_trial,bench_drops,837
+aou_trial,bench_false_conflict_pct,3.13
+aou_trial,bench_latency_cycles,10
+aou_trial,bench_latency_samples,1396
+aou_trial,bench_mbist_cycles,3373
+aou_trial,bench_ops_per_kcycle,929.6
+aou_trial,bench_outstanding_mean,497.04
+aou_trial,bench_wake_latency_cycles,10
+aou_trial,bench_wake_latency_samples,1489
+aou_trial,bench_woken_wait_max_cycles,922
+aou_trial,cell_area_um2,2724.8
+aou_trial,core_area_um2,50832.9
+aou_trial,die_area_um2,51088.3
+aou_trial,excepted_endpoints,464
+aou_trial,exceptions,47
+aou_trial,hold_slack_ns,0.000298
+aou_trial,max_delays_ns,0.909
+aou_trial,period_ns,0.909
+aou_trial,power_mw,106.407
+aou_trial,setup_slack_ns,0.017541
+aou_trial,synth_cells,18116
+aou_trial,timed_endpoints,26533
+aou_trial,wire_length_um,176268

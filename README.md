@@ -18,7 +18,7 @@ Release 1.2 removes the top row, which reached the north edge. The pictures show
 
 Release 1.2 is built from commit 7beae85. It removes the top row of the routed 1.1 top as a physical ECO (`flow/aou/eco_north.tcl`, `runs/north.rst`), so that the layout lies inside its outline on every edge (review cases G2, H1 and K1 to K3). Its netlist and function are those of 1.1, and the outline, the pins, the slices and macros, the clock tree and every other cell are unchanged: two clock delay buffers moved 0.54 um and seven tap cells and the row's fill went with the row. One `make signoff-1v2` of that commit from an empty build folder (run N2, `runs/release_1v2.rst`) built and signed off releases 1.0 and 1.1 as their targets do, applied the ECO and signed off the 1.2 top with `signoff/aou_1v2.toml`. It gave SIGNOFF PASS for the slice and the 1.0, 1.1 and 1.2 tops, with an empty pending list, and every project check passed on all three tops. `signoff run --record` and `--release` then passed for the slice and the 1.2 top on that build. The read-back of the 1.2 views passes with nothing outside the outline. The integration notes are in `doc/integration.rst`, and the pin, scan and BIST map in `doc/pin_map.rst`.
 
-Release 1.3, spare cells at both levels and a metal-only trial that uses them, is in development and not released. Its stages (`flow/aou_slice/eco_spare.tcl`, `flow/aou/eco_spare.tcl`, `doc/physical.rst`, Release 1.3 ECO), sign-off configurations (`signoff/aou_slice_1v3.toml`, `signoff/aou_1v3.toml`), checks, trial procedure (`flow/lib/spare_eco.tcl`) and spare-cell map (`doc/spare_map.rst`) are in place. On a development build (runs Z16 to Z21 in `runs/spares.rst`, stage of commit dfa1fc4 over the 1.0 to 1.2 results of a rebuild of c48a4dd), both 1.3 levels give SIGNOFF PASS with `--record` (slice Z17: 12 clusters, 218 spare cells; top Z19: 27 clusters, 506 spare cells), every check of `make checks-1v3` passes after two of the project's checks were corrected (Z20), and the slice's metal-only trial gives SIGNOFF PASS with `base_layers` kept (Z21). The top's hold at FF fell from +5.47 to +0.30 ps on a path whose launching flop lost load to a hop buffer, and four spare flops at the top arrive 5 to 12 ps after their chain successors. No clean release run of 1.3 has been made, so `--release` has not been run for it. The figures below are those of release 1.2.
+Release 1.3, spare cells at both levels and a metal-only trial that uses them, is in development and not released. Its stages (`flow/aou_slice/eco_spare.tcl`, `flow/aou/eco_spare.tcl`, `doc/physical.rst`, Release 1.3 ECO), sign-off configurations (`signoff/aou_slice_1v3.toml`, `signoff/aou_1v3.toml`), checks, trial procedure (`flow/lib/spare_eco.tcl`) and spare-cell map (`doc/spare_map.rst`) are in place. On a development build (runs Z16 to Z22 in `runs/spares.rst`, stage of commit dfa1fc4 over the 1.0 to 1.2 results of a rebuild of c48a4dd), both 1.3 levels give SIGNOFF PASS with `--record` (slice Z17: 12 clusters, 218 spare cells; top Z19: 27 clusters, 506 spare cells), every check of `make checks-1v3` passes after two of the project's checks were corrected (Z20), and the metal-only trials give SIGNOFF PASS with `base_layers` and `logic` kept at both levels (slice Z21, top Z22). The top's hold at FF fell from +5.47 to +0.30 ps on a path whose launching flop lost load to a hop buffer, and four spare flops at the top arrive 5 to 12 ps after their chain successors. No clean release run of 1.3 has been made, so `--release` has not been run for it. The figures below are those of release 1.2.
 
 Closed: function, coverage and mutants at both levels; setup and hold in every mode at SS and FF; slew, capacitance and fanout; port budgets and port skew; DRC, LVS and equivalence; static IR drop with the bump feed points; clock-domain crossings; the goals, the outline and the bound on the woken wait among them; the frozen table of the 1.2 top against the 1.1 database; clock insertion and skew across both levels; flat timing of both levels together; utilization, SLVT share, the scan flush and the four-state reset simulation; the views' read-back, the outline check among them. Release 1.1 added the forward-progress guard (F1), the bench cases of G1, parasitics counted by net (G4) and generated integration figures (G3). Release 1.2 closes G2.
 
