@@ -6,18 +6,7 @@ THREADS ?= 8
 SIGNOFF ?= signoff
 LEVELS := aou_slice aou
 
-# the ecos work on the routed levels, so their goals read the slice's views
-# from its routed database, as layout does
-ifneq ($(filter eco-% signoff-eco signoff-aou_eco views-eco checks-eco receive-paths picture-eco north-% signoff-1v2 signoff-aou_1v2 views-1v2 checks-1v2 picture-north spare-% signoff-1v3 signoff-aou_slice_1v3 signoff-aou_1v3 views-1v3 checks-1v3 trial-% signoff-trial-%,$(MAKECMDGOALS)),)
-FLOW_SLICE_STAGE ?= 6_final
-endif
-
 include flow/flow.mk
-include eco/eco.mk
-include eco/north.mk
-include eco/spare.mk
-include scripts/spare_checks.mk
-include eco/trial.mk
 -include model/model.mk
 include scripts/checks.mk
 
@@ -47,11 +36,7 @@ xcheck:
 ci:
 	$(MAKE) function-aou_slice
 	$(MAKE) function-aou
-	$(MAKE) bench-eco
-	$(SIGNOFF) validate signoff/aou_1v2.toml
-	for name in aou_slice_1v3 aou_1v3 aou_slice_trial aou_trial; do $(SIGNOFF) validate signoff/$$name.toml || exit 1; done
 	$(MAKE) xcheck
-	$(MAKE) xcheck-eco
 	$(MAKE) early-aou_slice
 	$(MAKE) early-aou
 	tests/cases/check_floorplan_bad.sh

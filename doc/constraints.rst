@@ -197,7 +197,7 @@ Each exception has its reason in a comment right above it in the SDC.
      - The reset pins are asynchronous and are sampled only by the first stage of an ``aou_sync`` in each domain.
    * - ``set_max_delay 909 -ignore_clock_latency`` from ``clk`` to ``pclk`` and back, each with ``set_false_path -hold``
      - top, every mode
-     - The clocks are asynchronous and every crossing ends on the first stage of an ``aou_sync``. One core period bounds the skew between the bits of the Gray-coded counts (``OUTSTANDING``, ``DROP_COUNT``) and keeps the level and toggle crossings short.
+     - The clocks are asynchronous. Every crossing ends on the first stage of an ``aou_sync``, or on the capture register of the count word (``OUTSTANDING``, ``DROP_COUNT``), which a synchronized toggle enables. One core period keeps the level and toggle crossings short, and the count word has been held for at least one ``pclk`` cycle when it is captured.
 
 No clock groups and no full false path are used, so every crossing keeps a bound. Because ``mbist_mode`` is held in every mode, its synchronizers are never timed in sign-off and no crossing of it is seen there. Its path is bounded in the flow SDC, and its behaviour is left to the testbench.
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it by hand and reported the faults they could show. Nothing was simulated at that point. A second reading later added the cases D1 to D4. A review of the first signed-off pass (top T12, slice B6) read the README, the run records, the constraints, the floorplan documents and both layout pictures, ran nothing, and added the cases F1 to F4. A review of release 1.0 read its README, records, integration notes and layout pictures and added G1 to G4, and a review of the forward-progress change read the requirements, the plan's section on it and the parts of the specification and RTL that it changes, worked cases by hand, simulated nothing, and added E1 to E3. A review of release 1.1 and of the plan's section on north edge clearance raised G2 again as H1 and added K1 to K3, by reading the plan and the 1.1 read-back; it ran nothing. A review of release 1.2 and of the plan's section on spare cells and metal-only ECOs added S1 to S5 by reading the plan; it ran nothing. Each case is covered by a bench run, a model, a script or a layout run, named in the last column. The bench runs are described in :doc:`verification`.
+The plan was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it by hand and reported the faults they could show. Nothing was simulated at that point. A second reading later added the cases D1 to D4. A review of the first signed-off pass (top T12, slice B6) read the README, the run records, the constraints, the floorplan documents and both layout pictures, ran nothing, and added the cases F1 to F4. A review of release 1.0 read its README, records, integration notes and layout pictures and added G1 to G4, and a review of the forward-progress change read the requirements, the plan's section on it and the parts of the specification and RTL that it changes, worked cases by hand, simulated nothing, and added E1 to E3. A review of release 1.1 and of the plan's section on north edge clearance raised G2 again as H1 and added K1 to K3, by reading the plan and the 1.1 read-back; it ran nothing. A review of release 1.2 and of the plan's section on spare cells and metal-only ECOs added S1 to S5 by reading the plan; it ran nothing. The cases P1 to P4 are faults of the function of release 1.2, shown at the top's ports with a failing input each, and were mended together in the RTL of release 1.4. Each case is covered by a bench run, a model, a script or a layout run, named in the last column. The bench runs are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +197,23 @@ The plan was read by reviewers who had no part in it and were given only the req
      - minor
      - The count follows from the grid and the distance rule.
      - ``make spare-distance`` on both 1.3 levels, which fails on a database with one cluster removed (``make spare-distance-bad``)
+   * - P1
+     - The drain procedure loses arrivals. The ``CTRL`` write that sets ``STOP`` completed at the edge that set the stop level, about four ``clk`` cycles before ``rx_ready`` fell, and an ``OUTSTANDING`` read showed the core of two to three ``pclk`` cycles before, counting only admitted operations. With 16 arrivals in eight same-line pairs offered from 12 cycles before the write, the read returned 0 while the second of each pair still waited, and the reset lost eight.
+     - serious
+     - A write to ``CTRL`` or ``STATUS`` acts at the end of its setup phase and completes only when a count word with the applied stop, or the echoes of its clears, have crossed back. ``OUTSTANDING`` counts from the receive transfer (tags in use plus the receive entries).
+     - bench: drain case (see :doc:`verification`); fails on the 1.2 RTL with eight arrivals lost
+   * - P2
+     - After a new BIST start, ``DONE`` and ``mbist_done`` showed the previous run for about three ``pclk`` cycles after the write completed, since they followed the synchronized done, which fell only after a round trip. A tester that follows the procedure took the old ``MBIST_FAIL`` and dropped ``mbist_mode``, which abandoned the new run.
+     - serious
+     - From the edge that takes a start until the controller's echo of it has crossed back, the APB side shows ``BUSY`` and neither ``DONE`` nor fail bits, and holds ``mbist_done`` and ``mbist_fail`` low.
+     - bench: BIST restart case (see :doc:`verification`); fails on the 1.2 RTL
+   * - P3
+     - The guard decided the forced gap at the 18th admission in a row, two cycles before the run's 19th and 20th transfers were known, and an idle cycle then cleared the count but not the decision. 18 transfers, one idle cycle and a new stream gave ``rx_ready`` low after one transfer of the new run.
+     - minor
+     - The guard counts transfers, and the hold takes the current transfer beside the tail's next state. A run of admissions can then last 22 cycles, so the bound on a woken waiter rises from 5,074 to 5,556 cycles (:doc:`specification`, Forward progress).
+     - bench: forced-gap case in the ``hot`` run (see :doc:`verification`); fails on the 1.2 RTL
+   * - P4
+     - ``OUTSTANDING`` and ``DROP_COUNT`` crossed as Gray codes, one synchronizer a bit, but a core reset or BIST entry cleared them in one cycle, so several bits changed at once and a read could return a value the count never held (496, 511 or 14 after 497).
+     - minor
+     - Both counts cross as one held word with a toggle handshake, loaded by the core only after the APB side has taken the previous one.
+     - an RTL assertion that the word holds still for the ``pclk`` cycle before each capture; on the 1.2 RTL the same runs fail an assertion that each Gray code changes in at most one bit a cycle (``runs/release_1v4.rst``); bench: reads around a core reset and a BIST entry

@@ -64,15 +64,15 @@ Neighbours
    * - Receive pipeline
      - west
      - ``rx_valid``, ``rx_ready``, ``rx_desc``
-     - Offers arrivals and honours ``rx_ready`` in every cycle. ``rx_ready`` can fall at any time (tags, credits, ``CTRL.STOP``, resets, and from release 1.1 the forward-progress gap).
+     - Offers arrivals and honours ``rx_ready`` in every cycle. ``rx_ready`` can fall at any time (tags, credits, ``CTRL.STOP``, resets and the forward-progress gap).
    * - Host interface
      - east
      - ``host_*``, ``cpl_*``
-     - Takes issued operations and returns each tag once on the completion port, no earlier than the cycle after the host transfer of that tag. It is reset with ``rst_n`` or drained first (see Resets).
+     - Takes issued operations and returns each tag once on the completion port, no earlier than the cycle after the host transfer of that tag. It is reset with ``rst_n`` and with a BIST entry (``mbist_mode`` rising), or the block is drained first (see Resets).
    * - APB master
      - south
      - ``apb_*``
-     - APB at 100 MHz on ``pclk``.
+     - APB at 100 MHz on ``pclk``, with wait states (:doc:`interface`, Registers).
    * - Test and BIST control
      - south
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_*``
@@ -82,12 +82,12 @@ Neighbours
      - ``clk``, ``pclk``, ``rst_n``, ``presetn``
      - Brings ``clk`` to the block's pin so that the neighbours' registers stand at the port reference (see Clocks).
 
-Receive port in release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Receive port
+~~~~~~~~~~~~
 
-The receive neighbour sees at most 20 transfers in a row (``PROGRESS_RUN``). After 20 transfers in consecutive cycles, ``rx_ready`` is low for one cycle. The count runs on the block's admissions, so a run of transfers that begins while the receive stage still holds an arrival ends sooner. Every cycle in which the receive stage admits nothing clears the count, so the gap appears only in an unbroken run. The arrival that the neighbour holds during the gap is taken in the next cycle, and its latency after the handshake is unchanged (10 cycles without conflict). Release 1.0 does not lower ``rx_ready`` for this.
+The receive neighbour sees at most 20 transfers in a row (``PROGRESS_RUN``). After 20 transfers in consecutive cycles, ``rx_ready`` is low in the next cycle. Every cycle without a transfer clears the count, so the gap appears only in an unbroken run. The arrival that the neighbour holds during the gap is taken in the next cycle, and its latency after the handshake is unchanged (10 cycles without conflict).
 
-The gap frees a slot for the woken waiters, so with ``host_ready`` high a woken waiter reaches the host within 5,074 cycles of the completion that wakes it (:doc:`specification`, Bound on the wait of a woken waiter). The progress case of the ``hot`` run checks each waiter against its own bound under a stream that offers an arrival in every cycle, and the sign-off configuration of the ECO holds the largest wait, ``woken_wait_max_cycles``, to 5,074 cycles.
+The gap frees a slot for the woken waiters, so with ``host_ready`` high a woken waiter reaches the host within 5,556 cycles of the completion that wakes it (:doc:`specification`, Bound on the wait of a woken waiter). The progress case of the ``hot`` run checks each waiter against its own bound under a stream that offers an arrival in every cycle, and the sign-off configuration holds the largest wait, ``woken_wait_max_cycles``, to 5,556 cycles.
 
 .. include:: integration_figures.rst
    :start-after: .. begin progress
@@ -272,7 +272,7 @@ Flat timing of both levels together, on sign-off's netlists and parasitics (``ma
 Clocks
 ------
 
-``clk`` is the core clock, 909 ps in ``func``, ``capture`` and ``bist``. ``pclk`` is the APB clock, 10 ns and asynchronous to ``clk``. There is no separate shift clock pin. In ``shift`` the tester drives both ``clk`` and ``pclk`` at 5 ns, chains 0 to 29 shift on ``clk`` and chain 30 on ``pclk``, and no chain crosses between them. Both clocks enter on the south edge below the column. The ``clk`` tree runs up the column to the four slice clock pins, and the top's own registers and macros are balanced to the slices' registers. ``pclk`` clocks only the APB block.
+``clk`` is the core clock, 909 ps in ``func``, ``capture`` and ``bist``. ``pclk`` is the APB clock, 10 ns and asynchronous to ``clk``. There is no separate shift clock pin. In ``shift`` the tester drives both ``clk`` and ``pclk`` at 5 ns, chains 0 to 29 shift on ``clk`` and chain 30 on ``pclk``, and no chain crosses between them. Both clocks enter on the south edge below the column. The ``clk`` tree runs up the column to the four slice clock pins, and the top's own registers and macros are balanced to the slices' registers. ``pclk`` clocks only the APB block. ``pclk`` may stop between accesses, and the core runs on with the last ``CTRL.STOP``.
 
 The first table was measured across both levels by ``make -f scripts/checks.mk clock-latency`` (every flop and macro clock pin, late rising arrival with the 5% derate). The second comes from the ``clocks`` check of sign-off, whose port reference is the mean register arrival midway between early and late. The limits are 600 ps for insertion and 100 ps for skew across both levels.
 
@@ -302,7 +302,7 @@ Both reset pins are asynchronous and active low. Each is synchronized in its own
      - 3 ``pclk`` cycles
    * - Ports
      - ``rx_ready``, ``cpl_ready`` and ``host_valid`` low within 4 cycles of the fall. A transfer taken before then is discarded with the rest.
-     - ``apb_pready`` low. The first access after the release waits for the two synchronizer stages.
+     - ``apb_pready`` low. The first access after the release waits for the two synchronizer stages and then for the core side to follow (:doc:`interface`, Registers).
    * - Lost
      - every operation and tag, ``DROP``, ``DROP_COUNT``, BIST busy, done and fail bits
      - register values, so ``CTRL.STOP`` returns to 0 and arrivals resume
@@ -323,10 +323,10 @@ Drain before a core reset
 
 A core reset discards every outstanding operation, but the host interface may still hold their tags. Either reset the completion source together with ``rst_n``, or drain the block first:
 
-#. Write 1 to ``CTRL.STOP``. Arrivals already taken go on, and the testbench checks that no new one is taken from 12 core cycles after the write completes.
-#. Keep the host port and the completion port running, and read ``OUTSTANDING`` until it reads 0. Status from the core domain lags by up to three ``pclk`` cycles.
+#. Write 1 to ``CTRL.STOP``. The write completes once ``rx_ready`` is low and ``OUTSTANDING`` counts every arrival that the port has taken. Arrivals already taken go on.
+#. Keep the host port and the completion port running, and read ``OUTSTANDING`` until it reads 0.
 #. Assert ``rst_n`` for at least three ``clk`` cycles.
-#. After the release, read ``STATUS`` until ``READY`` is 1. A write to ``CTRL`` before then is refused.
+#. After the release, wait three ``pclk`` cycles, then read ``STATUS`` until ``READY`` is 1. A write to ``CTRL`` before then is refused.
 #. Write 0 to ``CTRL.STOP``, which survived the core reset.
 
 A stale completion of a tag that has not been allocated again is dropped and counted in ``DROP_COUNT``.
@@ -500,10 +500,10 @@ Memory BIST
 
 One March controller at the top tests all 19 macros in parallel at the core clock, with March C- followed by four write-mask elements (see :doc:`specification`). It is run over APB or from the BIST pins:
 
-#. With ``test_mode`` and ``scan_en`` low and ``rst_n`` high, drive ``mbist_mode`` high and keep it high for the whole run. The functional logic of both levels enters reset within four ``clk`` cycles and the ports close, so outstanding operations are lost as in a core reset. Drain first if they matter.
+#. With ``test_mode`` and ``scan_en`` low and ``rst_n`` high, drive ``mbist_mode`` high and keep it high for the whole run. The functional logic of both levels enters reset within four ``clk`` cycles and the ports close, so outstanding operations are lost as in a core reset. As before a core reset, drain the block first or reset the completion source with the BIST entry.
 #. Read ``STATUS`` until ``MBIST_MODE`` is 1.
 #. Write 1 to ``MBIST_CTRL.START``, or give ``mbist_start`` a rising edge. A start write completes with ``apb_pslverr`` and no effect while the core is in reset or ``MBIST_MODE`` reads 0.
-#. Read ``MBIST_STATUS`` until ``DONE`` is 1, or wait for ``mbist_done``. ``BUSY`` is 1 meanwhile.
+#. Read ``MBIST_STATUS`` until ``DONE`` is 1, or wait for ``mbist_done``. From the start until the run has finished, ``BUSY`` reads 1, ``DONE``, ``FAIL`` and ``MBIST_FAIL`` read 0, and ``mbist_done`` and ``mbist_fail`` are low.
 #. Read ``MBIST_FAIL``. ``MBIST_STATUS.FAIL`` and ``mbist_fail`` give the OR of its bits.
 #. Drive ``mbist_mode`` low. The slices clear their counters again, and the ports open when ``STATUS.READY`` reads 1.
 

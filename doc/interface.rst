@@ -224,7 +224,7 @@ A slice sends at most one tag a cycle. It sends ``iss_fast`` = 1 only while it h
 Registers
 ---------
 
-The registers are in the ``pclk`` domain. An access takes two ``pclk`` cycles (setup and access), and ``apb_pready`` is high in the access phase. Unmapped addresses read 0 and complete with ``apb_pslverr``.
+The registers are in the ``pclk`` domain. An access takes two ``pclk`` cycles (setup and access) unless it takes wait states, in which ``apb_pready`` stays low in the access phase. Unmapped addresses read 0 and complete with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ The registers are in the ``pclk`` domain. An access takes two ``pclk`` cycles (s
      - ``OUTSTANDING``
      - RO
      - 0
-     - ``[9:0]`` operations admitted and not completed (tags in use)
+     - ``[9:0]`` operations taken at the receive port and not yet completed, at most 514 (512 tags and the two receive entries)
    * - 0x010
      - ``DROP_COUNT``
      - RO
@@ -263,7 +263,7 @@ The registers are in the ``pclk`` domain. An access takes two ``pclk`` cycles (s
      - ``MBIST_CTRL``
      - WO
      - 0
-     - ``[0]`` START: write 1 to start BIST
+     - ``[0]`` START: write 1 to start BIST. Reads 0, and a write of 0 has no effect.
    * - 0x018
      - ``MBIST_STATUS``
      - RO
@@ -275,9 +275,13 @@ The registers are in the ``pclk`` domain. An access takes two ``pclk`` cycles (s
      - 0
      - ``[18:0]`` fail bit per macro
 
-``MBIST_FAIL`` bit 0 is descriptor macro 0, bit 1 descriptor macro 1, bit 2 the tag map, and bit 3 + 4 *s* + *b* bank *b* of slice *s*. Status read from the core domain lags it by up to three ``pclk`` cycles.
+Bits not listed read 0 and ignore writes. ``MBIST_FAIL`` bit 0 is descriptor macro 0, bit 1 descriptor macro 1, bit 2 the tag map, and bit 3 + 4 *s* + *b* bank *b* of slice *s*.
 
-A write to ``CTRL`` or ``STATUS`` acts on the core. It completes with ``apb_pslverr`` and no effect while ``STATUS.READY`` reads 0. A write of 1 to ``MBIST_CTRL.START`` completes with ``apb_pslverr`` and no effect unless the core is out of reset and ``STATUS.MBIST_MODE`` reads 1. Reads never fail on a mapped address.
+A read of a status bit returns the core's state of two to three ``pclk`` cycles before the edge that completes it. ``OUTSTANDING`` and ``DROP_COUNT`` cross to the ``pclk`` domain together as one word, so a read returns a value that the count held, of two to eight ``pclk`` cycles before that edge. Reads complete without wait states and never fail on a mapped address. After an APB reset, the first access waits until the core side has followed the reset and the first count word has crossed, for up to eight wait states, and ``mbist_done`` and ``mbist_fail`` stay low until then.
+
+A write to ``CTRL`` or ``STATUS`` acts on the core. It completes with ``apb_pslverr`` and no effect while ``STATUS.READY`` reads 0. Otherwise it acts at the end of its setup phase and takes one to twelve wait states, until its effect shows in reads. Once a ``CTRL`` write has completed, ``rx_ready`` is low (``STOP`` = 1) or free to rise (``STOP`` = 0), and ``OUTSTANDING`` counts every arrival that the receive port has taken. Once a ``STATUS`` write has completed, the sticky bits that it cleared read 0 unless a new event has set them again.
+
+A write of 1 to ``MBIST_CTRL.START`` completes with ``apb_pslverr`` and no effect unless the core is out of reset and ``STATUS.MBIST_MODE`` reads 1. It completes without wait states. From the edge that completes it, or from the second ``pclk`` edge after a rising edge of ``mbist_start``, ``MBIST_STATUS`` reads ``BUSY`` = 1, ``DONE`` = 0 and ``FAIL`` = 0, ``MBIST_FAIL`` reads 0, and ``mbist_done`` and ``mbist_fail`` are low until the controller has taken the start, after which they follow the controller. A start that the controller ignores, because it is busy or not in BIST mode, therefore hides the previous result for about six ``pclk`` cycles and changes nothing else.
 
 Where requests meet
 -------------------
@@ -299,8 +303,8 @@ Where requests meet
      - Dropped. ``DROP_COUNT`` increments and ``STATUS.DROP`` is set. Other traffic is unaffected.
    * - Completion for a tag in the same cycle as that tag is taken by the host
      - Not possible in a correct system. The tag is not yet at the host, so the completion is dropped.
-   * - Arrivals offered in every cycle (release 1.1)
-     - After 20 transfers in consecutive cycles (``PROGRESS_RUN``), ``rx_ready`` is low for one cycle, so the receive neighbour sees at most 20 transfers in a row. The count runs on admissions, so a run of transfers that begins while the receive stage still holds an arrival ends sooner. The held arrival is taken in the next cycle, and its latency after the handshake is unchanged. Release 1.0 does not lower ``rx_ready`` for this.
+   * - Arrivals offered in every cycle
+     - After 20 transfers in consecutive cycles (``PROGRESS_RUN``), ``rx_ready`` is low in the next cycle, so the receive neighbour sees at most 20 transfers in a row. Every cycle without a transfer starts a new run. The held arrival is taken in the next cycle, and its latency after the handshake is unchanged.
    * - All 512 tags in use
      - ``rx_ready`` falls until a completion frees a tag.
    * - A slice out of dispatch credit

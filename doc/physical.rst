@@ -217,7 +217,7 @@ Before the freeze, the top's outline was derived by the same script from the sli
 Frozen outline
 ~~~~~~~~~~~~~~
 
-The top's outline was frozen with the slice's, from the first routed pass of the top (T6 in ``runs/top_backend.rst``). There the cells and memories of the column took 5,815 um2, 57.1% of a column 63.072 um wide. At 54% they need 10,769 um2, a column 66.70 um wide over the core height, rounded up to 66.96 um. The rows start 0.54 um (two rows) above the die's south edge, because a rail on the die's edge gets no via to the straps above it, and the final report then failed on VSS in the bottom row (PSM-0069). The south slices stand on the first multiple of 0.192 um inside the core and the north slices one channel above them, which sets the die height. In releases 1.0 and 1.1 the rows reached the die's north edge. Release 1.2 removes the top row, and the core now ends at 161.73 um (see Where the core ends, and Release 1.2 ECO).
+The top's outline was frozen with the slice's, from the first routed pass of the top (T6 in ``runs/top_backend.rst``). There the cells and memories of the column took 5,815 um2, 57.1% of a column 63.072 um wide. At 54% they need 10,769 um2, a column 66.70 um wide over the core height, rounded up to 66.96 um. The rows start 0.54 um (two rows) above the die's south edge, because a rail on the die's edge gets no via to the straps above it, and the final report then failed on VSS in the bottom row (PSM-0069). The south slices stand on the first multiple of 0.192 um inside the core and the north slices one channel above them, which sets the die height. The rows end one row below the north edge, at 161.73 um (see Where the core ends).
 
 .. list-table:: Frozen top outline (``flow/aou/outline.mk``)
    :header-rows: 1
@@ -229,7 +229,7 @@ The top's outline was frozen with the slice's, from the first routed pass of the
    * - north slices, lower edge, 0.576 + 75.6 + 10.224
      - 86.4 um
    * - die height, to the north slices' upper edge
-     - 162.0 um (core from 0.54 um, 598 rows)
+     - 162.0 um (rows from 0.54 um to 161.73 um, 597 rows)
    * - column
      - 66.96 um
    * - die width, 2 x 114.048 + 2 x 10.152 + 66.96
@@ -244,23 +244,23 @@ Where the core ends
 
 The rows are 0.27 um high, and the followpin rails on M1 and M2 are centred on every row boundary, 0.018 um wide. A rail on the outermost boundary of the core is therefore half outside the core, and its via stacks to the M5 straps (up to 0.023 um from the rail's centre on M5) and the cells of that row, whose own rail shapes straddle the row's edge, reach as far. Where that boundary is a die edge, they reach past the die.
 
-.. list-table:: Core edges of the top (release 1.2)
+.. list-table:: Core edges of the top
    :header-rows: 1
 
    * - Edge
      - Core edge
      - Reason
    * - south
-     - y = 0.54 um, two rows above the die edge (since release 1.0)
+     - y = 0.54 um, two rows above the die edge
      - A rail on the die's edge gets no via to the straps above it, and the final report failed on ``VSS`` in the bottom row (PSM-0069).
    * - north
-     - y = 161.73 um, one row below the die edge (from release 1.2; 162.0 um before)
-     - The rail on the die's edge (``VSS``), its via stacks, the M5 ends around them and the top-row cells reached up to 0.023 um past the die, and the views' read-back failed on them. The ECO of release 1.2 removed that row.
+     - y = 161.73 um, one row below the die edge
+     - With the rows up to the die's edge, the rail on that edge (``VSS``), its via stacks, the M5 ends around them and the top-row cells reached up to 0.023 um past the die, and the views' read-back failed on them.
    * - west and east
      - the die edges, x = 0 and 315.36 um
      - The rows run horizontally, so their rails end on these edges and do not cross them. The slices stand against both edges.
 
-A later re-implementation should set ``CORE_AREA`` in ``flow/aou/outline.mk`` with its upper edge at 161.73 um or lower (at least one row inside the die), as the slice does with 0.54 um at both ends. The outline itself need not change, and the north slices and descriptor macros may still stand against the north edge, because their own shapes stay inside their outlines.
+``CORE_AREA`` in ``flow/aou/outline.mk`` reaches the north edge, because ``place_macro`` refuses a macro outside the core, and the north slices and descriptor macros stand against that edge. Their own shapes stay inside their outlines. Once they are placed, ``flow/aou/floorplan.tcl`` deletes the row on the north edge and sets the stored core to the remaining rows, so that the power grid and the tap cells follow the rows. ``make -f scripts/checks.mk outline-aou`` checks every shape of the routed top against the die and the tap rule in every row.
 
 Blocks and memories
 ~~~~~~~~~~~~~~~~~~~

@@ -182,25 +182,27 @@ The unit accepts one arrival and one completion every cycle. A completion wins i
 Forward progress
 ~~~~~~~~~~~~~~~~
 
-A cycle in which the receive stage admits nothing sends no fast tag down any slice's pipeline. Four cycles later no slice's ``iss_`` bus carries a fast tag, so every issue queue that holds a slow credit can send its head, and one cycle after that the merge sees no new fast tag and takes a queued fast entry or, if none is queued, a slow entry. From release 1.1 the receive stage forces such a cycle when admission has run without one for ``PROGRESS_RUN`` = 20 cycles: ``rx_ready`` is held low for one cycle. The tail entry is empty whenever ``rx_ready`` is high, so the stage then has no arrival to admit in the following cycle. Release 1.0 has no such guard.
+A cycle in which the receive stage admits nothing sends no fast tag down any slice's pipeline. Four cycles later no slice's ``iss_`` bus carries a fast tag, so every issue queue that holds a slow credit can send its head, and one cycle after that the merge sees no new fast tag and takes a queued fast entry or, if none is queued, a slow entry. The receive stage forces such a cycle: after ``PROGRESS_RUN`` = 20 transfers in consecutive cycles, ``rx_ready`` is low in the next cycle. Every cycle without a transfer (no arrival offered, or ``rx_ready`` low for a full stage, a credit or tag stall or ``CTRL.STOP``) clears the count, so the guard fires only in an unbroken run.
 
-The count of admissions in a row is kept in a 5-bit register that is cleared in every cycle without admission. It reads only the admit term, which comes from registers, and not ``rx_valid``, so it adds no load to the receive inputs. Its hold flop joins the registered ``stop`` term ahead of the gate at the ``rx_ready`` register's input, off the path from ``rx_valid`` through the take and the tail's next state. At the port the rule reads: after ``PROGRESS_RUN`` transfers in consecutive cycles, ``rx_ready`` is low in the next cycle. Natural gaps (no arrival, a credit or tag stall, ``CTRL.STOP``) clear the count, so the guard fires only in an unbroken run.
+The stage admits only arrivals that it has taken, and it takes one only while its tail entry is empty. A run of admissions without a gap can therefore begin with at most two held entries, of which the first is admitted while ``rx_ready`` is still low, and then continues only while transfers keep coming. It is at most ``PROGRESS_RUN + 2`` = 22 cycles long, so a cycle without admission comes at least every ``PROGRESS_RUN + 3`` = 23 cycles.
+
+The count of transfers in a row is kept in a 5-bit register that is cleared in every cycle without a transfer. The last transfer of a run is known only in its own cycle, so the hold term is taken from the transfer and the registered count at the gate of the ``rx_ready`` register's input, beside the tail's next state, which already depends on ``rx_valid``.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - Admission count
+     - Transfer count
    * - Core reset (``rst_n``)
      - Cleared, and held clear until the ports open.
    * - ``mbist_mode`` high
      - Held clear, as the rest of the functional logic.
    * - ``CTRL.STOP`` set
-     - Cleared in the first cycle without admission, once the two receive entries have drained.
+     - Cleared in the first cycle with ``rx_ready`` low.
    * - APB reset (``presetn``)
      - No direct effect. ``CTRL.STOP`` returns to 0.
 
-``PROGRESS_RUN`` is chosen from both figures of the loaded workload. Forced gaps alone cap admission at ``PROGRESS_RUN / (PROGRESS_RUN + 1)``. The rate bar of 910 per 1,000 cycles needs at least 11. In the loaded window an operation spends about 533 cycles in the system (502.3 outstanding at 942 per 1,000 cycles in release 1.0), so by Little's law an average of 490 outstanding needs a rate of 919 per 1,000 cycles, which needs at least 12. Forced and natural gaps add, however, since the tag stalls of the loaded window recur in runs that the guard has already shortened. Measured in RTL simulation over seeds 1 to 5 of the workload run, 14 gave 915 and 489.6 (below the bar), 16 gave 918 to 929 and 491.4 to 493.8, and 20 gave 926 to 936 and 496.5 to 499.3 (``runs/progress_run.rst``). The value 20 leaves 16 per 1,000 cycles on the rate and 6.5 on the outstanding count in the worst seed. A larger value lengthens the bound below in proportion to ``PROGRESS_RUN + 1``.
+``PROGRESS_RUN`` is chosen from both figures of the loaded workload. Forced gaps alone cap admission at ``PROGRESS_RUN / (PROGRESS_RUN + 1)``. The rate bar of 910 per 1,000 cycles needs at least 11. In the loaded window an operation spends about 533 cycles in the system, so by Little's law an average of 490 outstanding needs a rate of 919 per 1,000 cycles, which needs at least 12. Forced and natural gaps add, however, since the tag stalls of the loaded window recur in runs that the guard has already shortened, and RTL simulation of the workload run over five seeds gave an outstanding average below the bar at 14 and a margin of about 6 at 20 (``runs/progress_run.rst``). A larger value lengthens the bound below in proportion to ``PROGRESS_RUN + 3``.
 
 A forced gap delays one arrival at the port by one cycle and changes nothing after the handshake, so the no-conflict latency from the handshake stays at 10 cycles.
 
@@ -216,18 +218,18 @@ Let the wait of a woken waiter *W* be the time from the cycle in which the compl
      - Cycles or gaps
    * - Pipeline: completion C1 to C3, slice S1 to S4, the issue queue's register and write, ``iss_`` register, T1, T2, T3 and the read into the host output buffer
      - 13 cycles at the least
-   * - Free slots: a cycle without admission at least every ``PROGRESS_RUN + 1`` = 21 cycles
+   * - Free slots: a cycle without admission at least every ``PROGRESS_RUN + 3`` = 23 cycles
      - one gap each
    * - Fast entries queued at the merge (*F*), at most ``SLICES * FAST_ENTRIES`` = 32: a free slot takes a queued fast entry before any slow one, and fast arrivals in other cycles replace what they take
      - *F* gaps
    * - Slow tags ahead of *W* in its slice (*A*): the issue queue, at most ``WAIT_DEPTH - 1`` = 47, and the slow merge queue with the tags in flight to it, at most ``SLOW_ENTRIES`` = 4
      - *A* + 1 turns of *W*'s slice
-   * - Round robin over the four slices: each turn of a slice comes within four slow picks, and its issue queue refills its slow queue at the same free slot, since a credit returns within the 21 cycles
+   * - Round robin over the four slices: each turn of a slice comes within four slow picks, and its issue queue refills its slow queue at the same free slot, since a credit returns within the 23 cycles
      - 4 gaps a turn
    * - Alignment of the wake with the next free slot
      - one gap
 
-The wait of *W* is therefore at most 13 + 21 x (*F* + 4 x (*A* + 1) + 1) cycles. With *F* = 32 and *A* = 51 this is 13 + 21 x 241 = 5,074 cycles, the bound ``woken_wait_max_cycles``. Natural gaps only shorten it. When ``host_ready`` is low the bound does not apply, and only order and loss are guaranteed, as before. After ``host_ready`` rises, *F* counts the fast entries queued at that moment.
+The wait of *W* is therefore at most 13 + 23 x (*F* + 4 x (*A* + 1) + 1) cycles. With *F* = 32 and *A* = 51 this is 13 + 23 x 241 = 5,556 cycles, the bound ``woken_wait_max_cycles``. Natural gaps only shorten it. When ``host_ready`` is low the bound does not apply, and only order and loss are guaranteed. After ``host_ready`` rises, *F* counts the fast entries queued at that moment. Other operations that enter the issue queue have no stated bound.
 
 The slice
 ---------
@@ -256,7 +258,7 @@ Issue queue
 
 Woken waiters and non-fast issues enter the issue queue of ``WAIT_DEPTH`` entries. A woken waiter and an arrival that finds zero but cannot take the fast path can reach S4 in the same cycle (in different banks), so the queue takes two writes a cycle, the woken waiter first. Both are registered at the end of S4 and written into the queue at the next edge, so that the wait buffer's search ends in a flop. An empty queue is not bypassed. Its head goes out on the ``iss_`` bus when the slice holds a slow credit and no fast tag uses the bus in that cycle. A tag bound for the queue therefore reaches the issued-tag register two edges after S4 at the earliest, where a fast tag reaches it at S4. A stall of the host port never stalls a completion.
 
-The fast path always wins the ``iss_`` bus and the merge, so a woken waiter is only sure to leave in cycles without a fast tag. From release 1.1 the receive stage makes such cycles (see Forward progress). In release 1.0 a source that offered an arrival in every cycle could hold woken waiters back without limit.
+The fast path always wins the ``iss_`` bus and the merge, so a woken waiter is only sure to leave in cycles without a fast tag. The receive stage makes such cycles (see Forward progress).
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -325,14 +327,14 @@ The top stretches the synchronized core reset to at least eight cycles. The slic
      - Keeps running. ``STATUS.CORE_RESET`` reads 1. Writes to registers that act on the core complete with ``apb_pslverr`` and no effect.
    * - ``presetn`` low alone
      - Keeps running. ``CTRL.STOP`` returns to 0, so arrivals resume. A BIST run in progress continues.
-     - Registers return to their reset values. ``apb_pready`` stays low until the synchronized reset has been released.
+     - Registers return to their reset values. The first access waits until the synchronized reset has been released, the core side has followed the cleared toggles and the first count word has crossed.
 
 A core reset discards every outstanding operation, but the host may still hold their tags. The completion source must therefore be reset with the core, or drained first. To drain: set ``CTRL.STOP``, wait until ``OUTSTANDING`` reads 0, then reset. A stale completion whose tag has not been allocated again is dropped by the at-host check.
 
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every crossing between ``clk`` and ``pclk`` goes through ``aou_sync``, a two-flop synchronizer, and is bounded by ``set_max_delay`` in the constraints.
+Every level and toggle that crosses between ``clk`` and ``pclk`` goes through ``aou_sync``, a two-flop synchronizer, and every crossing is bounded by ``set_max_delay`` in the constraints. The counts cross as one word with a handshake.
 
 .. list-table::
    :header-rows: 1
@@ -355,9 +357,19 @@ Every crossing between ``clk`` and ``pclk`` goes through ``aou_sync``, a two-flo
    * - ``mbist_mode`` pin (for ``STATUS.MBIST_MODE``)
      - to ``pclk``
      - level
-   * - ``OUTSTANDING`` and ``DROP_COUNT``
+   * - echoes of the BIST start and the sticky clears
      - ``clk`` to ``pclk``
-     - Gray-coded count, each bit synchronized (each changes by at most one a cycle)
+     - level, three stages
+   * - count word: ``OUTSTANDING``, ``DROP_COUNT`` and the applied ``CTRL.STOP``
+     - ``clk`` to ``pclk``
+     - held word, captured when the synchronized count toggle differs from the acknowledgement
+   * - count acknowledgement
+     - ``pclk`` to ``clk``
+     - level
+
+The core loads the count word and flips the count toggle only when the synchronized acknowledgement equals the toggle, that is after the APB side has captured the previous word. The word is therefore held from at least one ``pclk`` cycle before its capture until the capture, and every value read is one that the counts held. The handshake is reset only by the APB reset, on both sides, and a core reset changes the counts behind it, so the next word carries the cleared counts whole. The stop bit of the word is the synchronized ``CTRL.STOP`` one cycle late, when ``OUTSTANDING`` already holds every arrival taken while ``rx_ready`` was open. ``OUTSTANDING`` is the tags in use plus the arrivals held in the receive stage.
+
+A write that acts on the core is held with wait states until its effect shows in the ``pclk`` domain. A ``CTRL`` write waits for a count word whose stop bit equals the written ``STOP``. A ``STATUS`` write waits for the echoes of its clears. The echo of a toggle is the receiver's last-seen register, which flips at the ``clk`` edge where the command acts on the core and its status, and it passes a third stage in the ``pclk`` domain, so that it is never seen before that status. A BIST start is not held, because the APB side hides ``DONE`` and the fail bits itself from the start until the echo returns.
 
 A toggle receiver follows its input without acting while either domain is in reset, so it sees no edge when either side leaves reset. The reset states are synchronized from the reset pins directly, so the receiver learns of a reset before the sender's toggle flop is cleared. The APB reset state seen in the ``clk`` domain is held for four more cycles after its synchronizer releases it, because a toggle flop cleared at the sender's third ``pclk`` edge would otherwise race the receiver's release when ``presetn`` is held for the minimum of three cycles.
 
@@ -392,7 +404,7 @@ A register-file collar acts only when address bit 7 is zero. A descriptor-macro 
    up(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up(r0)
    up(w1 even); up(r even, w0 odd); up(r even, w0); up(r0)
 
-One operation is issued per cycle. The first six elements take 10 x 256 cycles and the mask elements 6 x 128, about 3,330 cycles with the start and drain, within the 10,000-cycle limit. The mask elements catch a mask bit that writes when it should not, which March C- with full-word writes cannot see. BIST is started by ``MBIST_CTRL.START`` or a rising edge on ``mbist_start``, and requires ``mbist_mode`` high. The 19 fail bits, busy and done are readable in ``MBIST_STATUS`` and ``MBIST_FAIL``, and the pins ``mbist_done`` and ``mbist_fail`` show the summary.
+One operation is issued per cycle. The first six elements take 10 x 256 cycles and the mask elements 6 x 128, about 3,330 cycles with the start and drain, within the 10,000-cycle limit. The mask elements catch a mask bit that writes when it should not, which March C- with full-word writes cannot see. BIST is started by ``MBIST_CTRL.START`` or a rising edge on ``mbist_start``, and requires ``mbist_mode`` high. A start while ``BUSY`` is 1 is ignored. From the edge that takes a start until the controller has taken it, the APB side shows ``BUSY`` and neither ``DONE`` nor any fail bit, and holds ``mbist_done`` and ``mbist_fail`` low. The 19 fail bits, busy and done are readable in ``MBIST_STATUS`` and ``MBIST_FAIL``, and the pins ``mbist_done`` and ``mbist_fail`` show the summary.
 
 A run that loses ``mbist_mode`` before ``DONE`` is abandoned. The controller returns to idle within four cycles of the pin's fall, ``BUSY`` falls and ``DONE`` stays 0. The fail bits keep what the run had found by then, and the macros' contents are undefined. The slices clear their counters and the ports open as after any BIST exit. A new run needs ``mbist_mode`` high again and a new start, which clears ``DONE`` and the fail bits.
 

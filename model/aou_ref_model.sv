@@ -7,6 +7,12 @@ package aou_ref_model;
 
   localparam int SCHEDULE = 32;
 
+  // forward progress
+  localparam int PROGRESS_RUN = 20;
+  localparam int WAKE_PIPELINE = 13;
+  localparam int MERGE_FAST_LIMIT = SLICES * FAST_ENTRIES;
+  localparam int AHEAD_LIMIT = WAIT_DEPTH - 1 + SLOW_ENTRIES;
+
   typedef struct {
     logic [DESC_WIDTH-1:0] desc;
     int hash;
@@ -17,6 +23,10 @@ package aou_ref_model;
     bit quiet;
     bit stall_risk;
     bit scarce;
+    longint woken;
+    int wake_fast;
+    int wake_ahead;
+    int wait_bound;
   } op_t;
 
   function automatic int line_hash(logic [63:0] addr);
@@ -33,6 +43,12 @@ package aou_ref_model;
     return (hash >> 2) & 3;
   endfunction
 
+  // cycles from the completion that wakes a waiter to its host transfer, with host_ready high,
+  // given the fast entries queued at the merge and the slow tags ahead of it in its slice
+  function automatic int woken_wait_bound(int fast, int ahead);
+    return WAKE_PIPELINE + (PROGRESS_RUN + 1) * (fast + SLICES * (ahead + 1) + 1);
+  endfunction
+
   class ref_model;
 
     op_t ops[$];
@@ -43,6 +59,7 @@ package aou_ref_model;
     int tag_op[TAGS];
     longint tag_freed[TAGS];
     int unissued[SLICES];
+    int unissued_idle[SLICES];
     int outstanding;
     int at_host;
     int drops;
@@ -64,11 +81,21 @@ package aou_ref_model;
     int max_bucket_count;
     int max_slice_unissued;
 
+    // receive port run and woken waiters
+    int receive_run;
+    int receive_overruns;
+    bit tracking_wakes;
+    int wake_list[$];
+    int wakes_seen;
+    int wakes_delivered;
+    int wakes_late;
+
     int errors;
     string last_error;
 
     function new();
       errors = 0;
+      receive_overruns = 0;
       reset();
     endfunction
 
@@ -92,8 +119,10 @@ package aou_ref_model;
         tag_op[t] = -1;
         tag_freed[t] = -1000;
       end
-      for (int s = 0; s < SLICES; s++)
+      for (int s = 0; s < SLICES; s++) begin
         unissued[s] = 0;
+        unissued_idle[s] = 0;
+      end
       for (int s = 0; s < SLICES; s++) begin
         arrival_queue[s].delete();
         for (int i = 0; i < SCHEDULE; i++) begin
@@ -114,6 +143,23 @@ package aou_ref_model;
       completed_total = 0;
       max_bucket_count = 0;
       max_slice_unissued = 0;
+      receive_run = 0;
+      tracking_wakes = 0;
+      wake_list.delete();
+      wakes_seen = 0;
+      wakes_delivered = 0;
+      wakes_late = 0;
+    endfunction
+
+    // after PROGRESS_RUN transfers in consecutive cycles, rx_ready is low in the next cycle
+    function void receive_cycle(longint now, bit ready, bit transfer);
+      if (ready && receive_run >= PROGRESS_RUN) begin
+        if (receive_overruns == 0)
+          fail(now, $sformatf("rx_ready high after %0d transfers in consecutive cycles, above PROGRESS_RUN = %0d (reported once)",
+                              receive_run, PROGRESS_RUN));
+        receive_overruns++;
+      end
+      receive_run = transfer ? receive_run + 1 : 0;
     endfunction
 
     // s2 arbitration for cycle now, before the events of this cycle
@@ -156,6 +202,10 @@ package aou_ref_model;
       op.conflict = count[op.hash] > 0;
       op.quiet = !op.conflict && last_completion[op.hash] < now - 8;
       op.stall_risk = 0;
+      op.woken = -1;
+      op.wake_fast = 0;
+      op.wake_ahead = 0;
+      op.wait_bound = 0;
       slice = hash_slice(op.hash);
 
       // false conflicts
@@ -177,6 +227,8 @@ package aou_ref_model;
       // observable limits of tags and credits
       outstanding++;
       unissued[slice]++;
+      if (!op.conflict)
+        unissued_idle[slice]++;
       count[op.hash]++;
       accepted_total++;
       if (outstanding > TAGS + 2)
@@ -224,7 +276,63 @@ package aou_ref_model;
       completed_total++;
       slice = hash_slice(ops[id].hash);
       completion_at[slice][int'((now + 4) % SCHEDULE)] = hash_bank(ops[id].hash);
+      if (tracking_wakes && count[ops[id].hash] > 0 && pending[ops[id].hash].size() > 0)
+        track_wake(now, pending[ops[id].hash][0]);
       return 1;
+    endfunction
+
+    // Every fast merge entry holds an operation that found its bucket idle and has not reached the
+    // host, at most FAST_ENTRIES a slice, so this bounds the fast entries queued at the merge.
+    function int fast_queued_limit();
+      int total;
+      total = 0;
+      foreach (unissued_idle[s])
+        total += unissued_idle[s] < FAST_ENTRIES ? unissued_idle[s] : FAST_ENTRIES;
+      return total < MERGE_FAST_LIMIT ? total : MERGE_FAST_LIMIT;
+    endfunction
+
+    // A slow tag ahead of a woken waiter is the oldest unissued operation of its own bucket, with no
+    // operation of that bucket at the host, so counting such buckets bounds them.
+    function int slow_ahead_limit(int slice, int id);
+      int total;
+      total = 0;
+      for (int b = slice; b < BUCKETS; b += SLICES)
+        if (pending[b].size() > 0 && holder[b] < 0 && pending[b][0] != id)
+          total++;
+      return total < AHEAD_LIMIT ? total : AHEAD_LIMIT;
+    endfunction
+
+    function void track_wake(longint now, int id);
+      int fast;
+      int ahead;
+      fast = fast_queued_limit();
+      ahead = slow_ahead_limit(hash_slice(ops[id].hash), id);
+      ops[id].woken = now;
+      ops[id].wake_fast = fast;
+      ops[id].wake_ahead = ahead;
+      ops[id].wait_bound = woken_wait_bound(fast, ahead);
+      wake_list.push_back(id);
+      wakes_seen++;
+    endfunction
+
+    // a woken waiter older than its bound must be at the host
+    function void check_wakes(longint now);
+      int left[$];
+      int id;
+      foreach (wake_list[i]) begin
+        id = wake_list[i];
+        if (ops[id].issued >= 0) begin
+          wakes_delivered++;
+        end else if (now - ops[id].woken >= ops[id].wait_bound) begin
+          wakes_late++;
+          fail(now, $sformatf("woken waiter %0d of slice %0d not at the host %0d cycles after the completion of cycle %0d, its bound with F = %0d and A = %0d",
+                              id, hash_slice(ops[id].hash), ops[id].wait_bound, ops[id].woken, ops[id].wake_fast,
+                              ops[id].wake_ahead));
+        end else begin
+          left.push_back(id);
+        end
+      end
+      wake_list = left;
     endfunction
 
     // returns the operation's id, or -1 for a descriptor that was never pending
@@ -264,6 +372,8 @@ package aou_ref_model;
       ops[id].tag = tag;
       ops[id].issued = now;
       unissued[hash_slice(hash)]--;
+      if (!ops[id].conflict)
+        unissued_idle[hash_slice(hash)]--;
       at_host++;
       issued_total++;
       return id;

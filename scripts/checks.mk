@@ -33,7 +33,7 @@ CHECKS_PREPARE :=
 CHECKS_SPEF_TAGS := slow:SS fast:FF
 endif
 
-.PHONY: checks-estimate scan-flush-aou_slice scan-flush-aou clock-latency flat-timing util-slvt-aou_slice util-slvt-aou pin-map checks
+.PHONY: checks-estimate scan-flush-aou_slice scan-flush-aou clock-latency flat-timing util-slvt-aou_slice util-slvt-aou outline-aou pin-map checks
 
 checks-estimate:
 	mkdir -p $(CHECKS_BUILD)/estimate
@@ -110,7 +110,15 @@ pin-map:
 	  > $(CHECKS_BUILD)/pin_map/pin_map.log 2>&1 || status=1; \
 	grep -E '^(FAIL|Error|edges|chains|fail bits|pin_map)' $(CHECKS_BUILD)/pin_map/pin_map.log || status=1; exit $$status
 
+# every shape of the top inside its die, and the tap rule in every row
+outline-aou:
+	mkdir -p $(CHECKS_BUILD)/outline
+	@echo "outline: aou from $(CHECKS_ODB_aou)"
+	status=0; NORTH_ODB=$(CHECKS_ODB_aou) openroad -no_init -no_splash -exit $(CHECKS_ROOT)/scripts/north_checks.tcl \
+	  > $(CHECKS_BUILD)/outline/aou.log 2>&1 || status=1; \
+	grep -E '^(outline|taps|north checks|\[ERROR)' $(CHECKS_BUILD)/outline/aou.log || status=1; exit $$status
+
 checks:
-	status=0; for target in scan-flush-aou_slice scan-flush-aou clock-latency flat-timing util-slvt-aou_slice util-slvt-aou; do \
+	status=0; for target in scan-flush-aou_slice scan-flush-aou clock-latency flat-timing util-slvt-aou_slice util-slvt-aou outline-aou; do \
 	  $(MAKE) --no-print-directory -f $(CHECKS_ROOT)/scripts/checks.mk $$target || status=1; \
 	done; exit $$status

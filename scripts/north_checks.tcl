@@ -1,4 +1,4 @@
-# the north-edge eco stage's own checks on a database (NORTH_ODB): every
+# outline and tap checks on a database (NORTH_ODB): every
 # shape inside the die, and the tap rule in every row. NORTH_DAMAGE=tap
 # deletes one tap of the top row first, to show the tap rule failing.
 if { ![info exists ::env(NORTH_ODB)] || ![file isfile $::env(NORTH_ODB)] } {

@@ -12,3 +12,12 @@ name = "aou_slice"
 lef = "build/aou_slice/abstract/aou_slice.lef"
 gds = "build/aou_slice/results/asap7/aou_slice/base/6_final.gds"
 lib = { slow = "build/aou_slice/abstract/aou_slice_slow.lib", typical = "build/aou_slice/abstract/aou_slice_typ.lib", fast = "build/aou_slice/abstract/aou_slice_fast.lib" }
+
+# the forward-progress guard, whose loss the progress case of the hot run must see
+[[fault]]
+patch = "tests/faults/guard_off.patch"
+fails = "bench"
+
+[[goal]]
+figure = "bench_woken_wait_max_cycles"
+max = 5556

@@ -70,8 +70,18 @@ reason = "status levels from the core domain; synthesis merges the slices' bits 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_regs.outstanding_gray", "u_core_regs.drop_count_gray"]
-reason = "Gray-coded counts, each bit synchronized, changing by at most one a cycle"
+from = ["u_core_regs.u_start_receive.last", "u_core_regs.u_drop_clear_receive.last", "u_core_regs.u_underflow_clear_receive.last", "u_core_regs.count_toggle"]
+reason = "echoes of the BIST start and the sticky clears, and the toggle that announces a new count word; each echo has a third stage so that it is never seen before the status it confirms"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.count_ack"]
+reason = "the APB side's acknowledgement of the count word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.count_word"]
+reason = "OUTSTANDING, DROP_COUNT and the applied stop cross as one word, which the core loads only after the APB side has acknowledged the previous one and which the APB side captures when the synchronized u_core_regs.count_toggle differs from its acknowledgement, so it is held for at least one pclk cycle before capture"
 
 [[crossing]]
 scheme = "reset"

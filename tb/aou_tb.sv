@@ -101,6 +101,7 @@ module aou_tb;
   int src_gap_pct = 0;
   int src_withdraw_pct = 0;
   int src_gap_period = 0;
+  bit src_quiet[longint];
   int hot_pct = 0;
   logic [63:0] hot_lines[$];
   logic [63:0] script[$];
@@ -138,7 +139,19 @@ module aou_tb;
   longint last_host_fire = -1;
   int rx_blocked_cycles = 0;
   bit drop_sticky = 1'b0;
-  int outstanding_history[64] = '{default: 0};
+  localparam int OUTSTANDING_WINDOW = 128;
+  int outstanding_history[OUTSTANDING_WINDOW] = '{default: 0};
+  localparam int COUNT_HISTORY = 256;
+  int count_history[2][COUNT_HISTORY];
+
+  // receive gaps and bist pins under watch
+  bit gap_watch = 1'b0;
+  int early_gaps = 0;
+  bit bist_watch = 1'b0;
+  longint bist_watch_from = 0;
+  int bist_watch_min = 0;
+  int bist_watch_errors = 0;
+  string bist_watch_name = "";
   int presetn_low_cycles = 0;
   int closed_cycles = 0;
   int closed_rx_offers = 0;
@@ -252,6 +265,17 @@ module aou_tb;
     end
   endfunction
 
+  // While gap_watch is set the stimulus rules out every other cause of a low rx_ready (no credit or
+  // tag stall, STOP or reset), so only the guard may lower it, after PROGRESS_RUN transfers in a row.
+  function automatic void receive_gap(int run);
+    if (run >= PROGRESS_RUN)
+      return;
+    early_gaps++;
+    if (early_gaps <= 4)
+      fail($sformatf("rx_ready low after %0d transfers in consecutive cycles, fewer than PROGRESS_RUN = %0d, with no other cause",
+                     run, PROGRESS_RUN));
+  endfunction
+
   // one call per core cycle, at the falling edge: drives are set for the next rising edge,
   // and a transfer is counted when both sides show it before that edge
   bit rx_took = 1'b0;
@@ -267,7 +291,8 @@ module aou_tb;
     end else begin
       rx_valid = 1'b0;
       if (src_mode != SRC_OFF && !chance(src_gap_pct)
-          && !(src_gap_period > 0 && cycle % src_gap_period == 0) && next_address(addr)) begin
+          && !(src_gap_period > 0 && cycle % src_gap_period == 0) && !src_quiet.exists(cycle)
+          && next_address(addr)) begin
         rx_valid = 1'b1;
         rx_desc = {serial, random32(), addr};
         serial++;
@@ -405,8 +430,14 @@ module aou_tb;
       end
       if (rx_valid && !rx_ready)
         rx_blocked_cycles++;
+      if (gap_watch && !rx_ready)
+        receive_gap(model.receive_run);
+      model.receive_cycle(cycle, rx_ready, rx_fire);
     end
-    outstanding_history[int'(cycle % 64)] = model.outstanding;
+    model.check_wakes(cycle);
+    outstanding_history[int'(cycle % OUTSTANDING_WINDOW)] = model.outstanding;
+    count_history[0][int'(cycle % COUNT_HISTORY)] = model.outstanding;
+    count_history[1][int'(cycle % COUNT_HISTORY)] = model.drop_count();
     if (window_on) begin
       window_cycles++;
       window_outstanding += model.outstanding;
@@ -439,13 +470,22 @@ module aou_tb;
     step();
 
   // apb side checks
+  longint pclk_cycle = 0;
+  longint apb_release_pclk = 0;
+
   always @(negedge pclk) begin
-    if (!presetn)
+    pclk_cycle++;
+    if (!presetn) begin
       presetn_low_cycles++;
-    else
+    end else begin
+      if (presetn_low_cycles > 0)
+        apb_release_pclk = pclk_cycle;
       presetn_low_cycles = 0;
+    end
     if (presetn_low_cycles >= 4 && apb_pready)
       fail("apb_pready high while presetn is low");
+    if (bist_watch)
+      watch_bist_pins();
   end
 
   // clocks
@@ -471,7 +511,19 @@ module aou_tb;
   end
 
   // apb master
+  localparam int APB_WAIT_LIMIT = 40;
+  localparam int COUNT_CROSSING_PCLK = 20;
+
   bit apb_back_to_back = 1'b0;
+  longint apb_start_pclk = 0;
+  longint apb_setup_cycle = 0;
+  longint apb_done_cycle = 0;
+  real apb_done_ns = 0.0;
+
+  // the core cycle whose rising edge is the first at or after now
+  function automatic longint next_clk_cycle();
+    return clk ? cycle + 1 : cycle;
+  endfunction
 
   task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output int waits);
@@ -481,18 +533,23 @@ module aou_tb;
     apb_pwrite = write;
     apb_paddr = addr;
     apb_pwdata = wdata;
+    apb_start_pclk = pclk_cycle;
+    @(posedge pclk);
+    apb_setup_cycle = next_clk_cycle();
     @(negedge pclk);
     apb_penable = 1'b1;
     waits = 0;
     while (apb_pready !== 1'b1) begin
       @(negedge pclk);
       waits++;
-      if (waits > 100)
+      if (waits > APB_WAIT_LIMIT)
         fatal($sformatf("apb access to 0x%03x never completed", addr));
     end
     rdata = apb_prdata;
     error = apb_pslverr;
     @(posedge pclk);
+    apb_done_ns = $realtime;
+    apb_done_cycle = next_clk_cycle();
     if (!apb_back_to_back) begin
       @(negedge pclk);
       apb_psel = 1'b0;
@@ -500,10 +557,18 @@ module aou_tb;
     end
   endtask
 
+  function automatic bit is_register(logic [11:0] addr, logic [11:0] register);
+    return (addr & 12'hffc) == register;
+  endfunction
+
+  // Counts may wait for their first crossing after an apb reset, and writes that act on the core
+  // wait until a read can see their effect. Every other access completes without wait states.
   task automatic apb_read(input logic [11:0] addr, output logic [31:0] data, output bit error);
     int waits;
+    bit count;
     apb_access(1'b0, addr, 32'h0, data, error, waits);
-    if (waits != 0)
+    count = is_register(addr, REG_OUTSTANDING) || is_register(addr, REG_DROP_COUNT);
+    if (waits != 0 && !(count && apb_start_pclk - apb_release_pclk <= COUNT_CROSSING_PCLK))
       fail($sformatf("apb read of 0x%03x took %0d wait states", addr, waits));
   endtask
 
@@ -511,8 +576,15 @@ module aou_tb;
     logic [31:0] unused;
     int waits;
     apb_access(1'b1, addr, data, unused, error, waits);
-    if (waits != 0)
+    if (waits != 0 && !is_register(addr, REG_CTRL) && !is_register(addr, REG_STATUS))
       fail($sformatf("apb write of 0x%03x took %0d wait states", addr, waits));
+  endtask
+
+  task automatic apb_idle();
+    apb_back_to_back = 1'b0;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
   endtask
 
   task automatic expect_read(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] value,
@@ -546,6 +618,7 @@ module aou_tb;
     expect_read(REG_STATUS, 32'h1f, value, "STATUS");
   endtask
 
+  // a read returns a count of up to eight pclk cycles before it completes, which the window covers
   task automatic check_outstanding_window();
     logic [31:0] data;
     bit error;
@@ -561,8 +634,8 @@ module aou_tb;
         high = outstanding_history[i];
     end
     if (error || int'(data[9:0]) < low - 2 || int'(data[9:0]) > high + 3)
-      fail($sformatf("OUTSTANDING read %0d, the ports saw %0d to %0d in the last 64 cycles",
-                     data[9:0], low, high));
+      fail($sformatf("OUTSTANDING read %0d, the ports saw %0d to %0d in the last %0d cycles",
+                     data[9:0], low, high, OUTSTANDING_WINDOW));
   endtask
 
   task automatic wait_cycles(int count);
@@ -1997,6 +2070,42 @@ module aou_tb;
     expect_read(REG_DROP_COUNT, 32'hffff, DROP_LIMIT, "DROP_COUNT after a drop with STATUS.DROP clear");
   endtask
 
+  // A sticky clear must show in a read that starts in the pclk cycle after the write completes. No
+  // completion is offered meanwhile, so no new drop can set DROP again.
+  task automatic clear_and_read(logic [31:0] clear, string name);
+    logic [31:0] data;
+    logic [4:0] expected;
+    bit error;
+    apb_back_to_back = 1'b1;
+    apb_write(REG_STATUS, clear, error);
+    if (error)
+      fail($sformatf("%s: the write to STATUS gave pslverr", name));
+    if (clear[2])
+      drop_sticky = 1'b0;
+    apb_read(REG_STATUS, data, error);
+    apb_idle();
+    expected = {2'b00, drop_sticky, 2'b01};
+    if (error || data[4:0] != expected)
+      fail($sformatf("%s: STATUS read 0x%02x right after the write of 0x%01x completed, expected 0x%02x", name,
+                     data[4:0], clear[3:0], expected));
+  endtask
+
+  task automatic case_sticky_clear_read();
+    for (int i = 0; i < 4; i++) begin
+      make_drop();
+      settle();
+      check_status(1'b1, 1'b0, 1'b0);
+      clear_and_read(i % 2 == 0 ? 32'h4 : 32'hc, "DROP cleared");
+      wait_cycles(7 * i);
+    end
+    make_drop();
+    settle();
+    clear_and_read(32'h8, "UNDERFLOW cleared with DROP set");
+    clear_and_read(32'h4, "DROP cleared after the UNDERFLOW clear");
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+  endtask
+
   // No sequence at the ports sets UNDERFLOW, so its clear is checked for leaving the other bits alone.
   task automatic case_underflow_clear();
     int drops;
@@ -2123,6 +2232,298 @@ module aou_tb;
     cpl_min = 10;
     cpl_max = 100;
     wait_cycles(500);
+    drain(3000);
+  endtask
+
+  // Woken waiters in every slice while a stream of fast tags offers an arrival every cycle. The
+  // stream goes to slice 0 alone, whose fast entries the merge takes first, so none of its arrivals
+  // runs out of fast credits and the stream never stops by itself.
+  localparam int CHAIN_WAITERS = 3;
+  localparam int FILL_EXTRA = 4;
+  localparam int STREAM_SETTLE = 40;
+  localparam int PROGRESS_PHASE_LIMIT = 8000;
+
+  int stream_index = 0;
+
+  // slice 0, rows 32 and up, eight arrivals to a bank before the next
+  function automatic logic [63:0] stream_operation();
+    int hash;
+    do begin
+      hash = make_hash(0, (stream_index / 8) % BANKS, stream_index % 8, 32 + (stream_index / 32) % 96);
+      stream_index++;
+    end while (model.count[hash] > 0);
+    return operation(line_address(hash, random32()));
+  endfunction
+
+  function automatic bit same_counter_bank(logic [63:0] addr, int hash);
+    return (line_hash(addr) & 15) == (hash & 15);
+  endfunction
+
+  // A completion taken in cycle n meets the arrival taken in cycle n + 1 in S2, and that arrival is the
+  // one on the port now or one of the next two in the script.
+  function automatic bit meets_arrival(int hash);
+    if (rx_valid && same_counter_bank(rx_desc[63:0], hash))
+      return 1;
+    for (int i = 0; i < 2 && i < script.size(); i++)
+      if (same_counter_bank(script[i], hash))
+        return 1;
+    return 0;
+  endfunction
+
+  // oldest held tag that may complete now, other than the kept ones
+  task automatic complete_next(const ref int kept[int]);
+    int id;
+    if (inject.size() > 0)
+      return;
+    foreach (held[i]) begin
+      id = model.tag_op[held[i]];
+      if (id < 0 || kept.exists(id) || meets_arrival(model.ops[id].hash))
+        continue;
+      inject.push_back(held[i]);
+      held.delete(i);
+      return;
+    end
+  endtask
+
+  task automatic case_progress();
+    logic [63:0] line[SLICES];
+    logic [63:0] holder_addr[SLICES];
+    logic [63:0] waiter_addr[SLICES][$];
+    logic [63:0] fill_addr[$];
+    int holders[SLICES];
+    int kept[int];
+    int id;
+    int hash;
+    int row;
+    int per_slice;
+    int release_at;
+    int first_stream;
+    int fill_taken;
+    int stalled;
+    int run;
+    int gaps;
+    int forced;
+    int natural;
+    int wait_length;
+    int longest;
+    int margin;
+    longint stream_start;
+    longint watched;
+    string name;
+    name = "progress";
+    directed_setup();
+
+    // a holder at the host and a chain of waiters behind it in every slice
+    for (int s = 0; s < SLICES; s++) begin
+      line[s] = line_address(make_hash(s, BANKS - 1, random_below(8), random_below(32)), random32());
+      holder_addr[s] = operation(line[s]);
+      offer(holder_addr[s]);
+    end
+    for (int i = 0; i < CHAIN_WAITERS; i++)
+      for (int s = 0; s < SLICES; s++) begin
+        waiter_addr[s].push_back(operation(i % 2 == 0 ? line[s] ^ BUCKET_BITS : line[s]));
+        offer(waiter_addr[s][i]);
+      end
+    wait_cycles(40);
+    for (int s = 0; s < SLICES; s++) begin
+      holders[s] = taken(holder_addr[s], -1, name);
+      if (holders[s] < 0 || model.ops[holders[s]].issued < 0) begin
+        fail($sformatf("%s: holder of slice %0d not at the host", name, s));
+        drain(3000);
+        return;
+      end
+      kept[holders[s]] = 1;
+      foreach (waiter_addr[s][i])
+        expect_waiting(taken(waiter_addr[s][i], -1, name), name);
+    end
+
+    // With the host stalled, the fast merge queues fill and the rest go to the issue queues. Two
+    // arrivals a slice cover those that pass the merge before the stall holds it.
+    host_mode = HOST_LOW;
+    wait_cycles(4);
+    row = random_below(32);
+    per_slice = FAST_ENTRIES + 2 + random_range(1, FILL_EXTRA);
+    for (int i = 0; i < per_slice; i++)
+      for (int s = 0; s < SLICES; s++) begin
+        hash = make_hash(s, i % (BANKS - 1), i / (BANKS - 1), row);
+        fill_addr.push_back(operation(line_address(hash, random32())));
+        offer(fill_addr[$]);
+      end
+    wait_cycles(fill_addr.size() + 40);
+    fill_taken = 0;
+    foreach (fill_addr[i])
+      if (find_op(fill_addr[i]) >= 0)
+        fill_taken++;
+    if (fill_taken != fill_addr.size())
+      fail($sformatf("%s: %0d of %0d arrivals taken under the host stall", name, fill_taken, fill_addr.size()));
+    if (cycle - last_host_fire < fill_addr.size() + 40)
+      fail($sformatf("%s: an operation left while host_ready was low", name));
+
+    // The host resumes with a stream behind it. The holders complete once slice 0 has its fast
+    // credits back, at a random place in the run of transfers, and from then every woken waiter is
+    // held to its own bound.
+    release_at = STREAM_SETTLE + random_below(PROGRESS_RUN + 1);
+    model.tracking_wakes = 1'b1;
+    host_mode = HOST_HIGH;
+    first_stream = model.ops.size();
+    stream_start = cycle;
+    run = 0;
+    gaps = 0;
+    forced = 0;
+    natural = 0;
+    watched = 0;
+    while (cycle - stream_start < PROGRESS_PHASE_LIMIT) begin
+      while (script.size() < 3)
+        script.push_back(stream_operation());
+      if (cycle - stream_start == release_at)
+        kept.delete();
+      complete_next(kept);
+      @(posedge clk);
+
+      // cycles without a transfer once the waiters are awake
+      if (cycle - stream_start > release_at) begin
+        watched++;
+        if (last_rx_fire == cycle) begin
+          run++;
+        end else begin
+          gaps++;
+          if (run == PROGRESS_RUN)
+            forced++;
+          else if (gaps > 1)
+            natural++;
+          run = 0;
+        end
+      end
+      if (model.wakes_seen > 0 && model.wake_list.size() == 0
+          && (model.wakes_late > 0 || model.wakes_delivered == SLICES * CHAIN_WAITERS))
+        break;
+    end
+    model.tracking_wakes = 1'b0;
+    src_mode = SRC_OFF;
+    script.delete();
+
+    stalled = 0;
+    for (int i = first_stream; i < model.ops.size(); i++)
+      if (model.ops[i].stall_risk)
+        stalled++;
+    $display("run %s: %s, %0d woken waiters, %0d at the host within their bounds, %0d late", test_name, name,
+             model.wakes_seen, model.wakes_delivered, model.wakes_late);
+    $display("run %s: %s, %0d cycles watched, %0d without a transfer (%0d after a run of %0d, %0d natural), %0d arrivals with a bank stall",
+             test_name, name, watched, gaps, forced, PROGRESS_RUN, natural, stalled);
+    if (model.wakes_seen < SLICES * CHAIN_WAITERS && model.wakes_late == 0)
+      fail($sformatf("%s: only %0d woken waiters, too few to test the bound", name, model.wakes_seen));
+    if (natural > 0 || stalled > 0)
+      fail($sformatf("%s: the stream stopped by itself in %0d cycles and %0d arrivals met a bank stall, so free slots came from outside the guard",
+                     name, natural, stalled));
+
+    // waits, including those of late waiters once the stream has stopped
+    drain(4000);
+    longest = 0;
+    margin = PROGRESS_PHASE_LIMIT;
+    for (int s = 0; s < SLICES; s++)
+      foreach (waiter_addr[s][i]) begin
+        id = find_op(waiter_addr[s][i]);
+        if (id < 0 || model.ops[id].woken < 0)
+          continue;
+        wait_length = model.ops[id].issued < 0 ? -1 : int'(model.ops[id].issued - model.ops[id].woken);
+        $display("run %s: %s, slice %0d waiter %0d woken in cycle %0d with F %0d and A %0d, bound %0d, at the host after %0d cycles",
+                 test_name, name, s, i, model.ops[id].woken, model.ops[id].wake_fast, model.ops[id].wake_ahead,
+                 model.ops[id].wait_bound, wait_length);
+        if (wait_length < 0)
+          continue;
+        if (wait_length > longest)
+          longest = wait_length;
+        if (model.ops[id].wait_bound - wait_length < margin)
+          margin = model.ops[id].wait_bound - wait_length;
+      end
+    $display("run %s: %s, smallest margin to a bound %0d cycles", test_name, name, margin);
+    $display("FIGURE woken_wait_max_cycles %0d", longest);
+  endtask
+
+  // Arrivals to idle buckets of every slice and bank, no completions and the host ready, so neither a
+  // credit nor a tag runs short and only the guard can lower rx_ready. The source leaves the listed
+  // cycles of the pattern without an offer.
+  task automatic offer_pattern(input int transfers, input int quiet[$], output longint base);
+    int used[int];
+    logic [63:0] line;
+    logic [63:0] addr[$];
+    for (int i = 0; i < transfers; i++) begin
+      do
+        line = fresh_line(i % SLICES, (i / SLICES) % BANKS);
+      while (used.exists(line_hash(line)));
+      used[line_hash(line)] = 1;
+      addr.push_back(operation(line));
+    end
+    @(posedge clk);
+    base = cycle + 1;
+    foreach (quiet[i])
+      src_quiet[base + quiet[i]] = 1'b1;
+    gap_watch = 1'b1;
+    foreach (addr[i])
+      offer(addr[i]);
+    while (script.size() > 0)
+      @(posedge clk);
+    wait_cycles(2);
+    gap_watch = 1'b0;
+    src_quiet.delete();
+  endtask
+
+  // transfers in consecutive cycles from the given cycle
+  function automatic int run_from(longint start);
+    bit taken_at[longint];
+    longint at;
+    foreach (model.ops[i])
+      taken_at[model.ops[i].accepted] = 1'b1;
+    at = start;
+    while (taken_at.exists(at))
+      at++;
+    return int'(at - start);
+  endfunction
+
+  task automatic case_run_break(int leading);
+    int quiet[$];
+    longint base;
+    int first_run;
+    int run;
+    string name;
+    name = $sformatf("run of %0d transfers broken by a cycle without an offer", leading);
+    directed_setup();
+    quiet.push_back(leading);
+    gap_watch = 1'b0;
+    early_gaps = 0;
+    offer_pattern(leading + 2 * (PROGRESS_RUN + 1), quiet, base);
+    first_run = run_from(base);
+    run = run_from(base + leading + 1);
+    $display("run %s: %s, the next run took %0d transfers before rx_ready fell", test_name, name, run);
+    if (first_run != leading)
+      fail($sformatf("%s: the first run took %0d transfers, expected %0d", name, first_run, leading));
+    if (run != PROGRESS_RUN)
+      fail($sformatf("%s: the next run took %0d transfers before a gap, expected %0d", name, run, PROGRESS_RUN));
+    drain(3000);
+  endtask
+
+  // bursts of PROGRESS_RUN - 1 transfers with one idle cycle between them never meet the guard
+  task automatic case_short_bursts(int bursts);
+    int quiet[$];
+    longint base;
+    int first;
+    int taken_count;
+    longint last;
+    string name;
+    name = $sformatf("bursts of %0d transfers", PROGRESS_RUN - 1);
+    directed_setup();
+    for (int b = 1; b < bursts; b++)
+      quiet.push_back(b * PROGRESS_RUN - 1);
+    early_gaps = 0;
+    first = model.ops.size();
+    offer_pattern(bursts * (PROGRESS_RUN - 1), quiet, base);
+    taken_count = model.ops.size() - first;
+    last = taken_count > 0 ? model.ops[model.ops.size() - 1].accepted : base;
+    $display("run %s: %s, %0d transfers in %0d cycles, %0d forced gaps", test_name, name, taken_count,
+             last - base + 1, early_gaps);
+    if (last - base + 1 != bursts * PROGRESS_RUN - 1)
+      fail($sformatf("%s: %0d transfers took %0d cycles, expected %0d", name, taken_count, last - base + 1,
+                     bursts * PROGRESS_RUN - 1));
     drain(3000);
   endtask
 
@@ -2259,6 +2660,14 @@ module aou_tb;
     for (int s = 0; s < SLICES; s++)
       for (int order = 0; order < 2; order++)
         case_full_wake(s, order);
+
+    // the guard counts unbroken runs of transfers only
+    case_run_break(PROGRESS_RUN - 2);
+    case_run_break(PROGRESS_RUN - 1);
+    case_short_bursts(10);
+
+    // woken waiters under a stream that only the guard breaks
+    case_progress();
     end_checks();
   endtask
 
@@ -2436,7 +2845,7 @@ module aou_tb;
     if (rx_ready)
       fail("rx_ready high with every tag in use");
     settle();
-    expect_read(REG_OUTSTANDING, 32'h3ff, TAGS, "OUTSTANDING");
+    expect_read(REG_OUTSTANDING, 32'h3ff, TAGS + 2, "OUTSTANDING with every tag in use and both receive entries full");
 
     // one completion frees exactly one tag
     first = model.accepted_total;
@@ -2696,7 +3105,251 @@ module aou_tb;
     // saturated drop count, then the underflow clear beside a set DROP
     case_drop_saturation();
     case_underflow_clear();
+
+    // sticky clears seen by the next read
+    case_sticky_clear_read();
     end_checks();
+  endtask
+
+  // Drain before a core reset with arrivals offered around the STOP write, one a cycle. The two
+  // operations of each pair share a line, so the second reaches the host only after the first has
+  // completed. The offers start at a given edge from the end of the write's setup phase or from
+  // the first core edge at or after its completion.
+  localparam int DRAIN_PAIRS = 8;
+  localparam int DRAIN_FIRST = -13;
+  localparam int DRAIN_LAST = 2;
+
+  // core edges from now to the first at or after the given time
+  function automatic int edges_until(real at_ns);
+    return int'($ceil((at_ns - $realtime) / period_ns - 0.001));
+  endfunction
+
+  longint first_offer = -1;
+
+  task automatic drain_trial(input int offset, input bit at_setup, input int predicted_waits, output int actual,
+                             output int waits);
+    logic [63:0] addr[$];
+    logic [63:0] line;
+    logic [31:0] data;
+    bit error;
+    int first;
+    int reads;
+    int polls;
+    int late;
+    int lost;
+    int left;
+    real anchor_ns;
+    longint anchor_cycle;
+    longint done_cycle;
+    string anchor;
+    string name;
+    for (int p = 0; p < DRAIN_PAIRS; p++) begin
+      line = fresh_line(p % SLICES, (p / SLICES) % BANKS);
+      addr.push_back(operation(line));
+      addr.push_back(operation(line));
+    end
+    script.delete();
+    src_mode = SRC_OFF;
+    host_mode = HOST_HIGH;
+    cpl_auto = 1'b1;
+    cpl_min = 20;
+    cpl_max = 60;
+    stop_from = -1;
+    first = model.ops.size();
+
+    // the write's setup phase ends 20 ns after this edge, and each wait state adds a pclk cycle
+    // to the 10 ns of the access phase
+    @(posedge pclk);
+    anchor_ns = $realtime + 20.0 + (at_setup ? 0.0 : 10.0 * (predicted_waits + 1));
+    first_offer = -1;
+    fork
+      begin
+        while (edges_until(anchor_ns) + offset > 1)
+          @(posedge clk);
+        first_offer = cycle + 1;
+        foreach (addr[i])
+          offer(addr[i]);
+      end
+    join_none
+    @(posedge pclk);
+    apb_back_to_back = 1'b1;
+    apb_access(1'b1, REG_CTRL, 32'h1, data, error, waits);
+    anchor_cycle = at_setup ? apb_setup_cycle : apb_done_cycle;
+    done_cycle = apb_done_cycle;
+    if (error)
+      fail("drain: the write to CTRL gave pslverr");
+
+    // OUTSTANDING from the next pclk cycle on, until it reads 0
+    reads = 0;
+    data = 32'hffff_ffff;
+    while (data[9:0] != 0 && reads < 100) begin
+      apb_read(REG_OUTSTANDING, data, error);
+      reads++;
+    end
+    apb_idle();
+    wait (first_offer >= 0);
+    actual = int'(first_offer - anchor_cycle);
+    anchor = at_setup ? "setup phase" : "completion";
+    name = $sformatf("drain with offers from edge %0d of the STOP write's %s", actual, anchor);
+    late = 0;
+    lost = 0;
+    for (int i = first; i < model.ops.size(); i++) begin
+      if (model.ops[i].accepted >= done_cycle)
+        late++;
+      if (model.ops[i].issued < 0)
+        lost++;
+    end
+    left = model.outstanding;
+    $display("run %s: %s, %0d wait states, %0d of %0d arrivals taken, %0d after the write, %0d reads of OUTSTANDING to 0, then %0d not completed and %0d never at the host",
+             test_name, name, waits, model.ops.size() - first, addr.size(), late, reads, left, lost);
+    if (data[9:0] != 0)
+      fail($sformatf("%s: OUTSTANDING still %0d after %0d reads", name, data[9:0], reads));
+    if (late > 0)
+      fail($sformatf("%s: %0d arrivals taken after the write had completed", name, late));
+    if (left > 0 || lost > 0)
+      fail($sformatf("%s: OUTSTANDING read 0 with %0d taken operations not completed, %0d of them never at the host",
+                     name, left, lost));
+
+    // rst_n low for four core cycles, then READY and a write of 0 to CTRL
+    core_reset_assert();
+    repeat (3) @(posedge clk);
+    core_reset_release();
+    wait_open(1000);
+    polls = 0;
+    data = 0;
+    while (!data[0] && polls < 20) begin
+      apb_read(REG_STATUS, data, error);
+      polls++;
+    end
+    if (!data[0])
+      fail($sformatf("%s: READY never returned after the reset", name));
+    if (model.ops.size() > 0)
+      fail($sformatf("%s: %0d arrivals taken after the reset with STOP set", name, model.ops.size()));
+    script.delete();
+    src_mode = SRC_OFF;
+    wait_cycles(2);
+    apb_stop(1'b0);
+  endtask
+
+  task automatic case_drain_offers();
+    bit covered[int];
+    int actual;
+    int waits;
+    int predicted;
+    directed_setup();
+    predicted = 0;
+    for (int offset = DRAIN_FIRST; offset <= DRAIN_LAST; offset++) begin
+      drain_trial(offset, 1'b1, 0, actual, waits);
+      if (actual != offset)
+        fail($sformatf("drain: offers started at edge %0d of the setup phase, planned %0d", actual, offset));
+      predicted = waits;
+    end
+
+    // the completing edge moves with the wait states, so each trial predicts it from the last write
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = DRAIN_FIRST; offset <= DRAIN_LAST; offset++)
+        if (!covered.exists(offset)) begin
+          drain_trial(offset, 1'b0, predicted, actual, waits);
+          covered[actual] = 1'b1;
+          predicted = waits;
+        end
+    for (int offset = DRAIN_FIRST; offset <= DRAIN_LAST; offset++)
+      if (!covered.exists(offset))
+        fail($sformatf("drain: no trial offered from edge %0d of the write's completion", offset));
+  endtask
+
+  // Counts read back to back while a core reset or bist entry clears them. A value read must be one
+  // that the count held at the ports within the history, and 0 once READY has returned.
+  localparam int COUNT_OPERATIONS = 497;
+  localparam int COUNT_DROPS = 10;
+
+  function automatic bit count_held(int which, int value);
+    foreach (count_history[which][i])
+      if (count_history[which][i] == value)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic check_count_read(int which, output int value, input bit zero, input string name);
+    logic [31:0] data;
+    bit error;
+    apb_read(which == 0 ? REG_OUTSTANDING : REG_DROP_COUNT, data, error);
+    value = which == 0 ? int'(data[9:0]) : int'(data[15:0]);
+    if (error || !count_held(which, value) || (zero && value != 0))
+      fail($sformatf("%s: %s read %0d%s", name, which == 0 ? "OUTSTANDING" : "DROP_COUNT", value,
+                     zero ? " after READY returned" : ", a value the count did not hold"));
+  endtask
+
+  task automatic case_count_reset(bit by_bist, int hold);
+    logic [31:0] data;
+    bit error;
+    bit ready_fell;
+    bit ready_back;
+    int after_ready;
+    int rounds;
+    int value;
+    bit seen[2][int];
+    string list[2];
+    string name;
+    name = by_bist ? "counts read across bist entry" : $sformatf("counts read across a core reset of %0d cycles", hold);
+    directed_setup();
+    for (int i = 0; i < COUNT_OPERATIONS; i++)
+      offer(line_address(i, random32()));
+    wait_cycles(COUNT_OPERATIONS + 60);
+    if (model.at_host != COUNT_OPERATIONS)
+      fail($sformatf("%s: %0d operations at the host, expected %0d", name, model.at_host, COUNT_OPERATIONS));
+    for (int i = 0; i < COUNT_DROPS; i++)
+      inject.push_back(idle_tag());
+    wait_cycles(COUNT_DROPS + 20);
+    settle();
+    expect_read(REG_OUTSTANDING, 32'h3ff, COUNT_OPERATIONS, $sformatf("OUTSTANDING before the %s", name));
+    expect_read(REG_DROP_COUNT, 32'hffff, model.drop_count(), $sformatf("DROP_COUNT before the %s", name));
+    wait_cycles(COUNT_HISTORY);
+
+    fork
+      begin
+        wait_cycles(100);
+        if (by_bist) begin
+          bist_enter();
+          wait_cycles(hold);
+          bist_exit();
+        end else begin
+          core_reset_assert();
+          wait_cycles(hold - 1);
+          core_reset_release();
+        end
+      end
+    join_none
+    apb_back_to_back = 1'b1;
+    ready_fell = 1'b0;
+    ready_back = 1'b0;
+    after_ready = 0;
+    rounds = 0;
+    while (after_ready < 4 && rounds < 100) begin
+      for (int which = 0; which < 2; which++) begin
+        check_count_read(which, value, ready_back, name);
+        seen[which][value] = 1'b1;
+      end
+      if (ready_back)
+        after_ready++;
+      apb_read(REG_STATUS, data, error);
+      if (!data[0])
+        ready_fell = 1'b1;
+      else if (ready_fell)
+        ready_back = 1'b1;
+      rounds++;
+    end
+    apb_idle();
+    foreach (seen[which]) begin
+      list[which] = "";
+      foreach (seen[which][v])
+        list[which] = {list[which], $sformatf(" %0d", v)};
+    end
+    $display("run %s: %s, %0d rounds of reads, OUTSTANDING read%s, DROP_COUNT read%s", test_name, name, rounds,
+             list[0], list[1]);
+    if (!ready_back)
+      fail($sformatf("%s: READY did not return", name));
+    wait_cycles(20);
   endtask
 
   task automatic run_core_reset();
@@ -2778,6 +3431,12 @@ module aou_tb;
     case_reset_minimum(0.1);
     case_reset_minimum(0.9);
     wait_cycles(300);
+
+    // drain with arrivals around the STOP write, and counts read while a reset clears them
+    case_drain_offers();
+    case_count_reset(1'b0, 3);
+    case_count_reset(1'b0, 40);
+    case_count_reset(1'b1, 60);
     end_checks();
   endtask
 
@@ -2799,6 +3458,7 @@ module aou_tb;
 
   task automatic run_apb_reset();
     int accepted;
+    int value;
     hot_lines.delete();
     for (int i = 0; i < 8; i++)
       hot_lines.push_back({random32(), random32()});
@@ -2863,6 +3523,16 @@ module aou_tb;
     settle();
     check_status(1'b1, 1'b0, 1'b0);
     expect_read(REG_DROP_COUNT, 32'hffff, model.drop_count(), "DROP_COUNT after a minimum apb reset");
+
+    // counts read first after an apb reset, which may wait for their first crossing
+    for (int i = 0; i < 2; i++) begin
+      apb_reset_pulse(4);
+      for (int which = 0; which < 2; which++)
+        check_count_read(which, value, 1'b0, "first read after an apb reset");
+      settle();
+      check_status(1'b1, 1'b0, 1'b0);
+      wait_cycles(37);
+    end
     end_checks();
   endtask
 
@@ -2912,6 +3582,120 @@ module aou_tb;
     if (mbist_done !== 1'b1 || mbist_fail !== (expected != 0))
       fail($sformatf("%s: pins done %0b fail %0b, expected 1 and %0b", name, mbist_done, mbist_fail,
                      expected != 0));
+  endtask
+
+  // From the edge that accepts a start until the run ends, both summary pins are low. The run ends
+  // when mbist_done rises, which cannot be sooner than the controller's operations take.
+  localparam int BIST_OPERATIONS = 10 * 256 + 6 * 128;
+  localparam int RESTART_MACRO = 3 + 4 * 2 + 1;
+
+  task automatic watch_bist_pins();
+    longint elapsed;
+    elapsed = pclk_cycle - bist_watch_from;
+    if (mbist_fail !== 1'b0) begin
+      bist_watch_errors++;
+      if (bist_watch_errors <= 3)
+        fail($sformatf("%s: mbist_fail %0b in pclk cycle %0d after the start was accepted", bist_watch_name,
+                       mbist_fail, elapsed));
+    end
+    if (mbist_done !== 1'b0) begin
+      if (elapsed < bist_watch_min) begin
+        bist_watch_errors++;
+        if (bist_watch_errors <= 3)
+          fail($sformatf("%s: mbist_done %0b in pclk cycle %0d after the start was accepted, before the run can have finished",
+                         bist_watch_name, mbist_done, elapsed));
+      end else begin
+        bist_watch = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic watch_bist_start(string name);
+    bist_watch_name = name;
+    bist_watch_from = pclk_cycle;
+    bist_watch_min = int'($floor(BIST_OPERATIONS * period_ns / 10.0)) - 1;
+    bist_watch_errors = 0;
+    bist_watch = 1'b1;
+  endtask
+
+  // A start after a finished run that found a fault. From the write's completion, or from the pclk
+  // edge that takes the pin's rise (the second after it, since the pin is registered before its edge
+  // is found), the old DONE and fail bits must not show, in MBIST_STATUS read at once nor on the pins.
+  task automatic case_bist_restart(bit by_pin);
+    logic [31:0] data;
+    bit error;
+    int cycles;
+    int polls;
+    int unexpected;
+    longint started;
+    string name;
+    name = by_pin ? "bist restarted by pin" : "bist restarted by apb";
+    aou_fault_pkg::fault_scope = "u_slice_2";
+    aou_fault_pkg::fault_macro = "u_bank_1";
+    aou_fault_pkg::fault_kind = aou_fault_pkg::FAULT_DATA_STUCK_0;
+    aou_fault_pkg::fault_bit = 17;
+    bist_run(1'b0, MBIST_MACROS'(1) << RESTART_MACRO, cycles, $sformatf("%s, first run", name));
+    aou_fault_pkg::fault_kind = aou_fault_pkg::FAULT_NONE;
+    aou_fault_pkg::fault_scope = "";
+    aou_fault_pkg::fault_macro = "";
+
+    // the second start, then MBIST_STATUS in the next pclk cycle
+    done_rise = -1;
+    if (by_pin) begin
+      @(negedge pclk);
+      mbist_start = 1'b1;
+      repeat (2) @(posedge pclk);
+      watch_bist_start(name);
+      started = cycle;
+      fork
+        begin
+          repeat (3) @(negedge pclk);
+          mbist_start = 1'b0;
+        end
+      join_none
+      apb_read(REG_MBIST_STATUS, data, error);
+    end else begin
+      apb_back_to_back = 1'b1;
+      apb_write(REG_MBIST_CTRL, 32'h1, error);
+      watch_bist_start(name);
+      started = cycle;
+      if (error)
+        fail($sformatf("%s: the start write gave pslverr", name));
+      apb_read(REG_MBIST_STATUS, data, error);
+      apb_idle();
+    end
+    $display("run %s: %s, MBIST_STATUS read 0x%01x at once", test_name, name, data[2:0]);
+    if (data[2:0] != 3'b001)
+      fail($sformatf("%s: MBIST_STATUS read BUSY %0b DONE %0b FAIL %0b at once, expected 1, 0, 0", name, data[0],
+                     data[1], data[2]));
+    expect_read(REG_MBIST_FAIL, 32'h7ffff, 32'h0, $sformatf("%s, MBIST_FAIL at once", name));
+
+    // busy with no fault until the run can have finished, then busy or done
+    polls = 0;
+    unexpected = 0;
+    while (polls < 200 && !(data[2:0] == 3'b010 && pclk_cycle - bist_watch_from >= bist_watch_min)) begin
+      repeat (8) @(posedge pclk);
+      apb_read(REG_MBIST_STATUS, data, error);
+      polls++;
+      if (data[2:0] != 3'b001 && (data[2:0] != 3'b010 || pclk_cycle - bist_watch_from < bist_watch_min))
+        unexpected++;
+    end
+    if (unexpected > 0)
+      fail($sformatf("%s: %0d of %0d reads of MBIST_STATUS in the run showed other than BUSY alone, or DONE too soon",
+                     name, unexpected, polls));
+    if (data[2:0] != 3'b010)
+      fatal($sformatf("%s: DONE never rose", name));
+    settle();
+    if (bist_watch) begin
+      fail($sformatf("%s: mbist_done did not rise with DONE", name));
+      bist_watch = 1'b0;
+    end
+    expect_read(REG_MBIST_STATUS, 32'h7, 32'h2, $sformatf("%s, MBIST_STATUS at the end", name));
+    expect_read(REG_MBIST_FAIL, 32'h7ffff, 32'h0, $sformatf("%s, MBIST_FAIL at the end", name));
+    if (mbist_done !== 1'b1 || mbist_fail !== 1'b0)
+      fail($sformatf("%s: pins done %0b fail %0b at the end, expected 1 and 0", name, mbist_done, mbist_fail));
+    $display("run %s: %s, mbist_done rose %0d core cycles after the start, %0d pin errors", test_name, name,
+             done_rise - started, bist_watch_errors);
   endtask
 
   task automatic check_no_bist_start(string name);
@@ -2966,6 +3750,10 @@ module aou_tb;
 
     // start by pin
     bist_run(1'b1, '0, cycles, "bist by pin");
+
+    // a new start hides the last run's result at once
+    case_bist_restart(1'b0);
+    case_bist_restart(1'b1);
 
     // a core reset aborts a run
     bist_start(1'b0);
@@ -3116,10 +3904,11 @@ module aou_tb;
     void'(random32());
     case (test_name)
       "workload": cycle_limit = 12000;
-      "mbist": cycle_limit = 60000;
+      "mbist": cycle_limit = 90000;
       "mbist_faults": cycle_limit = 160000;
       "completions": cycle_limit = 20000;
       "apb": cycle_limit = 90000;
+      "core_reset": cycle_limit = 60000;
       default: cycle_limit = 20000;
     endcase
     $display("run %s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);

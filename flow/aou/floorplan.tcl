@@ -51,6 +51,23 @@ if { [llength $tag_map] != 1 } {
 set tag_map_bottom [expr { $ram_bottom - 2 * $halo - 33.6 }]
 place_macro_with_halo $tag_map [expr { $column_right - 8.36 }] $tag_map_bottom R0 $halo
 
+# the last row ends on the north die edge, where its rail, the via stacks on
+# that rail and the row's cells would reach past the die. it goes once the
+# macros stand, since place_macro refuses a macro outside the core.
+set north_edge [$die yMax]
+foreach row [$block getRows] {
+  if { [[$row getBBox] yMax] == $north_edge } {
+    odb::dbRow_destroy $row
+  }
+}
+set rows_top 0
+foreach row [$block getRows] {
+  set rows_top [expr { max($rows_top, [[$row getBBox] yMax]) }]
+}
+set core [$block getCoreArea]
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] $rows_top]
+puts "floorplan: rows end at [ord::dbu_to_microns $rows_top] um, below the north edge"
+
 # receive, host and completion pins in the side channels. one pin per
 # 0.064 um, alternating M4 and M6, puts the M6 pins two tracks apart and the
 # M4 pins two or three, so 150 pins fit in the 10.224 um channel.

@@ -80,7 +80,7 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # clk and pclk crossings
-# every crossing ends on an aou_sync first stage. one core period bounds the skew between the bits of a gray count
+# every crossing ends on an aou_sync first stage, or on the count word's capture register, which a synchronized toggle enables. the bound keeps each within one core period
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # clk and pclk are asynchronous, so hold between them is meaningless
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

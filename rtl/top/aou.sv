@@ -84,6 +84,7 @@ module aou
   logic [DESC_WIDTH-1:0]   head_desc;
   logic [1:0]              head_slice;
   logic [BUCKET_WIDTH-1:0] head_bucket;
+  logic [1:0]              held;
 
   aou_receive u_receive (
     .clk(clk),
@@ -98,7 +99,8 @@ module aou
     .admit(admit),
     .head_desc(head_desc),
     .head_slice(head_slice),
-    .head_bucket(head_bucket)
+    .head_bucket(head_bucket),
+    .held(held)
   );
 
   // tag allocation
@@ -277,8 +279,12 @@ module aou
   logic                  bist_start;
   logic                  drop_sticky;
   logic                  underflow_sticky;
-  logic [TAG_WIDTH:0]    outstanding_gray;
-  logic [15:0]           drop_count_gray;
+  logic                  start_echo;
+  logic                  drop_clear_echo;
+  logic                  underflow_clear_echo;
+  logic                  count_toggle;
+  logic                  count_ack;
+  logic [TAG_WIDTH+17:0] count_word;
 
   aou_core_regs u_core_regs (
     .clk(clk),
@@ -297,9 +303,14 @@ module aou
     .err_underflow(err_underflow),
     .drop_sticky(drop_sticky),
     .underflow_sticky(underflow_sticky),
+    .start_echo(start_echo),
+    .drop_clear_echo(drop_clear_echo),
+    .underflow_clear_echo(underflow_clear_echo),
     .outstanding(outstanding),
-    .outstanding_gray(outstanding_gray),
-    .drop_count_gray(drop_count_gray)
+    .held(held),
+    .count_toggle(count_toggle),
+    .count_ack(count_ack),
+    .count_word(count_word)
   );
 
   // memory bist
@@ -345,8 +356,12 @@ module aou
     .core_ready(core_ready),
     .drop_sticky(drop_sticky),
     .underflow_sticky(underflow_sticky),
-    .outstanding_gray(outstanding_gray),
-    .drop_count_gray(drop_count_gray),
+    .start_echo(start_echo),
+    .drop_clear_echo(drop_clear_echo),
+    .underflow_clear_echo(underflow_clear_echo),
+    .count_toggle(count_toggle),
+    .count_ack(count_ack),
+    .count_word(count_word),
     .bist_busy(bist_busy),
     .bist_done(bist_done),
     .bist_fail(bist_fail)

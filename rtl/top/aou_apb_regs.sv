@@ -24,20 +24,24 @@ module aou_apb_regs
   input  logic                    core_ready,
   input  logic                    drop_sticky,
   input  logic                    underflow_sticky,
-  input  logic [TAG_WIDTH:0]      outstanding_gray,
-  input  logic [15:0]             drop_count_gray,
+  input  logic                    start_echo,
+  input  logic                    drop_clear_echo,
+  input  logic                    underflow_clear_echo,
+  input  logic                    count_toggle,
+  output logic                    count_ack,
+  input  logic [TAG_WIDTH+17:0]   count_word,
   input  logic                    bist_busy,
   input  logic                    bist_done,
   input  logic [MBIST_MACROS-1:0] bist_fail
 );
 
-  localparam int LEVELS = 5 + MBIST_MACROS + (TAG_WIDTH + 1) + 16 + 1;
+  localparam int LEVELS = 10 + MBIST_MACROS;
 
   // state from other domains, one synchronizer a bit
   logic [LEVELS-1:0] level_core;
   logic [LEVELS-1:0] level_seen;
 
-  assign level_core = {mbist_mode, drop_count_gray, outstanding_gray, bist_fail, bist_done, bist_busy, underflow_sticky, drop_sticky, core_ready};
+  assign level_core = {mbist_mode, underflow_clear_echo, drop_clear_echo, start_echo, count_toggle, bist_fail, bist_done, bist_busy, underflow_sticky, drop_sticky, core_ready};
 
   for (genvar i = 0; i < LEVELS; i++) begin : g_level
     aou_sync u_sync (
@@ -53,40 +57,92 @@ module aou_apb_regs
   logic                    busy_seen;
   logic                    done_seen;
   logic [MBIST_MACROS-1:0] fail_seen;
-  logic [TAG_WIDTH:0]      outstanding_gray_seen;
-  logic [15:0]             drop_count_gray_seen;
+  logic                    count_toggle_seen;
+  logic [2:0]              echo_seen;
   logic                    mode_seen;
 
-  assign {mode_seen, drop_count_gray_seen, outstanding_gray_seen, fail_seen, done_seen, busy_seen, underflow_seen, drop_seen, ready_seen} = level_seen;
+  assign {mode_seen, echo_seen, count_toggle_seen, fail_seen, done_seen, busy_seen, underflow_seen, drop_seen, ready_seen} = level_seen;
 
-  // gray to binary
-  logic [TAG_WIDTH:0] outstanding_seen;
-  logic [15:0]        drop_count_seen;
+  // echoes of the toggles
+  // an echo flips at the clk edge where its command acts, together with the
+  // status it changes, so it takes one stage more than that status and is
+  // never seen first
+  logic [2:0] echo_late;
 
-  always_comb begin
-    for (int i = 0; i <= TAG_WIDTH; i++) begin
-      outstanding_seen[i] = ^(outstanding_gray_seen >> i);
+  always_ff @(posedge pclk) begin
+    echo_late <= echo_seen;
+  end
+
+  logic start_wait;
+  logic clear_wait;
+
+  assign start_wait = start_toggle ^ echo_late[0];
+  assign clear_wait = (drop_clear_toggle ^ echo_late[1]) | (underflow_clear_toggle ^ echo_late[2]);
+
+  // counts, taken whole once the core has loaded a new word
+  logic                  count_capture;
+  logic                  count_valid;
+  logic [TAG_WIDTH+17:0] count_seen;
+  logic                  stop_seen;
+  logic [15:0]           drop_count_seen;
+  logic [TAG_WIDTH:0]    outstanding_seen;
+
+  assign count_capture = count_toggle_seen ^ count_ack;
+
+  always_ff @(posedge pclk) begin
+    if (reset) begin
+      count_ack <= 1'b0;
+      count_valid <= 1'b0;
+    end else if (count_capture) begin
+      count_ack <= count_toggle_seen;
+      count_valid <= 1'b1;
     end
-    for (int i = 0; i < 16; i++) begin
-      drop_count_seen[i] = ^(drop_count_gray_seen >> i);
+  end
+
+  always_ff @(posedge pclk) begin
+    if (count_capture) begin
+      count_seen <= count_word;
+    end
+  end
+
+  assign {stop_seen, drop_count_seen, outstanding_seen} = count_seen;
+
+  // after an apb reset, accesses wait until the core side has followed the
+  // cleared toggles and the first count word has arrived
+  logic settled;
+
+  always_ff @(posedge pclk) begin
+    if (reset) begin
+      settled <= 1'b0;
+    end else if (count_valid && !start_wait && !clear_wait) begin
+      settled <= 1'b1;
     end
   end
 
   // status bits
-  logic       bist_mode_seen;
-  logic [4:0] status;
+  logic                    bist_mode_seen;
+  logic [4:0]              status;
+  logic                    busy_shown;
+  logic                    done_shown;
+  logic [MBIST_MACROS-1:0] fail_shown;
 
   assign bist_mode_seen = mode_seen & ~test_mode;
   assign status = {bist_mode_seen, underflow_seen, drop_seen, core_reset_seen, ready_seen};
 
-  // read data and refusals, decided in the setup phase
-  logic        respond;
+  // from a start until the core has taken it, the previous run is hidden
+  assign busy_shown = busy_seen | start_wait;
+  assign done_shown = done_seen & ~start_wait;
+  assign fail_shown = fail_seen & {MBIST_MACROS{~start_wait}};
+
+  // read data and refusals
+  logic        setup;
   logic [9:0]  word;
   logic        mapped;
   logic [31:0] read_data;
   logic        refuse;
+  logic        acts_on_core;
 
-  assign respond = apb_psel & ~apb_pready;
+  assign setup = apb_psel & ~apb_penable;
   assign word = apb_paddr[11:2];
   assign mapped = (word[9:3] == 7'd0);
 
@@ -98,21 +154,57 @@ module aou_apb_regs
       REG_STATUS: read_data = {27'd0, status};
       REG_OUTSTANDING: read_data = {22'd0, outstanding_seen};
       REG_DROP_COUNT: read_data = {16'd0, drop_count_seen};
-      REG_MBIST_STATUS: read_data = {29'd0, mbist_fail, done_seen, busy_seen};
-      REG_MBIST_FAIL: read_data = {13'd0, fail_seen};
+      REG_MBIST_STATUS: read_data = {29'd0, |fail_shown, done_shown, busy_shown};
+      REG_MBIST_FAIL: read_data = {13'd0, fail_shown};
       default: read_data = '0;
     endcase
   end
 
   always_comb begin
     refuse = ~mapped;
-    if (apb_pwrite) begin
-      case (apb_paddr[11:0] & 12'hffc)
-        REG_CTRL, REG_STATUS: refuse = ~ready_seen;
-        REG_MBIST_CTRL: refuse = apb_pwdata[0] & (core_reset_seen | ~bist_mode_seen);
-        default: begin
-        end
-      endcase
+    acts_on_core = 1'b0;
+    case (apb_paddr[11:0] & 12'hffc)
+      REG_CTRL, REG_STATUS: begin
+        refuse = apb_pwrite & ~ready_seen;
+        acts_on_core = apb_pwrite;
+      end
+      REG_MBIST_CTRL: begin
+        refuse = apb_pwrite & apb_pwdata[0] & (core_reset_seen | ~bist_mode_seen);
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // wait states
+  // a write to CTRL or STATUS acts at the end of its setup phase and
+  // completes once its effect shows in the pclk domain: the stop in the
+  // count word, the clears in their echoes
+  logic refused;
+  logic hold;
+  logic complete;
+
+  always_ff @(posedge pclk) begin
+    if (setup) begin
+      refused <= refuse;
+    end
+  end
+
+  always_comb begin
+    hold = ~settled;
+    case (apb_paddr[11:0] & 12'hffc)
+      REG_CTRL: hold = ~settled | (apb_pwrite & ~refused & (stop_seen != stop_level));
+      REG_STATUS: hold = ~settled | (apb_pwrite & ~refused & clear_wait);
+      default: begin
+      end
+    endcase
+  end
+
+  always_comb begin
+    if (setup) begin
+      complete = settled & (refuse | ~acts_on_core);
+    end else begin
+      complete = apb_psel & ~apb_pready & ~hold;
     end
   end
 
@@ -122,9 +214,9 @@ module aou_apb_regs
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else begin
-      apb_pready <= respond;
-      apb_pslverr <= respond & refuse;
-      if (respond && !apb_pwrite) begin
+      apb_pready <= complete;
+      apb_pslverr <= complete & (setup ? refuse : refused);
+      if (complete && !apb_pwrite) begin
         apb_prdata <= read_data;
       end else begin
         apb_prdata <= '0;
@@ -132,11 +224,11 @@ module aou_apb_regs
     end
   end
 
-  // writes take effect as the access completes
-  logic write;
+  // writes act at the end of the setup phase
+  logic       write;
   logic [2:0] write_word;
 
-  assign write = apb_psel & apb_penable & apb_pready & apb_pwrite & ~apb_pslverr;
+  assign write = setup & apb_pwrite & ~refuse;
   assign write_word = word[2:0];
 
   // mbist_start pin, followed through reset so that a held pin is no edge
@@ -179,8 +271,31 @@ module aou_apb_regs
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
     end else begin
-      mbist_done <= done_seen;
-      mbist_fail <= |fail_seen;
+      mbist_done <= settled & done_shown & ~start_request;
+      mbist_fail <= settled & |fail_shown & ~start_request;
+    end
+  end
+
+  // checks start once a reset has been seen, since a simulation may start from random state
+  logic checking = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    if (reset) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // the count word holds still for a whole pclk cycle before it is taken,
+  // far longer than the skew that its maximum delay allows between bits
+  logic [TAG_WIDTH+17:0] count_word_last;
+
+  always_ff @(posedge pclk) begin
+    count_word_last <= count_word;
+  end
+
+  always_ff @(posedge pclk) begin
+    if (checking && !reset && count_capture) begin
+      assert (count_word == count_word_last);
     end
   end
 

@@ -13,10 +13,12 @@ module aou_receive
   output logic                    admit,
   output logic [DESC_WIDTH-1:0]   head_desc,
   output logic [1:0]              head_slice,
-  output logic [BUCKET_WIDTH-1:0] head_bucket
+  output logic [BUCKET_WIDTH-1:0] head_bucket,
+  output logic [1:0]              held
 );
 
   localparam int HASH_WIDTH = 2 + BUCKET_WIDTH;
+  localparam int PROGRESS_RUN = 20;
 
   // line hash
   logic [HASH_WIDTH-1:0] rx_hash;
@@ -33,6 +35,7 @@ module aou_receive
 
   assign take = rx_valid & rx_ready;
   assign head_slice = head_hash[1:0];
+  assign held = 2'(head_valid) + 2'(tail_valid);
   assign head_bucket = head_hash[HASH_WIDTH-1:2];
 
   // admission
@@ -49,6 +52,27 @@ module aou_receive
   assign head_next = tail_valid | take | (head_valid & ~admit);
   assign tail_next = (tail_valid & ~admit) | tail_load;
 
+  // forward progress
+  // after PROGRESS_RUN transfers in consecutive cycles, rx_ready is held low
+  // for one cycle, so admission leaves a cycle without a fast tag for the
+  // woken waiters. the count runs on transfers, so any cycle without one
+  // starts a new run; the last transfer of a run is known only in its own
+  // cycle, so the hold term takes it beside the tail's next state.
+  localparam int RUN_WIDTH = $clog2(PROGRESS_RUN + 1);
+
+  logic [RUN_WIDTH-1:0] run_count;
+  logic                 run_end;
+
+  assign run_end = take & (run_count == RUN_WIDTH'(PROGRESS_RUN - 1));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      run_count <= '0;
+    end else begin
+      run_count <= take ? run_count + 1'b1 : '0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       head_valid <= 1'b0;
@@ -57,7 +81,7 @@ module aou_receive
     end else begin
       head_valid <= head_next;
       tail_valid <= tail_next;
-      rx_ready <= ~tail_next & core_ready & ~stop;
+      rx_ready <= ~tail_next & core_ready & ~stop & ~run_end;
     end
   end
 
@@ -89,6 +113,7 @@ module aou_receive
   always_ff @(posedge clk) begin
     if (checking && !reset) begin
       assert (!(take && tail_valid && !admit));
+      assert (run_count <= RUN_WIDTH'(PROGRESS_RUN));
     end
   end
 

@@ -2,7 +2,8 @@ module aou_toggle_receive (
   input  logic clk,
   input  logic toggle,
   input  logic hold,
-  output logic pulse
+  output logic pulse,
+  output logic echo
 );
 
   logic synced;
@@ -20,5 +21,8 @@ module aou_toggle_receive (
   end
 
   assign pulse = (synced ^ last) & ~hold;
+
+  // flips at the edge where the pulse acts, for the sender to see
+  assign echo = last;
 
 endmodule
