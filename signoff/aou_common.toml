@@ -70,7 +70,7 @@ reason = "status levels from the core domain; synthesis merges the slices' bits 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_regs.u_start_receive.last", "u_core_regs.u_drop_clear_receive.last", "u_core_regs.u_underflow_clear_receive.last", "u_core_regs.count_toggle"]
+from = ["u_core_regs.u_start_receive.echo", "u_core_regs.u_drop_clear_receive.echo", "u_core_regs.u_underflow_clear_receive.echo", "u_core_regs.count_toggle"]
 reason = "echoes of the BIST start and the sticky clears, and the toggle that announces a new count word; each echo has a third stage so that it is never seen before the status it confirms"
 
 [[crossing]]
