@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command judges each level on its own. Four checks of the project cover what it does not measure: a scan shift through every chain, the clock insertion delay and skew across both levels, flat timing of both levels together, and the utilization and threshold mix of each partition. Each is a make target in ``scripts/checks.mk`` and writes its results to ``build/checks``. A check that cannot run, because a tool, database, netlist, report or parasitics file is missing or a session ends without its result line, fails.
+The sign-off command judges each level on its own. Five checks of the project cover what it does not measure: a scan shift through every chain, the clock insertion delay and skew across both levels, flat timing of both levels together, the utilization and threshold mix of each partition, and the top's shapes against its outline with the tap rule. Each is a make target in ``scripts/checks.mk`` and writes its results to ``build/checks``. A check that cannot run, because a tool, database, netlist, report or parasitics file is missing or a session ends without its result line, fails.
 
 .. list-table::
    :header-rows: 1
@@ -26,20 +26,14 @@ The sign-off command judges each level on its own. Four checks of the project co
      - ``scripts/util_slvt.tcl``
      - 54% within 3 points, at most 35% SLVT cells
      - ``tests/cases/util_slvt_bad.sh``
-   * - ``north-checks`` (release 1.2)
+   * - ``outline-aou``
      - ``scripts/north_checks.tcl``, ``flow/lib/north_checks.tcl``
      - no shape outside the die; in every row, each site within 25 um of a tap of that row
-     - the 1.1 database, and the 1.2 database with a tap deleted (``tests/cases/north_checks.sh``)
-   * - ``spare-distance`` (release 1.3)
-     - ``scripts/spare_distance.tcl``
-     - every standard cell within 30 um (Manhattan) of the centre of its nearest spare cluster
-     - each level with one cluster removed (``tests/cases/spare_distance_bad.sh``)
+     - the 1.1 database, and the 1.2 database with a tap deleted (``tests/cases/north_checks.sh``, at the commit of release 1.2)
 
-``make checks`` runs all six targets and fails if any fails. Every target takes the latest database of each level, in the order ``6_final``, ``5_3_fillcell``, ``5_2_route``, ``5_1_grt``, ``4_cts``, ``3_4_place_resized``, unless ``CHECKS_ODB_aou_slice`` or ``CHECKS_ODB_aou`` names one. OpenROAD and OpenSTA sessions use at most ``CHECKS_THREADS`` threads (default 3).
+``make checks`` runs the scan flush of both levels, the clock and flat-timing checks, the utilization of both levels and the outline check, and fails if any fails. Every target takes the latest database of each level, in the order ``6_final``, ``5_3_fillcell``, ``5_2_route``, ``5_1_grt``, ``4_cts``, ``3_4_place_resized``, unless ``CHECKS_ODB_aou_slice`` or ``CHECKS_ODB_aou`` names one. OpenROAD and OpenSTA sessions use at most ``CHECKS_THREADS`` threads (default 3).
 
-The same targets judge the top of release 1.1. ``make checks-eco`` runs the scan flush, clock, flat-timing, utilization and pin-map targets with the ECO's database, chain report, and sign-off netlist and parasitics (``build/signoff/aou_eco``) in place of the 1.0 top's, and writes to ``build/checks_eco``. ``make xcheck-eco`` runs the four-state reset simulation on the patched sources under ``build/eco/src``.
-
-The top of release 1.2 is judged the same way: ``make checks-1v2`` runs the scan flush, clock, flat-timing and utilization targets on the 1.2 database with its chain report and the netlist and parasitics of its sign-off (``build/signoff/aou_1v2``), writes to ``build/checks_1v2``, and adds the four-state reset simulation of the 1.1 sources, ``make north-checks`` and ``make north-ir``.
+The checks of the ECO releases 1.1 to 1.3 (``make checks-eco``, ``checks-1v2``, ``checks-1v3``, the north-edge and spare checks) run at the commits named in the README, and are kept in the tree outside the build.
 
 Scan shift
 ----------

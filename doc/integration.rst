@@ -3,7 +3,7 @@ Integration notes
 
 ``aou`` is delivered as one hard block for the NIC floorplan. It holds the top's logic, its three SRAM macros and four placed copies of the hardened partition ``aou_slice``, and it closes at 0.909 ns in the ASAP7 PDK. The receive pipeline lies to its west and the host interface to its east, and the APB, test, clock and reset signals enter from the south. Function, ports and registers are specified in :doc:`specification` and :doc:`interface`, and the position of every pin, chain and macro is listed in :doc:`pin_map`.
 
-Release 1.0 was built in run M3, one ``make signoff`` of commit d0ac70a from an empty build folder (``runs/clean_rebuild.rst``), which signed off both levels. Release 1.1 adds a forward-progress guard to the top's receive stage as a functional ECO of the routed 1.0 top (``flow/aou/eco_progress.tcl``, signed off by ``signoff/aou_eco.toml``). Release 1.2 removes the top row of the routed 1.1 top as a physical ECO (``flow/aou/eco_north.tcl``, signed off by ``signoff/aou_1v2.toml``), so that the layout lies inside the outline; its netlist and function are those of 1.1. The slices are the slices of release 1.0. Every figure that involves an SRAM macro rests on typical-only Liberty views and is an estimate.
+Release 1.4 was built in run L2 (``runs/release_1v4.rst``). Its top is a new run from synthesis to GDS of the RTL with the forward-progress guard and the mended register crossings, and its slices are the slices of release 1.0, built again from the same sources. Every figure that involves an SRAM macro rests on typical-only Liberty views and is an estimate.
 
 The tables of run figures below are generated into ``doc/integration_figures.rst`` from the sign-off folders of both levels and the project's own check outputs, and each caption names the run that made its figures:
 
@@ -12,7 +12,7 @@ The tables of run figures below are generated into ``doc/integration_figures.rst
    scripts/integration_figures.py --slice build/signoff/aou_slice --top build/signoff/aou_1v2 \
      --checks build/checks_1v2 --run RUN --commit COMMIT
 
-The script stops with a message, and writes nothing, when a file, a report section or a value is missing or cannot be read (``tests/cases/integration_figures_bad.sh``). The figures in this version come from N2, the release run of 1.2: one ``make signoff-1v2`` of commit 7beae85 from an empty build folder, with the slice's and the 1.2 top's sign-off and the project's checks of that build (``runs/release_1v2.rst``).
+The script stops with a message, and writes nothing, when a file, a report section or a value is missing or cannot be read (``tests/cases/integration_figures_bad.sh``). The figures in this version come from L2, the build of release 1.4 from an empty build folder, with the slice's and the top's sign-off and the project's checks of that build (``runs/release_1v4.rst``).
 
 .. include:: integration_figures.rst
    :start-after: .. begin sources
@@ -36,7 +36,7 @@ Outline and orientation
    * - Orientation
      - R0, the only orientation built and signed off
    * - Standard-cell rows
-     - from y = 0.54 um to 161.73 um, one row inside the north edge (from release 1.2; to the north edge before)
+     - from y = 0.54 um to 161.73 um, one row inside the north edge
    * - Slices
      - ``u_slice_0`` and ``u_slice_1`` on the west, ``u_slice_2`` and ``u_slice_3`` (MY) on the east, 114.048 x 75.6 um each
    * - Central column
@@ -49,7 +49,7 @@ Layers and keep-outs
 
 The slices route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the supply grid, and the bumps connect to its M9 straps. The LEF abstract obstructs every layer from M1 to M9 over the whole outline, so no chip-level wire may cross the block. Only V9 and the pad layer above M9 are left, for the bump connections.
 
-The layout lies inside the outline on every edge from release 1.2. The read-back of the 1.2 views found no shape of the GDS, on any layer, and no pin shape or obstruction of the LEF outside the outline (``runs/views_readback_1v2.rst``). The core ends two rows above the south edge and one row below the north edge, so no rail of a row boundary lies on a die edge. In releases 1.0 and 1.1 the top row reached the north edge, and the rail on that edge, its via stacks, the M5 ends around them and the top-row cells reached up to 0.023 um past it. Neighbours may abut on every edge with no clearance of their own. No DRC across an abutment has been run.
+The layout lies inside the outline on every edge. The read-back of the views checks every shape of the GDS, on every layer, and every pin shape and obstruction of the LEF against the outline (``runs/views_readback.rst``). The core ends two rows above the south edge and one row below the north edge, so no rail of a row boundary lies on a die edge. Neighbours may abut on every edge with no clearance of their own. No DRC across an abutment has been run.
 
 Neighbours
 ~~~~~~~~~~
@@ -493,7 +493,6 @@ Chains 0 to 29 shift on ``clk`` and chain 30 on ``pclk``. A bit enters at ``scan
 
 The lengths are those that ``make -f scripts/checks.mk scan-flush-aou_slice scan-flush-aou`` found when it shifted a random sequence through every chain of the routed netlists, and the script requires each at its reported length with no error. That simulation has no cell delays and held both resets inactive. No ATPG was run, so the fault coverage of the chains is not known.
 
-The ECO of release 1.1 puts the guard's six flops (``u_receive.run_count`` and ``u_receive.run_hold``) ahead of the ``rx_ready`` register on that register's chain and writes the stitcher's report again with the new length. In the database that X2 signed off, that report gives chain 24 463 flops against 457 in release 1.0, so the chain stays inverted. The flush of M3 in the table was run on the 1.0 top, not on the ECO top.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -570,7 +569,7 @@ Views
 
 ``make views`` first brings both levels up to date through GDS and writes the abstracts, then copies the views of each level into ``build/views/<level>/`` (``make views-aou_slice`` and ``make views-aou`` do one level). The parasitics and resolved constraints come from the whole ``signoff run`` of each level, so ``make signoff`` must have run on the same layout, and the collection fails otherwise. The files of each build are listed with their sizes and SHA-256 sums in the generated manifest ``runs/views_manifest.rst``, and their read-back in OpenROAD, OpenSTA and KLayout is recorded in ``runs/views_readback.rst``.
 
-The views of a later release come from its own target, with the slice's views beside them: ``make views-eco`` for 1.1 (``build/views_eco``, ``runs/views_manifest_1v1.rst`` and ``runs/views_readback_1v1.rst``) and ``make views-1v2`` for 1.2 (``build/views_1v2``, ``runs/views_manifest_1v2.rst`` and ``runs/views_readback_1v2.rst``). The views of release 1.2 are the ones to integrate.
+The views of release 1.4, from ``make views`` on the build of L2, are the ones to integrate.
 
 .. list-table::
    :header-rows: 1
@@ -615,9 +614,9 @@ Known weaknesses
    * - Weakness
      - Cause
      - Effect on integration
-   * - A woken waiter can wait up to 5,074 cycles while the source offers a non-conflicting arrival in every cycle (review case F1 in :doc:`design_review`).
-     - The fast path has fixed priority on a slice's ``iss_`` bus and in the top's merge. From release 1.1 the receive stage forces a cycle without admission after 20 in a row, and each such cycle gives the woken waiters a free slot (:doc:`specification`, Forward progress).
-     - With ``host_ready`` high the wait is bounded by 5,074 cycles (``woken_wait_max_cycles``). The progress case of the ``hot`` run of the 1.1 testbench checks every waiter against its own bound, and sign-off holds the largest wait to the bound (see Receive port in release 1.1). With ``host_ready`` low no bound holds, and only order and loss are guaranteed. Release 1.0 has no bound.
+   * - A woken waiter can wait up to 5,556 cycles while the source offers a non-conflicting arrival in every cycle (review cases F1 and P3 in :doc:`design_review`).
+     - The fast path has fixed priority on a slice's ``iss_`` bus and in the top's merge. The receive stage forces a cycle without a transfer after 20 in a row, so a cycle without admission comes at least every 23 cycles, and each gives the woken waiters a free slot (:doc:`specification`, Forward progress).
+     - With ``host_ready`` high the wait is bounded by 5,556 cycles (``woken_wait_max_cycles``). The progress case of the ``hot`` run checks every waiter against its own bound, and sign-off holds the largest wait to the bound (see Receive port). With ``host_ready`` low no bound holds, and only order and loss are guaranteed.
    * - Top mutant 30 (a slice's registered run state stuck at 1) survives.
      - The slices share the top's stretched core reset, so the top sends nothing to a slice whose run state is low, and no legal input at the ports of ``aou`` can show the fault. Sign-off's equivalence proof of the mutant stopped at its CPU limit.
      - None expected, but no test at the block's ports can tell a faulty run gate of a slice from a good one (:doc:`verification`).

@@ -422,11 +422,11 @@ After global placement the flops are stitched by location (``flow/lib/scan.tcl``
    * - ``aou``
      - 6 on ``clk``
      - ``scan_in[29:24]``, ``scan_out[29:24]``
-     - 457 or 458
+     - 459 or 460
    * - ``aou``
      - 1 on ``pclk``
      - ``scan_in[30]``, ``scan_out[30]``
-     - 136
+     - 126
 
 The slices' chains pass from top pins ``[6s+5:6s]`` straight to slice *s* in the RTL. No chain is over the 800-flop limit.
 
@@ -498,8 +498,13 @@ Figures are at the slow corner with the scan flops in place, before any setup re
 
 In the slice the eight failing ``clk`` endpoints are output ports (``iss_fast``, ``init_done``, ``mbist_fail``, ``iss_tag[8]``, ``err_underflow``). Each is driven by a flop through one inverter, and the flop is placed too far from the east edge for its 150 ps budget. The placer's routability estimate ends at a weighted congestion of 1.01 in the slice and 1.05 at the top. At the top about 21% of the estimator's tiles are over capacity during the routability passes, which global routing has yet to confirm or clear. At the top the first placement missed by 116.5 ps, every failing path starting at ``host_ready`` (450 ps input delay) and ending at ``u_host_out.host_desc[*]`` through eight cells, because ``host_ready`` selected the next value of all 137 output bits. The host output stage now computes both next values from registers and the read data, and ``host_ready`` drives only a 2:1 select in front of each flop (``aou_late_select``, kept as its own module so that synthesis cannot pull the select back into the logic cone). The worst paths are now ``rx_valid`` into the receive buffer at +26.7 ps, seven cells deep. In both levels the ``scan`` group misses because ``repair_design`` buffers ``scan_en`` as a long chain of buffers rather than a tree. ``scan_en`` is static in every mode and sign-off holds it by case analysis, but the chain must become a balanced tree before the clock tree is built.
 
+Earlier releases
+----------------
+
+Releases 1.1 and 1.2 were ECOs of the routed 1.0 top, and 1.3 was a development of spare cells that was never released. Release 1.4 builds the top again from synthesis, so none of these stages is part of the build or of continuous integration. Their scripts, patches and sign-off configurations stay in the tree and run at the commits named in the README (Releases), where ``make signoff-eco``, ``make signoff-1v2`` and ``make signoff-1v3`` build them from an empty build folder.
+
 Release 1.1 ECO
----------------
+~~~~~~~~~~~~~~~
 
 Release 1.1 adds the forward-progress guard of the receive stage (specification, Forward progress) to the routed top of release 1.0 as a functional ECO. The slices, the 1.0 RTL and the 1.0 flow are unchanged, and ``make signoff`` still builds release 1.0. ``make eco-src`` applies ``eco/progress_guard.patch`` to a copy of ``rtl/``, ``tb/`` and ``model/`` under ``build/eco/src``, ``make eco-synth`` synthesizes the patched top with the 1.0 flow settings for equivalence and gate-level simulation, and ``make eco-final`` runs the ECO stage ``flow/aou/eco_progress.tcl`` on the routed 1.0 database and writes the final database, netlist, parasitics and GDS under ``build/eco``. ``make signoff-aou_eco`` signs it off with ``signoff/aou_eco.toml``, and ``make signoff-eco`` does the whole release from an empty build folder: both 1.0 levels and their sign-off, then the ECO and its sign-off, then the project's checks on both tops.
 
@@ -518,7 +523,7 @@ The stage works on the released database in this order:
 ``signoff/aou_eco.toml`` includes the locked limits of ``aou`` and the same modes, ports, macros and crossings (``signoff/aou_common.toml``, which ``signoff/aou.toml`` includes too). Its ``[frozen]`` table holds the ports, pin shapes and pin order, the outline, the placement and the clock tree to the 1.0 database, with the six new flops excepted as new clock sinks. The window's fill comes back with the same cells and names, so it needs no exception.
 
 Release 1.2 ECO
----------------
+~~~~~~~~~~~~~~~
 
 Release 1.2 removes the top row of the routed 1.1 top, so that the layout lies inside the outline on every edge (review cases H1 and K1 to K3). The outline, the pins, the slices and macros, the clock tree and every other cell stay where they are, and the netlist is that of 1.1 less the removed row's tap cells. ``make north-final`` runs the stage ``flow/aou/eco_north.tcl`` on the routed 1.1 database (``build/eco``), then the stock final report and the GDS merge, all under ``build/north``. ``make signoff-aou_1v2`` signs it off with ``signoff/aou_1v2.toml``, and ``make signoff-1v2`` does the whole release from an empty build folder.
 
@@ -535,14 +540,14 @@ The stage works in this order:
 ``signoff/aou_1v2.toml`` includes the locked limits of ``aou``, the shared top configuration and the same modes, reads the patched 1.1 sources, and keeps the 1.1 fault and the goal on ``bench_woken_wait_max_cycles``. Its ``[frozen]`` table holds the ports, pin shapes and pin order, the placement and the clock tree to the routed 1.1 database, with the two moved clock cells excepted by name. The deleted tap and fill cells are physical-only cells, which ``frozen`` does not compare: listed as exceptions, the seven tap cells failed the check as names that match no change (run Y3). ``outline`` (die and core) is not kept, because the stored core follows the rows. The die is held by the locked die-area goal, the frozen pins and their order, and the read-back of the views against the outline. The run and its figures are in ``runs/north.rst``.
 
 Release 1.3 ECO
----------------
+~~~~~~~~~~~~~~~
 
 Release 1.3 adds spare cells to both levels, so that a logic fix found after tape-out can be made in metal alone. It is a base-layer ECO of the released databases: every existing cell keeps its place, and only the new and re-stitched nets are routed again. ``make spare-slice-final`` runs ``flow/aou_slice/eco_spare.tcl`` on the routed 1.0 slice and writes the 1.3 slice under ``build/slice_1v3``, and ``make spare-slice-abstract`` writes its views there, one session per corner. ``make spare-top-final`` runs ``flow/aou/eco_spare.tcl`` on the routed 1.2 top, with the 1.3 slice as its block, and writes the 1.3 top under ``build/top_1v3``. Both level scripts set the grid and then share ``flow/lib/spare_stage.tcl``. The 1.0 slice stays where it is, because 1.0 to 1.2 keep building and signing off against it.
 
 A cluster holds 12 gates, one scan flop and the tie cells for their inputs. The gates are three inverters, two buffers, two NAND2, two NOR2, one XOR2, one AND-OR or OR-AND cell with two pairs of inputs and one AOI22 or OAI22. For each kind the stage takes the master that the level's netlist uses most in the level's own threshold, and it skips every master of the flow's don't-use list. The flop is the level's most used scan flop in that threshold. Each TIELO drives at most 8 inputs, so a cluster has three. Gate outputs are left open. Every added cell is named ``spare_cNN_<kind>_<n>`` (``spare_c03_nand2_1``, ``spare_c03_tie_0``, ``spare_c03_flop_0``), and so is any hold buffer, so that an ECO finds them by query and the sign-off exceptions can name them as ``spare_*``.
 
 The grid
-~~~~~~~~
+^^^^^^^^
 
 No logic cell of a level may lie more than 30 um (Manhattan) from the centre of its nearest cluster. Each level's standard-cell area is cut into grid cells, and a grid cell that holds logic gets a cluster at its centre, pulled into the box of the logic cells inside it. No cell is then farther from its cluster than half the grid cell's width plus half its height, and the rest of the 30 um is left for legalization. A grid point that falls on a macro or a slice goes to the nearest logic cell instead, because a cluster placed on a macro is legalized wherever the macro's edge has room: in the first top run (Z7) five clusters landed up to 25 um from their points and 847 cells were left beyond 30 um. After the grid, any logic cell still more than 27 um from every point gets a cluster of its own, farthest first. The stage stops if a logic cell ends more than 30 um from its nearest cluster.
 
@@ -588,7 +593,7 @@ The stage works in this order:
 ``signoff/aou_slice_1v3.toml`` includes the slice's locked limits and the shared slice configuration (``signoff/aou_slice_common.toml``, which ``signoff/aou_slice.toml`` includes too), reads the 1.0 synthesis, and keeps ports, pin shapes and pin order, the outline, the placement, the clock tree and ``logic`` to the routed 1.0 slice. ``signoff/aou_1v3.toml`` does the same for the top against the routed 1.2 top, with the 1.1 sources, fault and goal, and names the 1.3 slice's LEF, GDS, Liberty and sign-off report in its own ``[[macro]]``. The slice's ``[[macro]]`` was moved out of the shared top configuration into each top's file for this, because an included file cannot be overridden. Both ``[frozen]`` tables except ``spare_*`` and, by name, each chain successor, whose scan input now comes from a spare flop.
 
 Metal-only fixes with the spare cells
--------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A logic fix found after the masks of a release are made is built from the spare cells of the 1.3 databases, so that only the metal and via layers change. Every spare is named ``spare_cNN_<kind>_<n>``, where ``NN`` is its cluster and the kind is one of ``inv``, ``buf``, ``nand2``, ``nor2``, ``xor2``, ``ao22`` (or ``oa22``), ``oai22`` (or ``aoi22``), ``flop``, ``tie`` and ``hold``. A spare gate is unused while its output is open and every input is on a tie net of its cluster (``spare_cNN_tie_<n>_net``), which the procedures know by its driver, a spare tie cell. The spare flop is always on a scan chain, and it is unused while its D is tied. Spare cells and tie nets are dont_touch in the database, and OpenROAD refuses pin edits on them (ODB-0370 for the cell, ODB-0372 and ODB-0373 for the net), so the mark is lifted on exactly the objects that a fix edits and set again at its end.
 
@@ -623,7 +628,7 @@ The fix is a script on a copy of the routed database that sources ``flow/lib/spa
 Every net that a pin leaves or joins is routed again. ``spare_finish`` stops with an error on a routing or antenna violation on the touched nets, an unrouted net, a mark that was not set again, or a cell that was added, removed, moved, resized or turned.
 
 Making a fix
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 #. Copy the released level's ``6_final.odb`` and ``6_final.sdc`` as ``6_start.odb`` and ``6_start.sdc`` into the results folder of a build folder of the fix's own (``build/<fix>/results/asap7/<level>/base``).
 
@@ -672,7 +677,7 @@ Making a fix
 #. Sign the fix off with a configuration of its own that includes the level's locked limits and shared configuration, names the synthesis of the fixed RTL as ``files.synth``, so that equivalence proves the fix, and holds ``base_layers``, ports, pins, outline and clock tree to the released database under ``[frozen]``. A change that leaves the logic as it was, such as the trial, also keeps ``logic``. At the top the configuration names the slice's views and report under ``[[macro]]``, as ``signoff/aou_trial.toml`` does.
 
 Notes
-~~~~~
+^^^^^
 
 Only the touched nets lose their wires, but the detailed router checks the whole die, and it rewires pieces of neighbouring nets, clock nets among them, while it clears its violations. ``frozen`` counts them as ``nets_rerouted``. In the slice trial the router started from 19 violations and took 24 min 49 s on four threads for four touched nets. If it stops with DRT-1231 (a pin without an access point) on nets that were not touched, those nets are given to ``spare_touch`` as well and the script is run again.
 

@@ -427,7 +427,7 @@ Every flop is on a scan chain, collars included. Chains are built per clock doma
    * - ``aou``
      - 24 slice chains, 6 core-clock chains, 1 APB-clock chain
      - ``scan_in[30:0]``, ``scan_out[30:0]``
-     - slice chains 663, core-clock chains 457 or 458 (2,745), APB-clock chain 136
+     - slice chains 663, core-clock chains 459 or 460 (2,755), APB-clock chain 126
 
 The lengths are those of the frozen RTL, from the stitcher's report (``scan_chains.rpt``) of each level's build.
 

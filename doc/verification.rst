@@ -104,13 +104,13 @@ Runs
      - While the host is held low, no operation leaves and the receive port closes within 400 cycles.
    * - ``exhaust``
      - 520 arrivals to different buckets with every tag held at the host, then one completion, then the rest in random order. A second completion of each of the 512 tags. Then the credit probe of slice 2.
-     - Exactly 514 arrivals taken, 512 operations at the host with different tags, ``OUTSTANDING`` reads 512, one completion admits exactly one more. Every second completion is dropped.
+     - Exactly 514 arrivals taken, 512 operations at the host with different tags, ``OUTSTANDING`` reads 514 (the two receive entries count), one completion admits exactly one more. Every second completion is dropped.
    * - ``completions``
      - Completions of a free tag, of the one tag held by a waiting operation (511 tags held at the host), of a completed tag, of a tag offered at the host port but not taken, and of a tag in the cycle in which the host takes it. 300 completions of free tags back to back. Then traffic with 20 idle tags thrown in.
      - Each is dropped. ``DROP_COUNT`` and ``STATUS.DROP`` follow, ``DROP`` clears by writing 1. The waiter stays until its bucket completes and then leaves with the last free tag.
    * - ``apb``
      - Every register after reset, address bits ``[1:0]``, seven unmapped addresses, writes to read-only registers, ``MBIST_CTRL.START`` outside BIST mode, back-to-back reads under traffic, ``CTRL.STOP`` under traffic. Then the ``DROP_COUNT`` saturation and ``UNDERFLOW`` clear cases (Cases added after release 1.0).
-     - Reset values, no wait states, ``apb_pslverr`` exactly where the interface states it, writes to read-only registers complete without error or effect, ``OUTSTANDING`` within the range the ports saw in the last 64 cycles, arrivals stop and resume with ``CTRL.STOP``, and when ``OUTSTANDING`` reads 0 under ``CTRL.STOP`` every accepted operation has completed.
+     - Reset values, wait states only on accepted writes to ``CTRL`` and ``STATUS`` and on the first access after an APB reset, ``apb_pslverr`` exactly where the interface states it, writes to read-only registers complete without error or effect, ``OUTSTANDING`` within the range the ports saw in the last 128 cycles, arrivals stop and resume with ``CTRL.STOP``, and when ``OUTSTANDING`` reads 0 under ``CTRL.STOP`` every accepted operation has completed.
    * - ``core_reset``
      - Traffic, one sticky clear, drain with ``CTRL.STOP`` until ``OUTSTANDING`` reads 0, then ``rst_n`` low for about 190 cycles with APB accesses during it. An arrival and a stale completion are offered from the first cycle after the release, and ``CTRL`` is written at once. Then traffic, a ``rst_n`` pulse of 3.2 cycles in mid-traffic with a stale completion of a tag that was at the host, more traffic and the credit probe of slice 1.
      - ``STATUS.CORE_RESET`` reads 1 and writes to ``CTRL`` and ``STATUS`` give ``apb_pslverr`` until ``READY``. ``CTRL.STOP`` survives the core reset. Each stale completion is dropped and counted from zero. When ``OUTSTANDING`` reads 0 under ``CTRL.STOP`` every accepted operation has completed.
@@ -283,10 +283,46 @@ The saturation case needs more than 65,535 cycles of drops, so it sets the lengt
 
 Sign-off's own figure for the RTL simulation of the bench (``rtl_simulation_s``) went from 16.3 s in the release 1.0 sign-off to 24.9 s in a function check (``--only lock,design,bench,coverage,mutants``) with the new cases, which gave the same coverage (100% of lines and branches) and the same mutant results (29 of 30 drawn and 16 of 20 control mutants caught) as release 1.0.
 
-Release 1.1 bench
-~~~~~~~~~~~~~~~~~
+Cases of the mended register and receive behaviour
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bench of release 1.1 is the bench above with the patch ``eco/progress_guard.patch``, which ``make eco-src`` applies to a copy under ``build/eco/src``. It adds one rule checked in every cycle and a directed case, and changes no run.
+Five cases cover the faults P1 to P4 of :doc:`design_review`. Each was run on the RTL of release 1.2 with this bench and fails there as the last column shows, except the count reads, which a simulation without delays cannot fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 46 30
+
+   * - Case
+     - Run
+     - Stimulus and check
+     - On the 1.2 RTL
+   * - Drain
+     - ``core_reset``
+     - Eight pairs of arrivals, both of a pair on one line, one a cycle, with ``host_ready`` high and each tag completed 20 to 60 cycles after its host transfer. The offers start at every ``clk`` edge from 13 before to 2 after the edge that completes the ``CTRL.STOP`` write, and again from the end of its setup phase. An ``OUTSTANDING`` read starts in the next ``pclk`` cycle and repeats until it reads 0, then ``rst_n`` is low for four cycles. No transfer may follow the completing edge, and when the read gives 0 every arrival taken must have completed at the host.
+     - 8 of 16 arrivals never reach the host, at every offset from -13 to +2
+   * - BIST restart
+     - ``mbist``
+     - A run with a stuck bit ends with ``DONE`` and ``FAIL``, then a new start without the fault, once by ``MBIST_CTRL`` and once by ``mbist_start``. ``MBIST_STATUS`` read at once must show ``BUSY`` alone and ``MBIST_FAIL`` 0, and ``mbist_done`` and ``mbist_fail`` must stay low in every ``pclk`` cycle from the second edge after the start until the run can have ended.
+     - ``mbist_done`` 1 one cycle after the start, and the read gives ``DONE`` and ``FAIL``
+   * - Sticky clear
+     - ``apb``
+     - Five clears of ``DROP`` and ``UNDERFLOW`` in several combinations, each followed at once by a ``STATUS`` read, with no completion offered between them. A cleared bit must read 0.
+     - ``DROP`` still reads 1 after each clear
+   * - Broken run
+     - ``hot``
+     - Arrivals to idle buckets with no completions, so that no stall can occur. Runs of 18 and of 19 transfers end in a cycle without an offer, and the next run must take 20 transfers before ``rx_ready`` falls. Bursts of 19 with one idle cycle between them must take 190 transfers in 199 cycles with no forced gap. A monitor flags ``rx_ready`` low after fewer than 20 transfers in a row when no other cause applies.
+     - the next run gets one or no transfer, and the bursts take 206 cycles
+   * - Count reads
+     - ``core_reset``, ``apb_reset``
+     - 497 operations at the host and 10 drops, then ``OUTSTANDING``, ``DROP_COUNT`` and ``STATUS`` read back to back while ``rst_n`` is low for 3 and for 40 cycles and while ``mbist_mode`` rises. Every value read must be one the count held in the last 256 cycles, and every read after ``READY`` returns must read 0. After an APB reset the first reads of both counts must also give held values.
+     - passes
+
+The fault of P4 is a race between bits that a simulation without delays does not have. ``aou_apb_regs`` therefore asserts that the count word equals its value at the previous ``pclk`` edge whenever it is captured. On the 1.2 RTL, an assertion that each Gray code changes in at most one bit a cycle fails in the ``core_reset`` and ``mbist`` runs (``outstanding_gray`` from 0x065 to 0 at the core reset). The bench does not check the upper bounds of the wait states (12 on a ``CTRL`` or ``STATUS`` write, 8 after an APB reset), and it judges an ``OUTSTANDING`` read against 128 cycles of the ports' history, against the 88 cycles (eight ``pclk`` cycles) that the interface allows.
+
+Forward progress
+~~~~~~~~~~~~~~~~
+
+One rule checked in every cycle and the progress case of ``hot`` cover the forward-progress guard.
 
 .. list-table::
    :header-rows: 1
@@ -301,9 +337,7 @@ The bench of release 1.1 is the bench above with the patch ``eco/progress_guard.
 
 The progress case is the last phase of ``hot``. Every slice has a holder at the host and three waiters behind it in one bucket. With ``host_ready`` low, 11 to 14 arrivals to idle buckets of each slice fill its fast merge queue and leave the rest in its slow merge queue and issue queue. ``host_ready`` then rises and stays high, and a new line of slice 0 is offered in every cycle. The merge serves slice 0 first, so these arrivals keep their fast credits and the stream has no cycle without a transfer except those that the receive stage forces. The holders complete 40 to 60 cycles later, and each woken waiter is completed once it is at the host, which wakes the next. A tag is completed only when the arrival that could meet its completion in S2 is in another slice or bank, so that no completion makes a bank stall that would free a slot.
 
-The bound of each waiter is 13 + 21 x (*F* + 4 x (*A* + 1) + 1) cycles (specification, Bound on the wait of a woken waiter). *F* counts the operations of each slice that found their bucket idle and have not reached the host, at most 8 a slice. *A* counts the other buckets of the waiter's slice whose oldest unissued operation has no operation of its bucket at the host. Both are upper bounds of the specification's *F* and *A*, so the check is looser than the bound itself. The case fails on a late waiter, on fewer than 12 wakes, on a cycle without a transfer that does not follow a run of exactly 20, and on an arrival of the stream that met a bank stall. ``FIGURE woken_wait_max_cycles`` gives the largest wait, which the sign-off configuration ``signoff/aou_eco.toml`` holds to the specification's 5,074 cycles.
-
-In RTL simulation of release 1.1 with the default seed the twelve waiters reached the host after 72 to 922 cycles, against their own bounds of 286 to 2,050. Seeds 1 to 8 of ``hot`` gave 757 to 1,009 cycles. A copy of the RTL whose admission count stays at zero (``tests/faults/eco_guard_off.patch``, a ``[[fault]]`` of ``signoff/aou_eco.toml``) fails the case: its stream has no gap for 2,219 cycles, and the first waiter of every slice passes its bound and reaches the host only after the stream stops. The receive-run rule then fails in 11 of the 12 runs. Release 1.0's RTL behaves the same. The case is directed, and its seeds move the timing of the wakes and the number of arrivals a slice, not its structure. A guard at a much longer run might still pass it.
+The bound of each waiter is 13 + 21 x (*F* + 4 x (*A* + 1) + 1) cycles, tighter than the specification's 23 cycles a gap (specification, Bound on the wait of a woken waiter), so a waiter that the specification allows could fail it. *F* counts the operations of each slice that found their bucket idle and have not reached the host, at most 8 a slice. *A* counts the other buckets of the waiter's slice whose oldest unissued operation has no operation of its bucket at the host. Both are upper bounds of the specification's *F* and *A*, so the check is looser than the bound itself. The case fails on a late waiter, on fewer than 12 wakes, on a cycle without a transfer that does not follow a run of exactly 20, and on an arrival of the stream that met a bank stall. ``FIGURE woken_wait_max_cycles`` gives the largest wait, which ``signoff/aou.toml`` holds to the specification's 5,556 cycles. In RTL simulation with the default seed the largest wait is 998 cycles. A copy of the RTL whose transfer count stays at zero (``tests/faults/guard_off.patch``, a ``[[fault]]`` of ``signoff/aou.toml``) must fail the bench. The case is directed, and its seeds move the timing of the wakes and the number of arrivals a slice, not its structure. A guard at a much longer run might still pass it.
 
 Figures
 -------
