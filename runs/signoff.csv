@@ -1,28 +1,29 @@
 name,figure,value
-aou,bench_bank_blocked_cycles,699
+aou,bench_bank_blocked_cycles,700
 aou,bench_cycles,6791
 aou,bench_drops,837
-aou,bench_false_conflict_pct,3.44
+aou,bench_false_conflict_pct,3.04
 aou,bench_latency_cycles,10
-aou,bench_latency_samples,1346
-aou,bench_mbist_cycles,3373
-aou,bench_ops_per_kcycle,942
-aou,bench_outstanding_mean,502.31
+aou,bench_latency_samples,1512
+aou,bench_mbist_cycles,3362
+aou,bench_ops_per_kcycle,933.2
+aou,bench_outstanding_mean,497.7
 aou,bench_wake_latency_cycles,10
-aou,bench_wake_latency_samples,1552
-aou,cell_area_um2,2671.52
-aou,core_area_um2,50918
+aou,bench_wake_latency_samples,1489
+aou,bench_woken_wait_max_cycles,998
+aou,cell_area_um2,2667.48
+aou,core_area_um2,50832.9
 aou,die_area_um2,51088.3
-aou,excepted_endpoints,464
+aou,excepted_endpoints,512
 aou,exceptions,47
-aou,hold_slack_ns,0.006263
+aou,hold_slack_ns,0.004631
 aou,max_delays_ns,0.909
 aou,period_ns,0.909
-aou,power_mw,106.342
-aou,setup_slack_ns,0.017986
-aou,synth_cells,17991
+aou,power_mw,105.813
+aou,setup_slack_ns,0.009551
+aou,synth_cells,18131
 aou,timed_endpoints,26377
-aou,wire_length_um,174297
+aou,wire_length_um,173213
 aou_1v2,bench_bank_blocked_cycles,700
 aou_1v2,bench_cycles,6780
 aou_1v2,bench_drops,837
@@ -98,17 +99,18 @@ aou_eco,setup_slack_ns,0.017327
 aou_eco,synth_cells,18116
 aou_eco,timed_endpoints,26425
 aou_eco,wire_length_um,174467
-aou_slice,bench_bank_blocked_cycles,699
+aou_slice,bench_bank_blocked_cycles,700
 aou_slice,bench_cycles,6791
 aou_slice,bench_drops,837
-aou_slice,bench_false_conflict_pct,3.44
+aou_slice,bench_false_conflict_pct,3.04
 aou_slice,bench_latency_cycles,10
-aou_slice,bench_latency_samples,1346
-aou_slice,bench_mbist_cycles,3373
-aou_slice,bench_ops_per_kcycle,942
-aou_slice,bench_outstanding_mean,502.31
+aou_slice,bench_latency_samples,1512
+aou_slice,bench_mbist_cycles,3362
+aou_slice,bench_ops_per_kcycle,933.2
+aou_slice,bench_outstanding_mean,497.7
 aou_slice,bench_wake_latency_cycles,10
-aou_slice,bench_wake_latency_samples,1552
+aou_slice,bench_wake_latency_samples,1489
+aou_slice,bench_woken_wait_max_cycles,998
 aou_slice,cell_area_um2,3340.53
 aou_slice,core_area_um2,8434.47
 aou_slice,die_area_um2,8622.03
@@ -116,7 +118,7 @@ aou_slice,excepted_endpoints,0
 aou_slice,exceptions,15
 aou_slice,hold_slack_ns,0.002589
 aou_slice,period_ns,0.909
-aou_slice,power_mw,19.8538
+aou_slice,power_mw,19.8048
 aou_slice,setup_slack_ns,0.004342
 aou_slice,synth_cells,20194
 aou_slice,timed_endpoints,34228
