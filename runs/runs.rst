@@ -656,3 +656,33 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - \-
      - :doc:`spares`
+   * - L1
+     - ``aou`` (1.2 RTL)
+     - bench of 5e2a72f on the 1.2 RTL: drain, BIST restart, sticky clear, broken-run and exhaust cases fail as expected; a Gray-step assertion fails at the core reset and BIST entry
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release_1v4`
+   * - L2
+     - ``aou_slice``, ``aou``
+     - build of 5e2a72f from an empty build folder, slice and new top to GDS, ``--record`` sign-off (SIGNOFF PASS at both levels after the crossing names of 14aa840), project checks and views pass
+     - slice +4.34, top +9.55
+     - 0
+     - slice +2.59, top +4.63
+     - 0
+     - 0
+     - slice 3,341, top 2,667
+     - :doc:`release_1v4`
+   * - L3
+     - ``aou_slice``, ``aou``
+     - ``signoff run --release`` on the build of L2
+     - slice +4.34, top +9.55
+     - 0
+     - slice +2.59, top +4.63
+     - 0
+     - 0
+     - slice 3,341, top 2,667
+     - :doc:`release_1v4`
