@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it by hand and reported the faults they could show. Nothing was simulated at that point. A second reading later added the cases D1 to D4. A review of the first signed-off pass (top T12, slice B6) read the README, the run records, the constraints, the floorplan documents and both layout pictures, ran nothing, and added the cases F1 to F4. A review of release 1.0 read its README, records, integration notes and layout pictures and added G1 to G4, and a review of the forward-progress change read the requirements, the plan's section on it and the parts of the specification and RTL that it changes, worked cases by hand, simulated nothing, and added E1 to E3. A review of release 1.1 and of the plan's section on north edge clearance raised G2 again as H1 and added K1 to K3, by reading the plan and the 1.1 read-back; it ran nothing. A review of release 1.2 and of the plan's section on spare cells and metal-only ECOs added S1 to S5 by reading the plan; it ran nothing. The cases P1 to P4 are faults of the function of release 1.2, shown at the top's ports with a failing input each, and were mended together in the RTL of release 1.4. Each case is covered by a bench run, a model, a script or a layout run, named in the last column. The bench runs are described in :doc:`verification`.
+The plan was read by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it by hand and reported the faults they could show. Nothing was simulated at that point. A second reading later added the cases D1 to D4. A review of the first signed-off pass (top T12, slice B6) read the README, the run records, the constraints, the floorplan documents and both layout pictures, ran nothing, and added the cases F1 to F4. A review of release 1.0 read its README, records, integration notes and layout pictures and added G1 to G4, and a review of the forward-progress change read the requirements, the plan's section on it and the parts of the specification and RTL that it changes, worked cases by hand, simulated nothing, and added E1 to E3. A review of release 1.1 and of the plan's section on north edge clearance raised G2 again as H1 and added K1 to K3, by reading the plan and the 1.1 read-back; it ran nothing. A review of release 1.2 and of the plan's section on spare cells and metal-only ECOs added S1 to S5 by reading the plan; it ran nothing. The cases P1 to P4 are faults of the function of release 1.2, shown at the top's ports with a failing input each, and were mended together in the RTL of release 1.4. The cases Q1 and Q2 are faults of those mends, shown the same way and mended in the RTL of release 1.5. Each case is covered by a bench run, a model, a script or a layout run, named in the last column. The bench runs are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -210,10 +210,20 @@ The plan was read by reviewers who had no part in it and were given only the req
    * - P3
      - The guard decided the forced gap at the 18th admission in a row, two cycles before the run's 19th and 20th transfers were known, and an idle cycle then cleared the count but not the decision. 18 transfers, one idle cycle and a new stream gave ``rx_ready`` low after one transfer of the new run.
      - minor
-     - The guard counts transfers, and the hold takes the current transfer beside the tail's next state. A run of admissions can then last 22 cycles, so the bound on a woken waiter rises from 5,074 to 5,556 cycles (:doc:`specification`, Forward progress).
+     - The hold is decided in the cycle of the transfer, beside the tail's next state, so a cycle that breaks the run clears the count before it can act. The count itself is the subject of Q2.
      - bench: forced-gap case in the ``hot`` run (see :doc:`verification`); fails on the 1.2 RTL
    * - P4
      - ``OUTSTANDING`` and ``DROP_COUNT`` crossed as Gray codes, one synchronizer a bit, but a core reset or BIST entry cleared them in one cycle, so several bits changed at once and a read could return a value the count never held (496, 511 or 14 after 497).
      - minor
      - Both counts cross as one held word with a toggle handshake, loaded by the core only after the APB side has taken the previous one.
      - an RTL assertion that the word holds still for the ``pclk`` cycle before each capture; on the 1.2 RTL the same runs fail an assertion that each Gray code changes in at most one bit a cycle (``runs/release_1v4.rst``); bench: reads around a core reset and a BIST entry
+   * - Q1
+     - A write whose setup phase ended while the synchronized APB reset still held the registers changed nothing, since writes acted only at the end of the setup phase, and then completed without ``apb_pslverr`` once the first access after the reset was allowed to finish. With ``presetn`` rising just before the setup phase, a ``CTRL`` write of 1 left ``STOP`` at 0 and ``rx_ready`` high, a ``STATUS`` clear left ``DROP`` at 1, and a ``MBIST_CTRL.START`` write started no run.
+     - serious
+     - A write acts once, at the end of its setup phase or, where the reset held the registers then, at the end of the first access-phase cycle after the release, with the refusal that the setup phase decided.
+     - bench: first-access write case in the ``apb_reset`` and ``mbist`` runs (see :doc:`verification`); fails on the 1.4 RTL
+   * - Q2
+     - The guard counted transfers alone, so a forced gap freed no admission slot while the receive stage still held arrivals, and those were admitted on top of the next run of 20 transfers. With every tag in use and tags freed one a cycle, admission ran 22 cycles, the host port showed 22 operations in consecutive cycles, and the bound on a woken waiter rose to 5,556 cycles.
+     - minor
+     - The guard counts admissions in consecutive cycles and places each transfer after the admissions so far and the head entry, so a run of admissions ends after at most 20 cycles and the bound is 5,074 cycles again (:doc:`specification`, Forward progress).
+     - bench: admission-run case in the ``hot`` run (see :doc:`verification`); fails on the 1.4 RTL with 22 in a row; RTL assertion that the count never exceeds 20; goal ``bench_woken_wait_max_cycles`` of 5,074

@@ -85,9 +85,9 @@ Neighbours
 Receive port
 ~~~~~~~~~~~~
 
-The receive neighbour sees at most 20 transfers in a row (``PROGRESS_RUN``). After 20 transfers in consecutive cycles, ``rx_ready`` is low in the next cycle. Every cycle without a transfer clears the count, so the gap appears only in an unbroken run. The arrival that the neighbour holds during the gap is taken in the next cycle, and its latency after the handshake is unchanged (10 cycles without conflict).
+The receive neighbour sees at most 20 transfers in a row (``PROGRESS_RUN``). Admission runs for at most 20 cycles in a row, and ``rx_ready`` is low for one cycle after the transfer that takes the 20th place of a run. A run of transfers that follows a cycle without a transfer, with the receive stage empty, gets its 20 transfers. One that begins while the stage still holds arrivals, or while admissions are already running, ends that many transfers sooner. The arrival that the neighbour holds during the gap is taken in the next cycle, and its latency after the handshake is unchanged (10 cycles without conflict).
 
-The gap frees a slot for the woken waiters, so with ``host_ready`` high a woken waiter reaches the host within 5,556 cycles of the completion that wakes it (:doc:`specification`, Bound on the wait of a woken waiter). The progress case of the ``hot`` run checks each waiter against its own bound under a stream that offers an arrival in every cycle, and the sign-off configuration holds the largest wait, ``woken_wait_max_cycles``, to 5,556 cycles.
+The gap frees a slot for the woken waiters, so with ``host_ready`` high a woken waiter reaches the host within 5,074 cycles of the completion that wakes it (:doc:`specification`, Bound on the wait of a woken waiter). The progress case of the ``hot`` run checks each waiter against its own bound under a stream that offers an arrival in every cycle, and the sign-off configuration holds the largest wait, ``woken_wait_max_cycles``, to 5,074 cycles.
 
 .. include:: integration_figures.rst
    :start-after: .. begin progress
@@ -614,9 +614,9 @@ Known weaknesses
    * - Weakness
      - Cause
      - Effect on integration
-   * - A woken waiter can wait up to 5,556 cycles while the source offers a non-conflicting arrival in every cycle (review cases F1 and P3 in :doc:`design_review`).
-     - The fast path has fixed priority on a slice's ``iss_`` bus and in the top's merge. The receive stage forces a cycle without a transfer after 20 in a row, so a cycle without admission comes at least every 23 cycles, and each gives the woken waiters a free slot (:doc:`specification`, Forward progress).
-     - With ``host_ready`` high the wait is bounded by 5,556 cycles (``woken_wait_max_cycles``). The progress case of the ``hot`` run checks every waiter against its own bound, and sign-off holds the largest wait to the bound (see Receive port). With ``host_ready`` low no bound holds, and only order and loss are guaranteed.
+   * - A woken waiter can wait up to 5,074 cycles while the source offers a non-conflicting arrival in every cycle (review cases F1 and Q2 in :doc:`design_review`).
+     - The fast path has fixed priority on a slice's ``iss_`` bus and in the top's merge. The receive stage ends a run of admissions after 20 cycles by a cycle without a transfer, so a cycle without admission comes at least every 21 cycles, and each gives the woken waiters a free slot (:doc:`specification`, Forward progress).
+     - With ``host_ready`` high the wait is bounded by 5,074 cycles (``woken_wait_max_cycles``). The progress case of the ``hot`` run checks every waiter against its own bound, and sign-off holds the largest wait to the bound (see Receive port). With ``host_ready`` low no bound holds, and only order and loss are guaranteed.
    * - Top mutant 30 (a slice's registered run state stuck at 1) survives.
      - The slices share the top's stretched core reset, so the top sends nothing to a slice whose run state is low, and no legal input at the ports of ``aou`` can show the fault. Sign-off's equivalence proof of the mutant stopped at its CPU limit.
      - None expected, but no test at the block's ports can tell a faulty run gate of a slice from a good one (:doc:`verification`).

@@ -279,7 +279,7 @@ Bits not listed read 0 and ignore writes. ``MBIST_FAIL`` bit 0 is descriptor mac
 
 A read of a status bit returns the core's state of two to three ``pclk`` cycles before the edge that completes it. ``OUTSTANDING`` and ``DROP_COUNT`` cross to the ``pclk`` domain together as one word, so a read returns a value that the count held, of two to eight ``pclk`` cycles before that edge. Reads complete without wait states and never fail on a mapped address. After an APB reset, the first access waits until the core side has followed the reset and the first count word has crossed, for up to eight wait states, and ``mbist_done`` and ``mbist_fail`` stay low until then.
 
-A write to ``CTRL`` or ``STATUS`` acts on the core. It completes with ``apb_pslverr`` and no effect while ``STATUS.READY`` reads 0. Otherwise it acts at the end of its setup phase and takes one to twelve wait states, until its effect shows in reads. Once a ``CTRL`` write has completed, ``rx_ready`` is low (``STOP`` = 1) or free to rise (``STOP`` = 0), and ``OUTSTANDING`` counts every arrival that the receive port has taken. Once a ``STATUS`` write has completed, the sticky bits that it cleared read 0 unless a new event has set them again.
+A write to ``CTRL`` or ``STATUS`` acts on the core. It completes with ``apb_pslverr`` and no effect while ``STATUS.READY`` reads 0. Otherwise it acts at the end of its setup phase, or at the end of the first access-phase cycle after an APB reset that still held the registers at the end of the setup phase, and takes one to twelve wait states, until its effect shows in reads. Every write that completes without ``apb_pslverr`` has acted. Once a ``CTRL`` write has completed, ``rx_ready`` is low (``STOP`` = 1) or free to rise (``STOP`` = 0), and ``OUTSTANDING`` counts every arrival that the receive port has taken. Once a ``STATUS`` write has completed, the sticky bits that it cleared read 0 unless a new event has set them again.
 
 A write of 1 to ``MBIST_CTRL.START`` completes with ``apb_pslverr`` and no effect unless the core is out of reset and ``STATUS.MBIST_MODE`` reads 1. It completes without wait states. From the edge that completes it, or from the second ``pclk`` edge after a rising edge of ``mbist_start``, ``MBIST_STATUS`` reads ``BUSY`` = 1, ``DONE`` = 0 and ``FAIL`` = 0, ``MBIST_FAIL`` reads 0, and ``mbist_done`` and ``mbist_fail`` are low until the controller has taken the start, after which they follow the controller. A start that the controller ignores, because it is busy or not in BIST mode, therefore hides the previous result for about six ``pclk`` cycles and changes nothing else.
 
@@ -304,7 +304,7 @@ Where requests meet
    * - Completion for a tag in the same cycle as that tag is taken by the host
      - Not possible in a correct system. The tag is not yet at the host, so the completion is dropped.
    * - Arrivals offered in every cycle
-     - After 20 transfers in consecutive cycles (``PROGRESS_RUN``), ``rx_ready`` is low in the next cycle, so the receive neighbour sees at most 20 transfers in a row. Every cycle without a transfer starts a new run. The held arrival is taken in the next cycle, and its latency after the handshake is unchanged.
+     - Admission runs for at most 20 cycles in a row (``PROGRESS_RUN``). ``rx_ready`` is low for one cycle after the transfer that takes the 20th place of a run, so the receive neighbour sees at most 20 transfers in a row, and fewer when the run began while the receive stage still held arrivals. A cycle without a transfer that leaves the stage empty starts a new run. The held arrival is taken in the next cycle, and its latency after the handshake is unchanged.
    * - All 512 tags in use
      - ``rx_ready`` falls until a completion frees a tag.
    * - A slice out of dispatch credit

@@ -182,27 +182,27 @@ The unit accepts one arrival and one completion every cycle. A completion wins i
 Forward progress
 ~~~~~~~~~~~~~~~~
 
-A cycle in which the receive stage admits nothing sends no fast tag down any slice's pipeline. Four cycles later no slice's ``iss_`` bus carries a fast tag, so every issue queue that holds a slow credit can send its head, and one cycle after that the merge sees no new fast tag and takes a queued fast entry or, if none is queued, a slow entry. The receive stage forces such a cycle: after ``PROGRESS_RUN`` = 20 transfers in consecutive cycles, ``rx_ready`` is low in the next cycle. Every cycle without a transfer (no arrival offered, or ``rx_ready`` low for a full stage, a credit or tag stall or ``CTRL.STOP``) clears the count, so the guard fires only in an unbroken run.
+A cycle in which the receive stage admits nothing sends no fast tag down any slice's pipeline. Four cycles later no slice's ``iss_`` bus carries a fast tag, so every issue queue that holds a slow credit can send its head, and one cycle after that the merge sees no new fast tag and takes a queued fast entry or, if none is queued, a slow entry. The receive stage forces such a cycle: admission runs for at most ``PROGRESS_RUN`` = 20 cycles in a row, so a cycle without admission comes at least every ``PROGRESS_RUN + 1`` = 21 cycles. The stage counts admissions in consecutive cycles, and every cycle without admission clears the count. A transfer into an empty stage begins a run of its own. A transfer taken while the head entry is full is admitted after the admissions counted so far and after the head, if the run goes on. The transfer that takes place ``PROGRESS_RUN`` of the run holds ``rx_ready`` low in the next cycle.
 
-The stage admits only arrivals that it has taken, and it takes one only while its tail entry is empty. A run of admissions without a gap can therefore begin with at most two held entries, of which the first is admitted while ``rx_ready`` is still low, and then continues only while transfers keep coming. It is at most ``PROGRESS_RUN + 2`` = 22 cycles long, so a cycle without admission comes at least every ``PROGRESS_RUN + 3`` = 23 cycles.
+The stage takes an arrival only while its tail entry is empty, so a transfer finds at most the head entry ahead of it. The transfer at place ``PROGRESS_RUN`` is therefore admitted in the next cycle at the latest, and with no transfer in that cycle the stage is empty in the cycle after, which has no admission. A run of transfers that follows a cycle without a transfer, with the stage empty, gets its 20 transfers. A run that begins while arrivals are held, or while admissions are already running, ends that many transfers sooner.
 
-The count of transfers in a row is kept in a 5-bit register that is cleared in every cycle without a transfer. The last transfer of a run is known only in its own cycle, so the hold term is taken from the transfer and the registered count at the gate of the ``rx_ready`` register's input, beside the tail's next state, which already depends on ``rx_valid``.
+The count of admissions in a row is kept in a 5-bit register. The place of a transfer is known only in its own cycle, so the hold term is taken from the transfer, the head entry's valid bit and the registered count at the gate of the ``rx_ready`` register's input, beside the tail's next state, which already depends on ``rx_valid``. An RTL assertion checks that the count never exceeds ``PROGRESS_RUN``.
 
 .. list-table::
    :header-rows: 1
 
    * - Event
-     - Transfer count
+     - Admission count
    * - Core reset (``rst_n``)
      - Cleared, and held clear until the ports open.
    * - ``mbist_mode`` high
      - Held clear, as the rest of the functional logic.
    * - ``CTRL.STOP`` set
-     - Cleared in the first cycle with ``rx_ready`` low.
+     - Cleared once the held arrivals have been admitted, since ``CTRL.STOP`` only closes ``rx_ready``.
    * - APB reset (``presetn``)
      - No direct effect. ``CTRL.STOP`` returns to 0.
 
-``PROGRESS_RUN`` is chosen from both figures of the loaded workload. Forced gaps alone cap admission at ``PROGRESS_RUN / (PROGRESS_RUN + 1)``. The rate bar of 910 per 1,000 cycles needs at least 11. In the loaded window an operation spends about 533 cycles in the system, so by Little's law an average of 490 outstanding needs a rate of 919 per 1,000 cycles, which needs at least 12. Forced and natural gaps add, however, since the tag stalls of the loaded window recur in runs that the guard has already shortened, and RTL simulation of the workload run over five seeds gave an outstanding average below the bar at 14 and a margin of about 6 at 20 (``runs/progress_run.rst``). A larger value lengthens the bound below in proportion to ``PROGRESS_RUN + 3``.
+``PROGRESS_RUN`` is chosen from both figures of the loaded workload. Forced gaps alone cap admission at ``PROGRESS_RUN / (PROGRESS_RUN + 1)``. The rate bar of 910 per 1,000 cycles needs at least 11. In the loaded window an operation spends about 533 cycles in the system, so by Little's law an average of 490 outstanding needs a rate of 919 per 1,000 cycles, which needs at least 12. Forced and natural gaps add, however, since the tag stalls of the loaded window recur in runs that the guard has already shortened, and RTL simulation of the workload run over five seeds gave an outstanding average below the bar at 14 and a margin of about 6 at 20 (``runs/progress_run.rst``). A larger value lengthens the bound below in proportion to ``PROGRESS_RUN + 1``.
 
 A forced gap delays one arrival at the port by one cycle and changes nothing after the handshake, so the no-conflict latency from the handshake stays at 10 cycles.
 
@@ -218,18 +218,18 @@ Let the wait of a woken waiter *W* be the time from the cycle in which the compl
      - Cycles or gaps
    * - Pipeline: completion C1 to C3, slice S1 to S4, the issue queue's register and write, ``iss_`` register, T1, T2, T3 and the read into the host output buffer
      - 13 cycles at the least
-   * - Free slots: a cycle without admission at least every ``PROGRESS_RUN + 3`` = 23 cycles
+   * - Free slots: a cycle without admission at least every ``PROGRESS_RUN + 1`` = 21 cycles
      - one gap each
    * - Fast entries queued at the merge (*F*), at most ``SLICES * FAST_ENTRIES`` = 32: a free slot takes a queued fast entry before any slow one, and fast arrivals in other cycles replace what they take
      - *F* gaps
    * - Slow tags ahead of *W* in its slice (*A*): the issue queue, at most ``WAIT_DEPTH - 1`` = 47, and the slow merge queue with the tags in flight to it, at most ``SLOW_ENTRIES`` = 4
      - *A* + 1 turns of *W*'s slice
-   * - Round robin over the four slices: each turn of a slice comes within four slow picks, and its issue queue refills its slow queue at the same free slot, since a credit returns within the 23 cycles
+   * - Round robin over the four slices: each turn of a slice comes within four slow picks, and its issue queue refills its slow queue at the same free slot, since a credit returns within the 21 cycles
      - 4 gaps a turn
    * - Alignment of the wake with the next free slot
      - one gap
 
-The wait of *W* is therefore at most 13 + 23 x (*F* + 4 x (*A* + 1) + 1) cycles. With *F* = 32 and *A* = 51 this is 13 + 23 x 241 = 5,556 cycles, the bound ``woken_wait_max_cycles``. Natural gaps only shorten it. When ``host_ready`` is low the bound does not apply, and only order and loss are guaranteed. After ``host_ready`` rises, *F* counts the fast entries queued at that moment. Other operations that enter the issue queue have no stated bound.
+The wait of *W* is therefore at most 13 + 21 x (*F* + 4 x (*A* + 1) + 1) cycles. With *F* = 32 and *A* = 51 this is 13 + 21 x 241 = 5,074 cycles, the bound ``woken_wait_max_cycles``. Natural gaps only shorten it. When ``host_ready`` is low the bound does not apply, and only order and loss are guaranteed. After ``host_ready`` rises, *F* counts the fast entries queued at that moment. Other operations that enter the issue queue have no stated bound.
 
 The slice
 ---------

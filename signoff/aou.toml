@@ -20,4 +20,4 @@ fails = "bench"
 
 [[goal]]
 figure = "bench_woken_wait_max_cycles"
-max = 5556
+max = 5074

@@ -177,9 +177,8 @@ module aou_apb_regs
   end
 
   // wait states
-  // a write to CTRL or STATUS acts at the end of its setup phase and
-  // completes once its effect shows in the pclk domain: the stop in the
-  // count word, the clears in their echoes
+  // a write to CTRL or STATUS completes once its effect shows in the pclk
+  // domain: the stop in the count word, the clears in their echoes
   logic refused;
   logic hold;
   logic complete;
@@ -224,12 +223,26 @@ module aou_apb_regs
     end
   end
 
-  // writes act at the end of the setup phase
+  // a write acts once: at the end of its setup phase, or, where the apb
+  // reset held the registers then, at the end of the first access-phase
+  // cycle after the reset. address, write and data hold still through the
+  // access phase, and the refusal is the one that the setup phase decided.
   logic       write;
+  logic       write_done;
   logic [2:0] write_word;
 
-  assign write = setup & apb_pwrite & ~refuse;
+  assign write = apb_psel & apb_pwrite & ~write_done & (setup ? ~refuse : ~refused);
   assign write_word = word[2:0];
+
+  always_ff @(posedge pclk) begin
+    if (reset) begin
+      write_done <= 1'b0;
+    end else if (apb_pready) begin
+      write_done <= 1'b0;
+    end else if (write) begin
+      write_done <= 1'b1;
+    end
+  end
 
   // mbist_start pin, followed through reset so that a held pin is no edge
   logic start_pin;

@@ -53,23 +53,27 @@ module aou_receive
   assign tail_next = (tail_valid & ~admit) | tail_load;
 
   // forward progress
-  // after PROGRESS_RUN transfers in consecutive cycles, rx_ready is held low
-  // for one cycle, so admission leaves a cycle without a fast tag for the
-  // woken waiters. the count runs on transfers, so any cycle without one
-  // starts a new run; the last transfer of a run is known only in its own
-  // cycle, so the hold term takes it beside the tail's next state.
+  // admission runs for at most PROGRESS_RUN cycles in a row, so that a cycle
+  // without a fast tag for the woken waiters comes at least every
+  // PROGRESS_RUN + 1 cycles. rx_ready high leaves the tail empty, so a
+  // transfer either starts a run of its own in an empty stage or, while the
+  // head is full and the run goes on, is admitted after admit_run admissions
+  // and the head, at place admit_run + 2. the transfer at place PROGRESS_RUN
+  // holds rx_ready low for the next cycle, so two cycles later the stage is
+  // empty and has no admission. the place is known only in the cycle of the
+  // transfer, so the hold term takes it beside the tail's next state.
   localparam int RUN_WIDTH = $clog2(PROGRESS_RUN + 1);
 
-  logic [RUN_WIDTH-1:0] run_count;
+  logic [RUN_WIDTH-1:0] admit_run;
   logic                 run_end;
 
-  assign run_end = take & (run_count == RUN_WIDTH'(PROGRESS_RUN - 1));
+  assign run_end = take & head_valid & (admit_run >= RUN_WIDTH'(PROGRESS_RUN - 2));
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      run_count <= '0;
+      admit_run <= '0;
     end else begin
-      run_count <= take ? run_count + 1'b1 : '0;
+      admit_run <= admit ? admit_run + 1'b1 : '0;
     end
   end
 
@@ -113,7 +117,7 @@ module aou_receive
   always_ff @(posedge clk) begin
     if (checking && !reset) begin
       assert (!(take && tail_valid && !admit));
-      assert (run_count <= RUN_WIDTH'(PROGRESS_RUN));
+      assert (admit_run <= RUN_WIDTH'(PROGRESS_RUN));
     end
   end
 
