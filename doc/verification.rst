@@ -94,7 +94,7 @@ Runs
      - Uniform 64-bit addresses. First 2,600 cycles at 0.91 arrivals a cycle with a host round trip of 200 to 320 cycles, then an arrival offered every cycle with a round trip of 450 to 570 cycles, which keeps about 500 operations outstanding. ``host_ready`` falls for 1 to 6 cycles about once in 400.
      - ``ops_per_kcycle`` at least 910, ``false_conflict_pct`` at most 3.99, ``latency_cycles`` at most 10 over at least 500 operations, at least 490 operations outstanding on average in the loaded window.
    * - ``hot``
-     - 48 arrivals to one line, then 64 to eight lines of one bucket, then ``6 * WAIT_DEPTH`` arrivals to two buckets in every slice, so that wait-buffer entries are freed out of order and reused. Then 3,000 cycles in which half the arrivals go to 12 busy buckets spread over every slice and bank, with completions after 0 to 4 cycles, so that waiters wake in most cycles. Then D1 and the full wait buffer in every slice.
+     - 48 arrivals to one line, then 64 to eight lines of one bucket, then ``6 * WAIT_DEPTH`` arrivals to two buckets in every slice, so that wait-buffer entries are freed out of order and reused. Then 3,000 cycles in which half the arrivals go to 12 busy buckets spread over every slice and bank, with completions after 0 to 4 cycles, so that waiters wake in most cycles. Then D1 and the full wait buffer in every slice, the broken-run cases, the progress case and the admission-run case (see Forward progress).
      - Latency of the other arrivals (``wake_latency_cycles``) at most 10, at least 1,000 woken issues, every busy counter back at zero.
    * - ``bank``
      - 20 arrivals to one line in consecutive cycles with immediate completions, then four to one line in each of the 16 slice and bank pairs. The eight lanes of one row and eight rows of one lane back to back. Two counters of one bank with arrivals and completions in every alignment. Then 1,500 cycles of arrivals and completions all on bank 0 of slice 0.
@@ -115,11 +115,11 @@ Runs
      - Traffic, one sticky clear, drain with ``CTRL.STOP`` until ``OUTSTANDING`` reads 0, then ``rst_n`` low for about 190 cycles with APB accesses during it. An arrival and a stale completion are offered from the first cycle after the release, and ``CTRL`` is written at once. Then traffic, a ``rst_n`` pulse of 3.2 cycles in mid-traffic with a stale completion of a tag that was at the host, more traffic and the credit probe of slice 1.
      - ``STATUS.CORE_RESET`` reads 1 and writes to ``CTRL`` and ``STATUS`` give ``apb_pslverr`` until ``READY``. ``CTRL.STOP`` survives the core reset. Each stale completion is dropped and counted from zero. When ``OUTSTANDING`` reads 0 under ``CTRL.STOP`` every accepted operation has completed.
    * - ``apb_reset``
-     - Traffic, then ``presetn`` low for 4 ``pclk`` cycles in mid-traffic with ``DROP`` set and one sticky clear behind it, then with ``CTRL.STOP`` set and three sticky clears behind it, then for exactly three ``pclk`` cycles (from 0.05 ns after one edge to 0.1 ns after the third) with ``DROP`` set and one sticky clear behind it. An APB read of ``ID`` starts in the first ``pclk`` cycle after each release.
-     - The first access waits for the synchronized reset and then returns ``ID``. ``DROP`` and ``DROP_COUNT`` survive, ``CTRL.STOP`` returns to 0 and arrivals resume, no traffic is lost.
+     - Traffic, then ``presetn`` low for 4 ``pclk`` cycles in mid-traffic with ``DROP`` set and one sticky clear behind it, then with ``CTRL.STOP`` set and three sticky clears behind it, then for exactly three ``pclk`` cycles (from 0.05 ns after one edge to 0.1 ns after the third) with ``DROP`` set and one sticky clear behind it. An APB read of ``ID`` starts in the first ``pclk`` cycle after each release. Then the first-access write case in mid-traffic: ``presetn`` low for 3 or 4 ``pclk`` cycles and rising at one of six phases from 0.1 to 9.8 ns after an edge, then a write as the first access, with its setup phase beginning at the first, second or third ``pclk`` edge after the rise. For each of these edges, twelve trials write 1 to ``CTRL`` and twelve write 4 to ``STATUS`` with ``DROP`` set. Six more of each, for rises in the first half of a cycle, begin the setup phase at the falling edge in the cycle of the rise.
+     - The first access waits for the synchronized reset and then returns ``ID``. ``DROP`` and ``DROP_COUNT`` survive, ``CTRL.STOP`` returns to 0 and arrivals resume, no traffic is lost. Every first-access write takes wait states, completes without ``apb_pslverr`` and has acted. After a ``CTRL`` write ``CTRL`` reads 1 and no arrival is taken from the completing edge until ``STOP`` is written back to 0, and after a ``STATUS`` write ``DROP`` reads 0 in the next access.
    * - ``mbist``
-     - ``mbist_mode`` rises in mid-traffic. BIST is started by APB, then ``rst_n`` is pulsed with one start behind it. Further runs are started by the ``mbist_start`` pin, by APB with a core reset 500 cycles into the run, by APB with an APB reset 1,000 cycles into the run, by APB before an APB reset, and by APB before an APB reset of exactly three ``pclk`` cycles timed as in ``apb_reset``. Each toggle scheme (one toggle for both starts, or one per source) sees an odd count before at least one reset of each domain. Then ``mbist_mode`` falls and traffic runs with no core reset, followed by a zero probe of 64 buckets and the credit probe of slice 3. Then the abandoned-BIST case (Cases added after release 1.0).
-     - ``STATUS.MBIST_MODE``, ``BUSY`` then ``DONE``, no fail bit, ``mbist_done`` high and ``mbist_fail`` low. ``MBIST_CTRL.START`` gives ``apb_pslverr`` while ``rst_n`` is low. A core reset clears ``BUSY`` and ``DONE``. No run starts by itself after either reset, and the run across the APB reset is not repeated. Every operation issues after BIST.
+     - ``mbist_mode`` rises in mid-traffic. BIST is started by APB, then ``rst_n`` is pulsed with one start behind it. Further runs are started by the ``mbist_start`` pin, by APB with a core reset 500 cycles into the run, by APB with an APB reset 1,000 cycles into the run, by APB before an APB reset, and by APB before an APB reset of exactly three ``pclk`` cycles timed as in ``apb_reset``. Each toggle scheme (one toggle for both starts, or one per source) sees an odd count before at least one reset of each domain. Then fifteen runs are started by ``MBIST_CTRL.START`` as the first access after an APB reset, placed as in the first-access write case of ``apb_reset`` (three in the cycle of the rise, six from the first edge after it, three each from the second and third). Then ``mbist_mode`` falls and traffic runs with no core reset, followed by a zero probe of 64 buckets and the credit probe of slice 3. Then the abandoned-BIST case (Cases added after release 1.0).
+     - ``STATUS.MBIST_MODE``, ``BUSY`` then ``DONE``, no fail bit, ``mbist_done`` high and ``mbist_fail`` low. ``MBIST_CTRL.START`` gives ``apb_pslverr`` while ``rst_n`` is low. A core reset clears ``BUSY`` and ``DONE``. No run starts by itself after either reset, and the run across the APB reset is not repeated. Each first-access start completes without ``apb_pslverr`` and begins a run, checked as in the BIST restart case. Every operation issues after BIST.
    * - ``mbist_faults``
      - One fault at a time in each of the 19 macros: data bit stuck at 0 or 1 in all 19, and a write-mask bit that always writes in the 17 register files. Then a run with no fault.
      - Exactly the macro's own ``MBIST_FAIL`` bit, ``MBIST_STATUS.FAIL`` and ``mbist_fail``. The clean run after the faults reports no fail bit.
@@ -322,7 +322,7 @@ The fault of P4 is a race between bits that a simulation without delays does not
 Forward progress
 ~~~~~~~~~~~~~~~~
 
-One rule checked in every cycle and the progress case of ``hot`` cover the forward-progress guard.
+One rule checked in every cycle and the progress and admission-run cases of ``hot`` cover the forward-progress guard.
 
 .. list-table::
    :header-rows: 1
@@ -335,9 +335,11 @@ One rule checked in every cycle and the progress case of ``hot`` cover the forwa
    * - Woken waiters
      - At each wake in the progress case the model sets the waiter's bound, and in every cycle a woken waiter older than its bound must have reached the host.
 
-The progress case is the last phase of ``hot``. Every slice has a holder at the host and three waiters behind it in one bucket. With ``host_ready`` low, 11 to 14 arrivals to idle buckets of each slice fill its fast merge queue and leave the rest in its slow merge queue and issue queue. ``host_ready`` then rises and stays high, and a new line of slice 0 is offered in every cycle. The merge serves slice 0 first, so these arrivals keep their fast credits and the stream has no cycle without a transfer except those that the receive stage forces. The holders complete 40 to 60 cycles later, and each woken waiter is completed once it is at the host, which wakes the next. A tag is completed only when the arrival that could meet its completion in S2 is in another slice or bank, so that no completion makes a bank stall that would free a slot.
+The progress case follows the broken-run cases in ``hot``. Every slice has a holder at the host and three waiters behind it in one bucket. With ``host_ready`` low, 11 to 14 arrivals to idle buckets of each slice fill its fast merge queue and leave the rest in its slow merge queue and issue queue. ``host_ready`` then rises and stays high, and a new line of slice 0 is offered in every cycle. The merge serves slice 0 first, so these arrivals keep their fast credits and the stream has no cycle without a transfer except those that the receive stage forces. The holders complete 40 to 60 cycles later, and each woken waiter is completed once it is at the host, which wakes the next. A tag is completed only when the arrival that could meet its completion in S2 is in another slice or bank, so that no completion makes a bank stall that would free a slot.
 
-The bound of each waiter is 13 + 21 x (*F* + 4 x (*A* + 1) + 1) cycles, tighter than the specification's 23 cycles a gap (specification, Bound on the wait of a woken waiter), so a waiter that the specification allows could fail it. *F* counts the operations of each slice that found their bucket idle and have not reached the host, at most 8 a slice. *A* counts the other buckets of the waiter's slice whose oldest unissued operation has no operation of its bucket at the host. Both are upper bounds of the specification's *F* and *A*, so the check is looser than the bound itself. The case fails on a late waiter, on fewer than 12 wakes, on a cycle without a transfer that does not follow a run of exactly 20, and on an arrival of the stream that met a bank stall. ``FIGURE woken_wait_max_cycles`` gives the largest wait, which ``signoff/aou.toml`` holds to the specification's 5,556 cycles. In RTL simulation with the default seed the largest wait is 998 cycles. A copy of the RTL whose transfer count stays at zero (``tests/faults/guard_off.patch``, a ``[[fault]]`` of ``signoff/aou.toml``) must fail the bench. The case is directed, and its seeds move the timing of the wakes and the number of arrivals a slice, not its structure. A guard at a much longer run might still pass it.
+The bound of each waiter is the specification's, 13 + 21 x (*F* + 4 x (*A* + 1) + 1) cycles (specification, Bound on the wait of a woken waiter), with the bench's own *F* and *A*. *F* counts the operations of each slice that found their bucket idle and have not reached the host, at most 8 a slice. *A* counts the other buckets of the waiter's slice whose oldest unissued operation has no operation of its bucket at the host. Both are upper bounds of the specification's *F* and *A*, so the check is looser than the bound itself. No stall can occur in the stream, so each arrival is admitted in the cycle after its transfer and a forced gap follows exactly 20 transfers. The case fails on a late waiter, on fewer than 12 wakes, on a cycle without a transfer that does not follow a run of exactly 20, and on an arrival of the stream that met a bank stall. ``FIGURE woken_wait_max_cycles`` gives the largest wait, which ``signoff/aou.toml`` holds to the specification's 5,074 cycles. In RTL simulation with the default seed the largest wait is 998 cycles. A copy of the RTL whose admission count stays at zero (``tests/faults/guard_off.patch``, a ``[[fault]]`` of ``signoff/aou.toml``) must fail the bench. The case is directed, and its seeds move the timing of the wakes and the number of arrivals a slice, not its structure. A guard at a much longer run might still pass it.
+
+The admission-run case is the last phase of ``hot`` and runs four trials with ``host_ready`` high. In each, 512 arrivals to idle buckets of slices 0 and 1 take every tag and are held at the host. A stream to idle buckets of slices 2 and 3 then offers an arrival in every cycle, and exactly two arrivals must be taken before ``rx_ready`` falls. The held tags are then completed one a cycle, so tags come free as fast as admission takes them and runs of admissions begin with arrivals still held in the receive stage. After every 40 to 120 completions a pause of 1 to 40 cycles drains the free tags wholly or in part, so that the completions resume at another place in the runs. Every arrival of the stream takes the fast path, whose length from admission to the host is fixed, so a run of host transfers in consecutive cycles is a run of admissions. From the first completion until the stream has been held off by the tags for 40 cycles, the case fails on more than ``PROGRESS_RUN`` = 20 host transfers in consecutive cycles, on a host transfer that is not a fast tag of the stream, and on a trial without a run of exactly 20.
 
 Figures
 -------

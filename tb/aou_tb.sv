@@ -265,8 +265,9 @@ module aou_tb;
     end
   endfunction
 
-  // While gap_watch is set the stimulus rules out every other cause of a low rx_ready (no credit or
-  // tag stall, STOP or reset), so only the guard may lower it, after PROGRESS_RUN transfers in a row.
+  // While gap_watch is set the stimulus rules out every stall, STOP and reset, so each arrival is
+  // admitted in the cycle after its transfer and a run of transfers is a run of admissions. Only the
+  // guard may then lower rx_ready, after PROGRESS_RUN transfers in a row.
   function automatic void receive_gap(int run);
     if (run >= PROGRESS_RUN)
       return;
@@ -2380,7 +2381,8 @@ module aou_tb;
       complete_next(kept);
       @(posedge clk);
 
-      // cycles without a transfer once the waiters are awake
+      // Cycles without a transfer once the waiters are awake. The stream meets no stall, so its
+      // admissions follow its transfers and a forced gap comes after exactly PROGRESS_RUN of them.
       if (cycle - stream_start > release_at) begin
         watched++;
         if (last_rx_fire == cycle) begin
@@ -2527,6 +2529,149 @@ module aou_tb;
     drain(3000);
   endtask
 
+  // Every tag is held at the host while a stream to slices 2 and 3 offers an arrival in every
+  // cycle. The held tags then complete one a cycle, so tags come free as fast as admission takes
+  // them and runs of admissions begin with arrivals held in the receive stage. Each admission is a
+  // fast tag with a fixed path to the host, so runs of host transfers are runs of admissions.
+  localparam int ADMIT_TRIALS = 4;
+  localparam int ADMIT_QUIET = 40;
+
+  bit admit_used[int];
+
+  // an idle bucket of slice first or first + 1, used once a trial
+  function automatic int admit_hash(int first);
+    int hash;
+    do
+      hash = make_hash(first + random_below(2), random_below(BANKS), random_below(8), random_below(128));
+    while (model.count[hash] > 0 || admit_used.exists(hash));
+    admit_used[hash] = 1'b1;
+    return hash;
+  endfunction
+
+  task automatic case_admission_run(int trial);
+    int completions[$];
+    int first_stream;
+    int held_taken;
+    int until_pause;
+    int pause_left;
+    int pauses;
+    int run;
+    int longest;
+    int at_limit;
+    int over;
+    int foreign;
+    int id;
+    int slowest;
+    longint run_start;
+    longint watched;
+    longint waited;
+    string name;
+    name = $sformatf("admission run, trial %0d", trial);
+    directed_setup();
+    admit_used.delete();
+
+    // every tag at the host, on slices 0 and 1
+    for (int i = 0; i < TAGS; i++)
+      offer(operation(line_address(admit_hash(0), random32())));
+    waited = 0;
+    while (model.at_host < TAGS && waited < 4 * TAGS) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (model.at_host != TAGS) begin
+      fail($sformatf("%s: %0d of %0d operations at the host", name, model.at_host, TAGS));
+      drain(4000);
+      return;
+    end
+
+    // the stream fills the receive stage and stops
+    first_stream = model.ops.size();
+    for (int i = 0; i < ADMIT_QUIET; i++) begin
+      while (script.size() < 3)
+        script.push_back(operation(line_address(admit_hash(2), random32())));
+      @(posedge clk);
+    end
+    held_taken = model.ops.size() - first_stream;
+    if (held_taken != 2 || rx_ready)
+      fail($sformatf("%s: %0d arrivals taken with every tag in use and rx_ready %0b, expected 2 and 0", name,
+                     held_taken, rx_ready));
+
+    // Completions one a cycle, with pauses that drain the free tags wholly or in part, so that each
+    // resumes at another place in the runs and with another number of arrivals held.
+    until_pause = random_range(40, 120);
+    pause_left = 0;
+    pauses = 0;
+    completions = held;
+    held.delete();
+    run = 0;
+    longest = 0;
+    at_limit = 0;
+    over = 0;
+    foreign = 0;
+    watched = 0;
+    run_start = -1;
+    while (completions.size() > 0 || inject.size() > 0 || cycle - last_rx_fire < ADMIT_QUIET) begin
+      while (script.size() < 3)
+        script.push_back(operation(line_address(admit_hash(2), random32())));
+      if (pause_left > 0) begin
+        pause_left--;
+      end else if (inject.size() == 0 && completions.size() > 0) begin
+        inject.push_back(completions.pop_front());
+        until_pause--;
+        if (until_pause == 0) begin
+          pause_left = random_range(1, 2 * PROGRESS_RUN);
+          until_pause = random_range(40, 120);
+          pauses++;
+        end
+      end
+      @(posedge clk);
+      watched++;
+
+      // host transfers in consecutive cycles
+      if (last_host_fire == cycle) begin
+        if (run == 0)
+          run_start = cycle;
+        run++;
+        id = model.tag_op[held[$]];
+        if (id < first_stream || model.ops[id].conflict)
+          foreign++;
+      end else begin
+        if (run > longest)
+          longest = run;
+        if (run == PROGRESS_RUN)
+          at_limit++;
+        if (run > PROGRESS_RUN) begin
+          over++;
+          if (over <= 3)
+            fail($sformatf("%s: %0d host transfers in consecutive cycles from cycle %0d, above PROGRESS_RUN = %0d admissions in a row",
+                           name, run, run_start, PROGRESS_RUN));
+        end
+        run = 0;
+      end
+      if (watched > 4 * TAGS)
+        break;
+    end
+    src_mode = SRC_OFF;
+    script.delete();
+
+    slowest = 0;
+    for (int i = first_stream; i < model.ops.size(); i++)
+      if (model.ops[i].issued >= 0 && model.ops[i].issued - model.ops[i].accepted > slowest)
+        slowest = int'(model.ops[i].issued - model.ops[i].accepted);
+    $display("run %s: %s, %0d pauses in the completions, %0d cycles watched, %0d arrivals taken",
+             test_name, name, pauses, watched, model.ops.size() - first_stream);
+    $display("run %s: %s, longest run of host transfers %0d, %0d runs of %0d, %0d longer, slowest arrival %0d cycles to the host",
+             test_name, name, longest, at_limit, PROGRESS_RUN, over, slowest);
+    if (completions.size() > 0 || watched > 4 * TAGS)
+      fail($sformatf("%s: the stream did not stop after the completions, %0d completions not offered", name,
+                     completions.size()));
+    if (foreign > 0)
+      fail($sformatf("%s: %0d host transfers were not fast tags of the stream", name, foreign));
+    if (at_limit == 0)
+      fail($sformatf("%s: no run of %0d host transfers, so the guard was never reached", name, PROGRESS_RUN));
+    drain(4000);
+  endtask
+
   // runs
   task automatic run_workload();
     real rate;
@@ -2668,6 +2813,10 @@ module aou_tb;
 
     // woken waiters under a stream that only the guard breaks
     case_progress();
+
+    // runs of admissions while every tag is in use
+    for (int trial = 0; trial < ADMIT_TRIALS; trial++)
+      case_admission_run(trial);
     end_checks();
   endtask
 
@@ -3456,6 +3605,138 @@ module aou_tb;
     check_status(1'b1, 1'b0, 1'b0);
   endtask
 
+  // A write as the first access after an APB reset. Edge 0 is the first pclk edge after presetn
+  // rises, and the setup phase of the write begins at the given edge. Edge -1 is the edge before the
+  // rise, and the setup phase then begins at the falling edge after the rise, so only a rise in the
+  // first half of the cycle can take it. A reset of three cycles falls just after an edge, so that it
+  // still lasts three full cycles at every phase of its rise.
+  localparam int FIRST_WRITE_PHASES = 6;
+
+  function automatic real first_write_rise(int trial, int start_edge);
+    case ((trial + 3 * start_edge + FIRST_WRITE_PHASES) % FIRST_WRITE_PHASES)
+      0: return 0.1;
+      1: return 1.9;
+      2: return 3.9;
+      3: return 5.1;
+      4: return 7.3;
+      default: return 9.8;
+    endcase
+  endfunction
+
+  function automatic bit first_write_fits(int trial, int start_edge);
+    return start_edge >= 0 || first_write_rise(trial, start_edge) < 5.0;
+  endfunction
+
+  task automatic reset_before_write(input int trial, input int start_edge, output string name);
+    int low_cycles;
+    real rise_ns;
+    low_cycles = 3 + (trial + trial / FIRST_WRITE_PHASES) % 2;
+    rise_ns = first_write_rise(trial, start_edge);
+    name = $sformatf("presetn low %0d pclk cycles, rising %0.1f ns after an edge, setup from edge %0d", low_cycles,
+                     rise_ns, start_edge);
+    apb_reset_pulse(low_cycles, low_cycles == 3 ? 0.05 : 3.3, rise_ns);
+    repeat (start_edge + 1) @(posedge pclk);
+  endtask
+
+  // STOP must hold from the completing edge until the bench clears it, with an offer in every cycle
+  task automatic first_write_ctrl(int trial, int start_edge);
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit error;
+    bit read_error;
+    int waits;
+    int first;
+    int late;
+    int accepted;
+    longint done_cycle;
+    string name;
+    first = model.ops.size();
+    reset_before_write(trial, start_edge, name);
+    name = {"CTRL write first after an apb reset, ", name};
+    apb_back_to_back = 1'b1;
+    apb_access(1'b1, REG_CTRL, 32'h1, unused, error, waits);
+    done_cycle = apb_done_cycle;
+    apb_read(REG_CTRL, data, read_error);
+    apb_idle();
+    wait_cycles(40);
+    late = 0;
+    for (int i = first; i < model.ops.size(); i++)
+      if (model.ops[i].accepted >= done_cycle)
+        late++;
+    if (error)
+      fail($sformatf("%s: pslverr with STATUS.READY set", name));
+    else if (data[0] !== 1'b1 || late > 0)
+      fail($sformatf("%s: completed without pslverr after %0d wait states, then CTRL read %0d and %0d arrivals were taken",
+                     name, waits, data[0], late));
+    if (waits == 0)
+      fail($sformatf("%s: completed without wait states", name));
+
+    // open the port again
+    accepted = model.accepted_total;
+    apb_stop(1'b0);
+    wait_cycles(60);
+    if (model.accepted_total == accepted)
+      fail($sformatf("%s: arrivals did not resume after CTRL.STOP was cleared", name));
+  endtask
+
+  // DROP is set before the reset, and nothing can drop between the clear and the read
+  task automatic first_write_status(int trial, int start_edge);
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit error;
+    bit read_error;
+    int waits;
+    int drops;
+    string name;
+    make_drop();
+    settle();
+    check_status(1'b1, 1'b0, 1'b0);
+    drops = model.drops;
+    reset_before_write(trial, start_edge, name);
+    name = {"STATUS clear first after an apb reset, ", name};
+    apb_back_to_back = 1'b1;
+    apb_access(1'b1, REG_STATUS, 32'h4, unused, error, waits);
+    apb_read(REG_STATUS, data, read_error);
+    apb_idle();
+    if (model.drops != drops)
+      fail($sformatf("%s: %0d completions dropped around the clear", name, model.drops - drops));
+    if (error)
+      fail($sformatf("%s: pslverr with STATUS.READY set", name));
+    else if (data[2] !== 1'b0)
+      fail($sformatf("%s: completed without pslverr after %0d wait states, then STATUS read 0x%02x with DROP set",
+                     name, waits, data[4:0]));
+    if (waits == 0)
+      fail($sformatf("%s: completed without wait states", name));
+    if (data[2] !== 1'b0)
+      clear_drop();
+    drop_sticky = 1'b0;
+  endtask
+
+  task automatic case_first_write(bit status);
+    string register;
+    int trials;
+    int misses;
+    int errors;
+    register = status ? "STATUS" : "CTRL";
+    for (int start_edge = -1; start_edge < 3; start_edge++) begin
+      trials = 0;
+      misses = 0;
+      for (int trial = 0; trial < 2 * FIRST_WRITE_PHASES; trial++)
+        if (first_write_fits(trial, start_edge)) begin
+          errors = model.errors;
+          if (status)
+            first_write_status(trial, start_edge);
+          else
+            first_write_ctrl(trial, start_edge);
+          trials++;
+          misses += int'(model.errors != errors);
+          wait_cycles(20);
+        end
+      $display("run %s: first-access write case, %s writes with the setup phase from edge %0d, %0d of %0d failed",
+               test_name, register, start_edge, misses, trials);
+    end
+  endtask
+
   task automatic run_apb_reset();
     int accepted;
     int value;
@@ -3533,6 +3814,12 @@ module aou_tb;
       check_status(1'b1, 1'b0, 1'b0);
       wait_cycles(37);
     end
+
+    // writes as the first access after an apb reset, in mid-traffic
+    src_mode = SRC_HOT;
+    host_mode = HOST_RANDOM;
+    case_first_write(1'b0);
+    case_first_write(1'b1);
     end_checks();
   endtask
 
@@ -3625,8 +3912,6 @@ module aou_tb;
     logic [31:0] data;
     bit error;
     int cycles;
-    int polls;
-    int unexpected;
     longint started;
     string name;
     name = by_pin ? "bist restarted by pin" : "bist restarted by apb";
@@ -3664,6 +3949,14 @@ module aou_tb;
       apb_read(REG_MBIST_STATUS, data, error);
       apb_idle();
     end
+    check_started_run(data, started, name);
+  endtask
+
+  // MBIST_STATUS read at once after a start shows BUSY alone, and the run then takes its full length
+  task automatic check_started_run(input logic [31:0] data, input longint started, input string name);
+    bit error;
+    int polls;
+    int unexpected;
     $display("run %s: %s, MBIST_STATUS read 0x%01x at once", test_name, name, data[2:0]);
     if (data[2:0] != 3'b001)
       fail($sformatf("%s: MBIST_STATUS read BUSY %0b DONE %0b FAIL %0b at once, expected 1, 0, 0", name, data[0],
@@ -3696,6 +3989,48 @@ module aou_tb;
       fail($sformatf("%s: pins done %0b fail %0b at the end, expected 1 and 0", name, mbist_done, mbist_fail));
     $display("run %s: %s, mbist_done rose %0d core cycles after the start, %0d pin errors", test_name, name,
              done_rise - started, bist_watch_errors);
+  endtask
+
+  // MBIST_CTRL.START as the first access after an APB reset, in BIST mode with the last run done
+  task automatic first_write_start(int trial, int start_edge);
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit error;
+    bit read_error;
+    int waits;
+    longint started;
+    string name;
+    reset_before_write(trial, start_edge, name);
+    name = {"MBIST_CTRL.START first after an apb reset, ", name};
+    done_rise = -1;
+    apb_back_to_back = 1'b1;
+    apb_access(1'b1, REG_MBIST_CTRL, 32'h1, unused, error, waits);
+    watch_bist_start(name);
+    started = cycle;
+    apb_read(REG_MBIST_STATUS, data, read_error);
+    apb_idle();
+    if (error)
+      fail($sformatf("%s: pslverr in BIST mode with the core out of reset", name));
+    check_started_run(data, started, name);
+  endtask
+
+  task automatic case_first_start();
+    int trials;
+    int misses;
+    int errors;
+    for (int start_edge = -1; start_edge < 3; start_edge++) begin
+      trials = 0;
+      misses = 0;
+      for (int trial = 0; trial < FIRST_WRITE_PHASES; trial++)
+        if (first_write_fits(trial, start_edge) && (start_edge <= 0 || trial < FIRST_WRITE_PHASES / 2)) begin
+          errors = model.errors;
+          first_write_start(trial, start_edge);
+          trials++;
+          misses += int'(model.errors != errors);
+        end
+      $display("run %s: first-access write case, starts with the setup phase from edge %0d, %0d of %0d failed",
+               test_name, start_edge, misses, trials);
+    end
   endtask
 
   task automatic check_no_bist_start(string name);
@@ -3798,6 +4133,9 @@ module aou_tb;
     apb_first_access();
     check_no_bist_start("a minimum apb reset");
     expect_read(REG_MBIST_STATUS, 32'h7, 32'h2, "MBIST_STATUS after a minimum apb reset");
+
+    // starts as the first access after an apb reset
+    case_first_start();
 
     // leave bist mode without a core reset: every counter must be zero again
     bist_exit();
@@ -3904,11 +4242,13 @@ module aou_tb;
     void'(random32());
     case (test_name)
       "workload": cycle_limit = 12000;
-      "mbist": cycle_limit = 90000;
+      "hot": cycle_limit = 40000;
+      "mbist": cycle_limit = 140000;
       "mbist_faults": cycle_limit = 160000;
       "completions": cycle_limit = 20000;
       "apb": cycle_limit = 90000;
       "core_reset": cycle_limit = 60000;
+      "apb_reset": cycle_limit = 60000;
       default: cycle_limit = 20000;
     endcase
     $display("run %s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
