@@ -3,16 +3,16 @@ Integration notes
 
 ``aou`` is delivered as one hard block for the NIC floorplan. It holds the top's logic, its three SRAM macros and four placed copies of the hardened partition ``aou_slice``, and it closes at 0.909 ns in the ASAP7 PDK. The receive pipeline lies to its west and the host interface to its east, and the APB, test, clock and reset signals enter from the south. Function, ports and registers are specified in :doc:`specification` and :doc:`interface`, and the position of every pin, chain and macro is listed in :doc:`pin_map`.
 
-Release 1.4 was built in run L2 (``runs/release_1v4.rst``). Its top is a new run from synthesis to GDS of the RTL with the forward-progress guard and the mended register crossings, and its slices are the slices of release 1.0, built again from the same sources. Every figure that involves an SRAM macro rests on typical-only Liberty views and is an estimate.
+Release 1.5 was built in run W2 (``runs/release_1v5.rst``). Its top is a new run from synthesis to GDS of the RTL with the forward-progress guard on admissions and the mended register writes, and its slices are the slices of release 1.0, built from the same sources. Every figure that involves an SRAM macro rests on typical-only Liberty views and is an estimate.
 
 The tables of run figures below are generated into ``doc/integration_figures.rst`` from the sign-off folders of both levels and the project's own check outputs, and each caption names the run that made its figures:
 
 .. code-block:: sh
 
-   scripts/integration_figures.py --slice build/signoff/aou_slice --top build/signoff/aou_1v2 \
-     --checks build/checks_1v2 --run RUN --commit COMMIT
+   scripts/integration_figures.py --slice build/signoff/aou_slice --top build/signoff/aou \
+     --checks build/checks --run RUN --commit COMMIT
 
-The script stops with a message, and writes nothing, when a file, a report section or a value is missing or cannot be read (``tests/cases/integration_figures_bad.sh``). The figures in this version come from L2, the build of release 1.4 from an empty build folder, with the slice's and the top's sign-off and the project's checks of that build (``runs/release_1v4.rst``).
+The script stops with a message, and writes nothing, when a file, a report section or a value is missing or cannot be read (``tests/cases/integration_figures_bad.sh``). The figures in this version come from W2, the build of release 1.5, with the slice's and the top's sign-off and the project's checks of that build (``runs/release_1v5.rst``).
 
 .. include:: integration_figures.rst
    :start-after: .. begin sources
@@ -569,7 +569,7 @@ Views
 
 ``make views`` first brings both levels up to date through GDS and writes the abstracts, then copies the views of each level into ``build/views/<level>/`` (``make views-aou_slice`` and ``make views-aou`` do one level). The parasitics and resolved constraints come from the whole ``signoff run`` of each level, so ``make signoff`` must have run on the same layout, and the collection fails otherwise. The files of each build are listed with their sizes and SHA-256 sums in the generated manifest ``runs/views_manifest.rst``, and their read-back in OpenROAD, OpenSTA and KLayout is recorded in ``runs/views_readback.rst``.
 
-The views of release 1.4, from ``make views`` on the build of L2, are the ones to integrate.
+The views of release 1.5, from ``make views`` on the build of W2, are the ones to integrate.
 
 .. list-table::
    :header-rows: 1

@@ -501,7 +501,7 @@ In the slice the eight failing ``clk`` endpoints are output ports (``iss_fast``,
 Earlier releases
 ----------------
 
-Releases 1.1 and 1.2 were ECOs of the routed 1.0 top, and 1.3 was a development of spare cells that was never released. Release 1.4 builds the top again from synthesis, so none of these stages is part of the build or of continuous integration. Their scripts, patches and sign-off configurations stay in the tree and run at the commits named in the README (Releases), where ``make signoff-eco``, ``make signoff-1v2`` and ``make signoff-1v3`` build them from an empty build folder.
+Releases 1.1 and 1.2 were ECOs of the routed 1.0 top, and 1.3 was a development of spare cells that was never released. Releases 1.4 and 1.5 build the top again from synthesis, so none of these stages is part of the build or of continuous integration. Their scripts, patches and sign-off configurations stay in the tree and run at the commits named in the README (Releases), where ``make signoff-eco``, ``make signoff-1v2`` and ``make signoff-1v3`` build them from an empty build folder.
 
 Release 1.1 ECO
 ~~~~~~~~~~~~~~~

@@ -1,29 +1,29 @@
 name,figure,value
 aou,bench_bank_blocked_cycles,700
-aou,bench_cycles,6791
+aou,bench_cycles,6780
 aou,bench_drops,837
-aou,bench_false_conflict_pct,3.04
+aou,bench_false_conflict_pct,2.58
 aou,bench_latency_cycles,10
 aou,bench_latency_samples,1512
 aou,bench_mbist_cycles,3362
-aou,bench_ops_per_kcycle,933.2
-aou,bench_outstanding_mean,497.7
+aou,bench_ops_per_kcycle,928
+aou,bench_outstanding_mean,497.88
 aou,bench_wake_latency_cycles,10
 aou,bench_wake_latency_samples,1489
 aou,bench_woken_wait_max_cycles,998
-aou,cell_area_um2,2667.48
+aou,cell_area_um2,2700.14
 aou,core_area_um2,50832.9
 aou,die_area_um2,51088.3
 aou,excepted_endpoints,512
 aou,exceptions,47
-aou,hold_slack_ns,0.004631
+aou,hold_slack_ns,0.009167
 aou,max_delays_ns,0.909
 aou,period_ns,0.909
-aou,power_mw,105.813
-aou,setup_slack_ns,0.009551
-aou,synth_cells,18131
-aou,timed_endpoints,26377
-aou,wire_length_um,173213
+aou,power_mw,105.859
+aou,setup_slack_ns,0.036854
+aou,synth_cells,18344
+aou,timed_endpoints,26385
+aou,wire_length_um,167086
 aou_1v2,bench_bank_blocked_cycles,700
 aou_1v2,bench_cycles,6780
 aou_1v2,bench_drops,837
@@ -100,14 +100,14 @@ aou_eco,synth_cells,18116
 aou_eco,timed_endpoints,26425
 aou_eco,wire_length_um,174467
 aou_slice,bench_bank_blocked_cycles,700
-aou_slice,bench_cycles,6791
+aou_slice,bench_cycles,6780
 aou_slice,bench_drops,837
-aou_slice,bench_false_conflict_pct,3.04
+aou_slice,bench_false_conflict_pct,2.58
 aou_slice,bench_latency_cycles,10
 aou_slice,bench_latency_samples,1512
 aou_slice,bench_mbist_cycles,3362
-aou_slice,bench_ops_per_kcycle,933.2
-aou_slice,bench_outstanding_mean,497.7
+aou_slice,bench_ops_per_kcycle,928
+aou_slice,bench_outstanding_mean,497.88
 aou_slice,bench_wake_latency_cycles,10
 aou_slice,bench_wake_latency_samples,1489
 aou_slice,bench_woken_wait_max_cycles,998
@@ -118,7 +118,7 @@ aou_slice,excepted_endpoints,0
 aou_slice,exceptions,15
 aou_slice,hold_slack_ns,0.002589
 aou_slice,period_ns,0.909
-aou_slice,power_mw,19.8048
+aou_slice,power_mw,19.7851
 aou_slice,setup_slack_ns,0.004342
 aou_slice,synth_cells,20194
 aou_slice,timed_endpoints,34228
