@@ -449,6 +449,8 @@ The whole sign-off runs B5 (``aou_slice``) and T12 (``aou``) ran the bench with 
 
 Run V1 (``runs/bench_seeds.rst``) repeated all twelve runs with seeds 1 to 8 in RTL simulation. Three ``backpressure`` runs failed there because case M8 drew one bucket twice, and the case was corrected. The seed-1 runs are unchanged by the correction. The figures below are from T12 for the default seed and from V1 for seeds 2 to 8, which were not run at gate level or with mutants. ``scripts/xcheck.sh`` runs in ``make ci``.
 
+On release 1.5 the sign-off runs of W2 and W3 (``runs/release_1v5.rst``) ran the bench with the default seed on the RTL and both netlists of each level, and every run passed, with ``ops_per_kcycle`` 928.0, ``latency_cycles`` 10, ``false_conflict_pct`` 2.58 and ``mbist_cycles`` 3,362. Of the other seeds, only 2 to 5 of ``hot``, ``apb_reset`` and ``mbist`` were run on the 1.5 RTL (W1), and they pass.
+
 .. list-table::
    :header-rows: 1
    :widths: 34 16 26 24

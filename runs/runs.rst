@@ -686,3 +686,33 @@ Every run that decided something is listed here, failed ones too. Timing is at t
      - 0
      - slice 3,341, top 2,667
      - :doc:`release_1v4`
+   * - W1
+     - ``aou`` (1.4 and 1.5 RTL)
+     - bench of 174303a on the 1.4 RTL: the first-access write case loses every write whose setup phase begins at the rise or the first edge after it, and the admission-run case sees runs of 22; on the RTL of 0a88127 every run passes
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release_1v5`
+   * - W2
+     - ``aou_slice``, ``aou``
+     - the top's flow from synthesis to GDS on 0a88127, layout checks of the top (``levels`` failed until the slice was signed off again), ``--record`` sign-off of both levels at 174303a (SIGNOFF PASS), project checks and views pass
+     - slice +4.34, top +36.85
+     - 0
+     - slice +2.59, top +9.17
+     - 0
+     - 0
+     - slice 3,341, top 2,700
+     - :doc:`release_1v5`
+   * - W3
+     - ``aou_slice``, ``aou``
+     - ``signoff run --release`` on the build of W2
+     - slice +4.34, top +36.85
+     - 0
+     - slice +2.59, top +9.17
+     - 0
+     - 0
+     - slice 3,341, top 2,700
+     - :doc:`release_1v5`
