@@ -632,7 +632,7 @@ Known weaknesses
    * - Small timing margins (see Port slack and Flat timing).
      - The slices close with a few ps of setup and hold, and ``rx_valid`` and ``host_ready`` leave little setup slack against their budgets of 360 and 450 ps. Paths through the SRAMs rest on typical-only views.
      - The receive and host neighbours must meet their input budgets exactly.
-   * - Other mutants survive in the top (90, 93, 97, 100) and the slice (0, 6, 96).
+   * - Other mutants survive in the top (93, 97, 100 in W2) and the slice (0, 6, 96).
      - Each changes only clock activity, extra reads, the polarity of a synchronizer stage or values that no legal input reaches. Mutant 93 shortens the hold on the APB reset state from four cycles to three, which a simulation without delays cannot tell apart (:doc:`verification`).
      - None expected.
    * - The testbench holds the scan pins at 0.

@@ -47,7 +47,7 @@ Figures that involve the SRAM macros rest on their typical-only Liberty views an
 
 ## Known weaknesses
 
-Each is described with its cause in `doc/integration.rst` (Known weaknesses):
+Those of the block are described with their cause in `doc/integration.rst` (Known weaknesses), and those of the bench in `runs/release_1v5.rst` (Not checked):
 
 - The bound on a woken waiter's wait holds with `host_ready` high. Under host back-pressure only order and loss are guaranteed.
 - Top mutant 30, a slice's registered run state stuck at 1, cannot be shown at the top's ports. Slice mutant 13 is caught only by the slice's own bench, which a release run does not count. Three control mutants of the top survive (`runs/release_1v5.rst`).
