@@ -84,7 +84,7 @@ The test command, which continuous integration runs through `.ci/run`:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset simulation, the flow of `aou_slice` through global placement with its checks, `signoff run --early` on the placed slice and on the top's synthesized netlist, and the floorplan check on bad inputs. `.ci/run` on a clean clone of 7e87b22 with an empty HOME passed in 35 minutes, on a machine shared with L3's top sign-off and `make views`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the four-state reset simulation, the flow of `aou_slice` through global placement with its checks, `signoff run --early` on the placed slice and on the top's synthesized netlist, and the floorplan check on bad inputs. `.ci/run` on a clean clone of 1fcdb0a with an empty HOME passed in 33 minutes, on a machine shared with W3's top sign-off.
 
 | Target | Work |
 |---|---|
